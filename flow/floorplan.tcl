@@ -198,17 +198,19 @@ foreach {name gap_above pins_north} $west_column {
 # through the two corridors, so each east macro below the north edge stands
 # level with a west channel and leaves that channel's width free for routing.
 # The parametric SRAMs face each other across the summarizer channel, level
-# with the result-counter channel, and the descriptor SRAM is centred on the
-# cache channel, facing down to the stream engine.
+# with the result-counter channel, and the descriptor SRAM stands on the
+# floor of the cache channel, facing down to the stream engine. Standing on
+# the floor leaves the channel's east mouth above it about 60 um tall for the
+# cache read data, where a centred SRAM left 32 um and overflowed.
 set plo_height [expr {double([[[find_sram u_param_lo_ram] getMaster] getHeight]) / $dbu}]
 set phi_height [expr {double([[[find_sram u_param_hi_ram] getMaster] getHeight]) / $dbu}]
-set desc_height [expr {double([[[find_sram u_desc_ram] getMaster] getHeight]) / $dbu}]
 set plo_y [snap_down [expr {$core_y1 - $plo_height}] $core_y0 $row_height]
 place_sram u_param_lo_ram $east_x $plo_y 0
 place_sram u_param_hi_ram $east_x [snap_down [expr {$plo_y - $channel(param) - $phi_height}] $core_y0 $row_height] 1
 set cache_low [lindex [dict get $macro_box u_cache_bank2] 3]
 set cache_high [lindex [dict get $macro_box u_cache_bank3] 1]
-place_sram u_desc_ram $east_x [snap_down [expr {($cache_low + $cache_high - $desc_height) / 2}] $core_y0 $row_height] 0
+set desc_y [expr {$core_y0 + ceil(($cache_low - $core_y0) / $row_height - 1e-6) * $row_height}]
+place_sram u_desc_ram $east_x $desc_y 0
 
 # Fix the macros where the plan puts them
 foreach inst [$block getInsts] {

@@ -26,7 +26,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
     -core_offsets $ring_offset
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+# The rails stop at the core's edge and take their supply from the
+# TopMetal1 straps. Rails run out to the ring would put a via stack under
+# the ring on every row, and those stacks block every vertical track of the
+# core margin, where the fill pads' nets run north to the fill channel.
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
     -spacing [expr {$strap_tm1_pitch / 2 - $strap_tm1_width}] -offset $strap_tm1_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch \

@@ -24,6 +24,7 @@ Run                       Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Are
 017_fill_zone_one_channel groute    -0.144   -0.52    n/a       190      n/a 1,682,127 um2 412135b + working tree
 018_channel_mouths        groute    -0.229   -0.23    n/a       126      n/a 1,681,953 um2 412135b + working tree
 019_result_channel_330    groute    +0.291   0.00     n/a       80       n/a 1,682,350 um2 8acefeb
+020_margin_and_desc_floor groute    +0.305   0.00     n/a       0        n/a 1,682,542 um2 8acefeb + working tree
 100_clock_taps            cts       +0.006   0.0      +0.030    n/a      n/a n/a           67a49ec
 101_route_trial           groute    -4.03    -250.3   -0.78     12,993   n/a n/a           67a49ec
 102_finish_density        finish    n/a      n/a      n/a       n/a      n/a n/a           67a49ec
