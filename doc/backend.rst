@@ -1,14 +1,15 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through three more stages, each a
+The back end takes the placed database through four more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
 =========== ===================== ==================================== ==================================================
 Target      Runs                  Reads                                Result
 =========== ===================== ==================================== ==================================================
-``cts``     ``flow/cts.tcl``      ``place/ats_chip.odb``               ``cts/ats_chip.odb``: trunk, trees, timing repair
+``scan``    ``flow/scan.tcl``     ``place/ats_chip.odb``               ``scan/ats_chip.odb``, netlist and ``chains.txt``
+``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
 ``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
 ``finish``  ``flow/finish.tcl``   ``route/ats_chip.odb``               ``final/ats_chip.odb``, DEF and netlist with filler cells
 ``gds``     ``flow/finish.tcl``   ``route/ats_chip.odb``               ``final/ats_chip.gds`` with seal ring and metal fill
@@ -17,6 +18,98 @@ Target      Runs                  Reads                                Result
 ``finish`` and ``gds`` are made by one run of ``flow/finish.tcl``. Every
 stage from here on loads the slow and the fast corner together, so that
 hold is repaired at both while setup is kept at the slow corner.
+
+Scan chains
+~~~~~~~~~~~
+
+The floorplan stage has already swapped every flop for
+``sg13g2_sdfrbpq_1`` and left its SCD and SCE pins open. The scan stage
+stitches those flops into four chains on the placed database, so that the
+chains follow the placement. It stops if any scan pin is already connected
+when it starts.
+
+===== ================ ====================================================
+Chain Scan in          Scan out
+===== ================ ====================================================
+0     ``fill_data[0]`` ``pat_data[0]``, from ``gen_scan_select[0]``
+1     ``fill_data[1]`` ``pat_data[1]``, from ``gen_scan_select[1]``
+2     ``fill_data[2]`` ``pat_data[2]``, from ``gen_scan_select[2]``
+3     ``fill_data[3]`` ``pat_data[3]``, from ``gen_scan_select[3]``
+===== ================ ====================================================
+
+Each chain starts on the core-side net of its ``fill_data`` pad. Its last
+flop drives the A1 inputs of the two scan output selects of its bit in
+``u_core.u_pat_tx`` (``u_low`` and ``u_high``), which the RTL ties low. The
+selects are kit cells in the RTL so that synthesis keeps them. SCE of every
+scan flop is on ``core_scan_en``, the core-side net of the ``scan_en`` pad.
+
+Full scan is required, and the chain lengths may differ by at most one
+flop. A flop's domain is the clock tree it sits on, found by tracing its
+clock pin back through clock gates and buffers to a test clock mux or to
+the ``clk_core`` pad. Each domain's flops are cut into four bands from
+south to north, and chain ``i`` takes band ``i`` of every domain, in the
+order link tree (``u_core.clk_link_root``), ``clk_core``, SPI tree
+(``u_core.spi_clk_root``). The remainders of the domains go round the
+chains in turn. Within a band the flops run from west to east over 30 um
+columns, up one column and down the next. Every chain therefore changes
+domain exactly twice, and both changes cross ``clk_core``. This matters
+because the timer checks the SCD pins in functional mode too, and the
+functional constraints bound the paths between ``clk_core`` and each of
+the other two clocks, but not those between the link and SPI clocks.
+
+Where a chain passes from one tree to the next, a lockup latch
+``scan_lockup_<chain>_<n>`` (``sg13g2_dllrq_1``) is placed beside the
+launching flop. GATE_N is on the launching flop's clock net and RESET_B on
+a tie-high cell of its own (``scan_lockup_<chain>_<n>_tie``). The latch is
+open while that clock is low, so the next flop sees the new bit half a
+shift period after the launching edge, whatever the skew between the two
+trees. The shift constraints need no addition for the latches or the scan
+ports, because they already set input and output delays on every port and
+time the latches on ``clk_core``.
+
+Each synchronizer's first stage (``stage1`` of ``ats_sync`` and
+``ats_reset_sync``) is stitched directly ahead of its second stage and is
+moved with it as one unit when the bands are cut. Its output then reaches
+only the second stage, and no chain ends on a first stage, which the
+sign-off crossing check would fail.
+
+The functional constraints hold ``scan_en`` at 0, and the resizer leaves
+a constant net alone. The stage lifts that case while ``repair_design``
+buffers the scan enable and the scan wires, and then legalizes only the
+new and resized cells, with every other cell locked. It then traces every
+chain again from its scan input, through buffers, to the two selects of
+its bit, and fails if any rule above is broken. ``chains.txt`` lists every
+element with its chain, position, instance, domain, place and kind
+(``flop`` or ``lockup``). ``make scan-negative`` runs the stage on a plan
+that moves a first stage to the end of chain 0 and one flop from chain 1
+to chain 2 (``tests/cases/scan_split_synchronizer.tcl``), and passes only
+if the stage fails.
+
+The first run on the placement of commit 030eebd, with the scan selects
+added, gave these chains in 41 s:
+
+===== ===== ======= ========= =========================================================
+Chain Flops Lockups Scan wire Last flop
+===== ===== ======= ========= =========================================================
+0     1,527 2       49.8 mm   ``u_core.spi_req_wdata[0]``
+1     1,526 2       41.9 mm   ``u_core.u_spi.shift_reg[50]``
+2     1,526 2       42.9 mm   ``u_core.u_spi.shift_reg[57]``
+3     1,526 2       64.2 mm   ``u_core.spi_req_wdata[57]``
+===== ===== ======= ========= =========================================================
+
+Scan wire is the distance from each driver to its scan load, 199 mm in
+all. The half-perimeter length of every signal net rose from 2,366 mm to
+2,629 mm (11%), most of it in the 1,113 buffers of the scan enable tree.
+``repair_design`` added 1,459 buffers in all, and the others serve
+functional outputs whose fanout of 8 the SCD load had exceeded. The
+placed ``clk_core`` setup slack went from 0.494 ns to 0.455 ns, with
+estimated wires and ideal clocks.
+
+Note that the later stages of the flow time the functional mode only. They
+repair hold on the SCD pins inside each tree, where the functional clocks
+have the same skew as the shift clock, but shift mode itself is first
+timed at sign-off. The scan enable is not timed as a switching signal in
+any mode, because every mode holds it constant.
 
 Clock trunk
 ~~~~~~~~~~~

@@ -1,11 +1,29 @@
-# Foothill-ATS back end: clock trees, routing and finishing
+# Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-.PHONY: cts route finish gds clean-backend
+.PHONY: scan scan-negative cts route finish gds clean-backend
+
+# Scan chains stitched on the placement
+scan: $(BUILD)/scan/$(DESIGN).odb
+
+$(BUILD)/scan/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call digest,$< flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha256
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# The scan stage must stop on a plan that splits a synchronizer and unbalances the chains
+scan-negative: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p build/check_negative
+	@if SCAN_CASE=tests/cases/scan_split_synchronizer.tcl $(OPENROAD) flow/scan.tcl; then \
+		echo "make: the scan stage passed a broken chain plan"; exit 1; \
+	else \
+		echo "make: the scan stage failed the broken chain plan, as it should"; \
+	fi
 
 # Clock trees with the clk_core trunk, then timing repair at both corners
 cts: $(BUILD)/cts/$(DESIGN).odb
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/scan/$(DESIGN).odb FORCE
 	$(call digest,$< flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
@@ -32,4 +50,4 @@ $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inpu
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)
 
 clean-backend:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final build/check_negative/scan

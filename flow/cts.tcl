@@ -22,7 +22,7 @@ foreach corner {slow fast} {
 }
 
 # Read the placement
-read_db $build_dir/place/$design.odb
+read_db $build_dir/scan/$design.odb
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

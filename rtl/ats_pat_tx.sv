@@ -69,12 +69,34 @@ module ats_pat_tx (
 
     // Put the scan outputs on both halves of bits 3:0
     wire        shift;
+    wire [3:0]  low_select;
+    wire [3:0]  high_select;
     wire [15:0] low_half;
     wire [15:0] high_half;
 
     assign shift = test_mode & scan_en;
-    assign low_half = {vector[15:4], shift ? scan_out : vector[3:0]};
-    assign high_half = {vector[31:20], shift ? scan_out : vector[19:16]};
+
+    // The selects are kit cells so that they survive synthesis while
+    // scan_out is still tied low. The scan stage finds them by name and
+    // moves the end of each chain onto their A1 pins.
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_scan_select
+        sg13g2_mux2_1 u_low (
+            .A0(vector[bit_index]),
+            .A1(scan_out[bit_index]),
+            .S(shift),
+            .X(low_select[bit_index])
+        );
+
+        sg13g2_mux2_1 u_high (
+            .A0(vector[16 + bit_index]),
+            .A1(scan_out[bit_index]),
+            .S(shift),
+            .X(high_select[bit_index])
+        );
+    end
+
+    assign low_half = {vector[15:4], low_select};
+    assign high_half = {vector[31:20], high_select};
 
     // Drive each half while its clock phase lasts. The clock leaves through
     // the same mux cell as the data, so both see one delay from the clock

@@ -69,3 +69,16 @@ name = [
     "u_pad_spi_miso/pad",
 ]
 reason = "the board load of 10 pF that the specification gives for every output lies above the pad's max_capacitance and within its delay tables, which reach 10 to 30 pF"
+
+# Scan chains are stitched after placement. With scan_en low every scan flop
+# takes its functional input and the scan output selects pass the vector.
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan stage joins the four chains from fill_data[3:0] to the A1 inputs of the scan output selects of pat_data[3:0], which the RTL ties low"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain has a lockup latch where it passes from one clock tree to another, open while the launching clock is low, so that clock skew between the trees cannot break shift hold"
