@@ -1,9 +1,14 @@
 include = "signoff/ats_chip.limits.toml"
 design = "design.json"
 
+# The final stage by default; an earlier database can be judged with
+# -D stage=cts while the flow runs
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ats_chip/synth/ats_chip.v"
-odb = "build/ats_chip/final/ats_chip.odb"
+odb = "build/ats_chip/$stage/ats_chip.odb"
 gds = "build/ats_chip/final/ats_chip.gds"
 
 [[macro]]
@@ -82,3 +87,81 @@ reason = "the scan stage joins the four chains from fill_data[3:0] to the A1 inp
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain has a lockup latch where it passes from one clock tree to another, open while the launching clock is low, so that clock skew between the trees cannot break shift hold"
+
+# Clock-domain crossings, as the specification's Clocks and Resets sections
+# give them. Register names are those of the synthesized netlist.
+[[crossing]]
+scheme = "synchroniser"
+from = ["hnd_start"]
+to = ["u_core.u_hnd_start_sync.stage1_sg13g2_dfrbpq_1_Q"]
+reason = "the handler's start is asynchronous and enters the core through a two-flop synchronizer, whose output is edge-detected"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_core.u_link_rx.u_fail_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fail_fifo.rd_bin[3]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fail_fifo.u_wr_gray_sync.async_in[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_meas_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_meas_fifo.rd_bin[3]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_meas_fifo.u_wr_gray_sync.async_in[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fill_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fill_fifo.rd_bin[4]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fill_fifo.u_wr_gray_sync.async_in[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_freq_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_freq_fifo.rd_bin[2]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_freq_fifo.u_wr_gray_sync.async_in[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_pat_tx.u_pat_fifo.rd_gray[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_pat_tx.u_pat_fifo.rd_bin[4]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_pat_tx.u_pat_fifo.u_wr_gray_sync.async_in[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_result_xfer.request_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_result_xfer.acknowledge_sg13g2_dfrbpq_1_Q",
+    "u_core.spi_req_toggle_sg13g2_dfrbpq_1_Q",
+]
+reason = "Gray-coded FIFO pointers, whose top bit is the binary pointer's, and the request and acknowledge toggles of the result and SPI handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_core.u_link_rx.u_fail_fifo.gen_entry[*].word[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_meas_fifo.gen_entry[*].word[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_rx.u_fill_fifo.gen_entry[*].word[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_link_tx.u_freq_fifo.gen_entry[*].word[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.u_pat_tx.u_pat_fifo.gen_entry[*].word[*]_sg13g2_dfrbpq_1_Q",
+]
+reason = "FIFO words are read only below the synchronized write pointer, and a word is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+    "u_core.u_link_tx.u_result_xfer.held_word[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.spi_req_addr[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.spi_req_wdata[*]_sg13g2_dfrbpq_1_Q",
+    "u_core.spi_req_write_sg13g2_dfrbpq_1_Q",
+]
+reason = "held data: the sender holds the word from its request toggle until the synchronized acknowledge, and the receiver takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.spi_rdata[*]_sg13g2_dfrbpq_1_Q"]
+to = ["u_core.u_spi.shift_reg[*]_sg13g2_dfrbpq_1_Q"]
+reason = "read data: the SPI half loads it on the 24th rising edge of the frame, eight SPI periods (400 ns) after the read request, and the core writes it within a few core cycles of the synchronized request and holds it until the next request. The SPI clock stops between frames, so no synchronizer can serve on the SPI side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_spi_n"]
+to = ["u_core.u_spi_reset_core.stage1_sg13g2_dfrbpq_1_Q", "u_core.u_spi_reset_core.stage2_sg13g2_dfrbpq_1_Q"]
+modes = ["func", "bist"]
+reason = "the core half of the SPI handshake leaves the SPI reset through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_spi_n"]
+modes = ["func", "bist"]
+reason = "the SPI clock stops between frames and idles low, so the SPI frame state and the SPI half of the handshake are cleared by rst_spi_n with no synchronizer. No SPI edge may come while rst_spi_n or spi_cs_n is active, so the release meets no clock edge"
