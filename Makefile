@@ -16,7 +16,7 @@ export RTL_FILES
 FLOW_COMMON := flow/config.tcl flow/checks.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place groute picture early check-floorplan check-floorplan-negative bench mutants model ci clean FORCE
+.PHONY: all synth floorplan pdn place groute picture early check-floorplan check-floorplan-negative check-chains bench coverage mutants model ci signoff clean FORCE
 
 all: place
 
@@ -89,11 +89,18 @@ picture: $(BUILD)/place/$(DESIGN).odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/picture/$(DESIGN)_placed.def -rd out=$(PICTURE) -rd size=900
 
 # Checks
-early: $(BUILD)/place/$(DESIGN).odb
+early: $(BUILD)/scan/$(DESIGN).odb
 	signoff run $(SIGNOFF) --early $<
 
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
+check-floorplan: $(BUILD)/scan/$(DESIGN).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan chains traced in the scan stage's netlist: every scan flop on one of
+# four chains from its fill_data pad to its pat_data select, balanced within
+# one flop
+check-chains: $(BUILD)/scan/$(DESIGN).odb
+	@mkdir -p build/check_chains
+	tclsh scripts/scan_trace.tcl $(BUILD)/scan/$(DESIGN).v build/check_chains
 
 check-floorplan-negative: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p build/check_negative
@@ -107,6 +114,10 @@ check-floorplan-negative: $(BUILD)/place/$(DESIGN).odb
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
+# Line and branch coverage of the bench, in CI from RTL freeze on
+coverage:
+	signoff run $(SIGNOFF) --only coverage --out build/signoff/coverage
+
 # Mutants of the RTL against the bench; a separate folder keeps the bench's report
 mutants:
 	signoff run $(SIGNOFF) --only mutants -j 4 --out build/signoff/mutants
@@ -118,12 +129,34 @@ model:
 # Each step runs after the one before it, and the first failure stops CI
 ci:
 	@start=$$(date +%s); \
-	for target in bench mutants place check-floorplan check-floorplan-negative early; do \
+	for target in bench coverage mutants place scan check-floorplan check-floorplan-negative check-chains scan-negative early; do \
 		echo "make: ci step $$target"; \
 		$(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
 	echo "make: ci took $$(( $$(date +%s) - start )) s"
 
+# Full sign-off of the chip from a clean checkout: the flow to GDS and the
+# hand-off views, the sign-off command in every mode and corner, then the
+# project's own checks. Every check runs, and the target fails at the end if
+# any of them failed.
+OWN_CHECKS := check-floorplan-final check-scan-shift check-bist-netlist check-reset-x \
+	check-em check-tm2 check-route-layers check-clocks check-retarget
+
+check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: gds views
+	@failed=""; \
+	echo "make: signoff run"; \
+	signoff run $(SIGNOFF) || failed="$$failed signoff"; \
+	for target in $(OWN_CHECKS); do \
+		echo "make: own check $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make: signoff failed:$$failed"; exit 1; fi; \
+	echo "make: signoff passed"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/groute $(BUILD)/picture build/check_negative
 include flow/backend.mk
+include scripts/sims.mk

@@ -1,6 +1,6 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-.PHONY: scan scan-negative cts route finish gds clean-backend
+.PHONY: scan scan-negative cts route eco finish gds views clean-backend
 
 # Scan chains stitched on the placement
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -38,16 +38,35 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
+# Timing, antenna and router repairs on the routed database
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call digest,$< flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call digest,$< flow/finish.tcl $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)
 
+# Hand-off views: timing models at each corner, abstract, constraints,
+# netlist, parasitics and GDS
+views: $(BUILD)/views/$(DESIGN).lef
+
+$(BUILD)/views/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call digest,$< $(BUILD)/eco/$(DESIGN).spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
+	$(call stage,views,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/final build/check_negative/scan
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views build/check_negative/scan

@@ -202,7 +202,7 @@ set tap_nets {}
 set gate_tap_nets {}
 foreach tap [concat $taps $gate_taps] {
     [$tap findITerm A] connect $east_west
-    set net [odb::dbNet_create $block [$tap getName]]
+    set net [odb::dbNet_create $block "[$tap getName]_out"]
     $net setSigType CLOCK
     [$tap findITerm X] connect $net
     if {$tap in $taps} {

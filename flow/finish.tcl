@@ -5,8 +5,8 @@ source flow/checks.tcl
 set out $build_dir/final
 file mkdir $out
 
-# Read the routed design
-read_db $build_dir/route/$design.odb
+# Read the repaired design
+read_db $build_dir/eco/$design.odb
 set block [ord::get_db_block]
 
 # Fill every empty site with plain filler cells. Decap cells are left out

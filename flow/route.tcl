@@ -160,6 +160,28 @@ puts "route: clock_double given back to $restored nets after global route"
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_corners "route: global route"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+
+# Repair what the global routes show before any wire is drawn: slew and
+# capacitance on the long nets first, then setup and hold. Each repair is
+# routed again incrementally, and the new cells are legalized.
+if {$overflow == 0} {
+    set_dont_use $dont_use
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin 0.03
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+    estimate_parasitics -global_routing
+    report_corners "route: repaired on the global routes"
+    check_placement -verbose
+}
 
 # Stop on overflow unless this is a trial
 if {$overflow > 0} {
@@ -213,9 +235,11 @@ foreach {net_name top} {clock_trunk_north TopMetal1 clock_trunk_east_west TopMet
     puts "route: $net_name guided on $top over [expr {[llength $points] / 2}] pins"
 }
 
-# Route in detail on Metal1 to Metal5 and the trunk's top metals
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-    -output_drc $out/drc.rpt -droute_end_iter $droute_iterations -verbose 1
+# Route in detail on Metal1 to Metal5 and the trunk's top metals. The
+# global routes keep every other net below TopMetal1.
+set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_iterations -verbose 1
+set_routing_layers -signal $signal_layers -clock $signal_layers
 set violations 0
 if {[file exists $out/drc.rpt]} {
     set report [open $out/drc.rpt]
@@ -271,10 +295,12 @@ report_corners "route: extracted"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
-# Keep the result as the routed design only when every check passed
-if {$overflow > 0 || $violations > 0 || $antenna_nets > 0 || [llength $top_metal_nets] > 0} {
+# Keep the result as the routed design when the global route was clean. The
+# repair stage takes the router's violations and the antenna nets that are
+# left, and signal nets on the top metals mean a broken guide.
+if {$overflow > 0 || [llength $top_metal_nets] > 0} {
     write_db $out/${design}_unfinished.odb
-    error "routing left $overflow overflow, $violations violations, $antenna_nets antenna nets and [llength $top_metal_nets] signal nets on the top metals"
+    error "routing left $overflow overflow and [llength $top_metal_nets] signal nets on the top metals"
 }
 write_db $out/$design.odb
-puts "route: wrote $out/$design.odb"
+puts "route: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets for the repair stage"

@@ -279,6 +279,14 @@ foreach root $domain_order {
 # the band instead.
 set core [$block getCoreArea]
 set column_dbu [expr {round($scan_column_width * $dbu)}]
+set macro_cuts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_cuts [$box yMin] [$box yMax]
+    }
+}
+set macro_cuts [lsort -integer -unique $macro_cuts]
 foreach root $domain_order {
     set queue [lsort -integer -index 2 [lsearch -all -inline -exact -index 0 $units $root]]
     set carried {}
@@ -303,17 +311,26 @@ foreach root $domain_order {
         set queue [concat $carried $queue]
         set carried {}
 
-        # Order the band as a serpentine over narrow columns, west to east
+        # Order the band row by row from south to north, each row as a
+        # serpentine over narrow columns from west to east. A row ends at
+        # every SRAM edge, so that no column steps over an SRAM, which
+        # blocks the vertical layers, and each row costs one jump back west.
         set keyed {}
         foreach unit $band {
             lassign $unit - x y
+            set row 0
+            foreach cut $macro_cuts {
+                if {$y >= $cut} {
+                    incr row
+                }
+            }
             set column [expr {($x - [$core xMin]) / $column_dbu}]
             set height [expr {$column % 2 ? -$y : $y}]
-            lappend keyed [list $column $height $unit]
+            lappend keyed [list $row $column $height $unit]
         }
         set segment($root,$chain) {}
-        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-            lappend segment($root,$chain) {*}[lindex [lindex $entry 2] 3]
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+            lappend segment($root,$chain) {*}[lindex [lindex $entry 3] 3]
         }
     }
     if {[llength $queue]} {
