@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through four more stages, each a
+The back end takes the placed database through six more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -11,8 +11,10 @@ Target      Runs                  Reads                                Result
 ``scan``    ``flow/scan.tcl``     ``place/ats_chip.odb``               ``scan/ats_chip.odb``, netlist and ``chains.txt``
 ``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
 ``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
-``finish``  ``flow/finish.tcl``   ``route/ats_chip.odb``               ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``route/ats_chip.odb``               ``final/ats_chip.gds`` with seal ring and metal fill
+``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing, antenna and router repairs
+``finish``  ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
+``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty at three corners, LEF, SDC, netlist, SPEF, GDS
 =========== ===================== ==================================== ==================================================
 
 ``finish`` and ``gds`` are made by one run of ``flow/finish.tcl``. Every
@@ -51,7 +53,13 @@ south to north, and chain ``i`` takes band ``i`` of every domain, in the
 order link tree (``u_core.clk_link_root``), ``clk_core``, SPI tree
 (``u_core.spi_clk_root``). The remainders of the domains go round the
 chains in turn. Within a band the flops run from west to east over 30 um
-columns, up one column and down the next. Every chain therefore changes
+columns, up one column and down the next. A band is further cut into rows
+at the top and bottom edge of every SRAM, and the rows are taken from south
+to north, each from west to east. Without the rows, every column of the
+west half stepped over a cache bank, whose Metal1 to Metal4 blockage sent
+each such scan net round through a corridor, and global routing overflowed
+by 22 at the SRAM corners of the middle corridor (run 021). Every chain
+therefore changes
 domain exactly twice, and both changes cross ``clk_core``. This matters
 because the timer checks the SCD pins in functional mode too, and the
 functional constraints bound the paths between ``clk_core`` and each of
@@ -85,21 +93,20 @@ that moves a first stage to the end of chain 0 and one flop from chain 1
 to chain 2 (``tests/cases/scan_split_synchronizer.tcl``), and passes only
 if the stage fails.
 
-The first run on the placement of commit 030eebd, with the scan selects
-added, gave these chains in 41 s:
+The run on the placement of commit 6a35cea gave these chains (run 021):
 
 ===== ===== ======= ========= =========================================================
 Chain Flops Lockups Scan wire Last flop
 ===== ===== ======= ========= =========================================================
-0     1,527 2       49.8 mm   ``u_core.spi_req_wdata[0]``
-1     1,526 2       41.9 mm   ``u_core.u_spi.shift_reg[50]``
-2     1,526 2       42.9 mm   ``u_core.u_spi.shift_reg[57]``
-3     1,526 2       64.2 mm   ``u_core.spi_req_wdata[57]``
+0     1,527 2       46.4 mm   ``u_core.spi_req_wdata[0]``
+1     1,526 2       42.9 mm   ``u_core.u_spi.shift_reg[50]``
+2     1,526 2       50.0 mm   ``u_core.u_spi.shift_reg[57]``
+3     1,526 2       60.4 mm   ``u_core.spi_req_wdata[57]``
 ===== ===== ======= ========= =========================================================
 
 Scan wire is the distance from each driver to its scan load, 199 mm in
 all. The half-perimeter length of every signal net rose from 2,366 mm to
-2,629 mm (11%), most of it in the 1,113 buffers of the scan enable tree.
+2,635 mm (11%), most of it in the 1,113 buffers of the scan enable tree.
 ``repair_design`` added 1,459 buffers in all, and the others serve
 functional outputs whose fanout of 8 the SCD load had exceeded. The
 placed ``clk_core`` setup slack went from 0.494 ns to 0.455 ns, with
@@ -195,26 +202,51 @@ Routing
 ~~~~~~~
 
 Global routing uses Metal2 to Metal5 for signals and clocks, with the layer
-adjustments of ``flow/config.tcl``, and stops on any overflow. The stage
-then adds ``sg13g2_antennanp`` diodes where the global routes break the
-antenna rules and legalizes them. Detailed routing runs on Metal1 to
-TopMetal2, and only the trunk's guides reach above Metal5. After it, the
-stage checks the router's violations, the antenna rules on the routed
-wires, and that no net besides the trunk and the supply has a wire on
-TopMetal1 or TopMetal2. It then extracts parasitics with the kit's OpenRCX
-rules and reports both corners. The stage fails when any of these checks
-finds something.
+adjustments of ``flow/config.tcl``, and stops on any overflow. Timing is
+then repaired on the global routes, before any wire is drawn:
+``repair_design`` buffers the nets that the routes made long, and
+``repair_timing`` repairs setup and then hold with a margin of 0.03 ns, each
+followed by legalization and an incremental global route. On the first
+routable placement with scan chains this took the slow-corner setup slack
+from -9.86 ns to -0.31 ns (run 022), because a few long nets driven by
+small gates had passed placement with their estimated length.
+
+The stage then adds ``sg13g2_antennanp`` diodes where the global routes
+break the antenna rules and legalizes them. Detailed routing runs on Metal1
+to TopMetal2, and only the trunk's guides reach above Metal5. After it, the
+stage counts the router's violations and the antenna nets on the routed
+wires, checks that no net besides the trunk and the supply has a wire on
+TopMetal1 or TopMetal2, extracts parasitics with the kit's OpenRCX rules and
+reports both corners. It fails on overflow and on a signal wire on the top
+metals. Router violations and antenna nets go on to the repair stage.
 
 The number of congestion passes is ``groute_iterations`` from
 ``flow/config.tcl``. For a trial on a placement that still overflows,
 ``ALLOW_OVERFLOW=1`` lets the stage go on past global routing, and
 ``GROUTE_ITERATIONS`` and ``DROUTE_ITERATIONS`` cut the global and detailed
-passes. A stage that fails any check, a trial included, writes
+passes. A stage that fails, a trial included, writes
 ``route/ats_chip_unfinished.odb`` and never ``route/ats_chip.odb``.
 
 The global router takes the rule off a clock net when it cannot otherwise
 ease congestion (GRT-0273). The stage gives the rule back to every such net
 before detailed routing and prints how many there were.
+
+Repairs on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage (``make eco``) fixes what is left after routing, as a
+script on the routed database. It extracts the routed wires and times both
+corners. Where setup or hold is still negative, it repairs slew, setup and
+hold with every placed cell locked, so that only new and resized cells
+move. It then takes off every signal wire but the trunk's and routes them
+again from their guides. Taking the wires off only the nets of changed
+cells left wires that the detailed router could not read (DRT-1010), so the
+whole design is routed again in that case. The stage then checks the
+antenna rules, and in up to three rounds adds diodes with
+``repair_antennas`` and routes them in. Router violations that remain are
+given one more detailed route. The stage writes ``eco/ats_chip.odb`` and
+its SPEF, and prints the antenna and violation counts and the timing of
+both corners.
 
 Finishing and GDS
 ~~~~~~~~~~~~~~~~~
@@ -246,3 +278,12 @@ density, against the kit's minimums of 35% and 15%, because filler cells
 carry no Activ. The kit has no bond pad view in the pad library, so no bond
 pads are placed, and the fill in the band outside the pads must be cleared
 where bond pads are added.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the views that an integrator takes: a timing model of
+the chip at each corner (``ats_chip_slow.lib``, ``_typ`` and ``_fast``, each
+in an OpenROAD session of its own so that the corners do not mix), the
+abstract LEF, the SDC as read, and copies of the final netlist, the SPEF of
+the repair stage and the GDS.
