@@ -33,7 +33,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha256
 route: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call digest,$< flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/route.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
@@ -42,7 +42,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,$(OPENROAD) flow/eco.tcl)

@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/checks.tcl
+source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
 
@@ -160,11 +161,12 @@ if {!$timing_ok} {
 
     # Taking the wires off the touched nets alone left wires that the
     # detailed router could not read (DRT-1010, non-orthogonal segments at
-    # SRAM pins), so every signal wire but the clk_core trunk's is taken off
-    # and drawn again from its guides
+    # SRAM pins), so every signal wire is taken off and drawn again from its
+    # guides. The trunk gets its top-metal guides again, since the global
+    # router replaces them.
     set cleared 0
     foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getName] in {clock_trunk_north clock_trunk_east_west}} {
+        if {[$net isSpecial]} {
             continue
         }
         set wire [$net getWire]
@@ -176,6 +178,7 @@ if {!$timing_ok} {
     puts "eco: $cleared nets to route again after timing repair"
     global_connect
     global_route -end_incremental
+    guide_clock_trunk
     set drc_report $out/drc_timing.rpt
     route_in_detail $drc_report
 }

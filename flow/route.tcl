@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/checks.tcl
+source flow/trunk.tcl
 set out $build_dir/route
 file mkdir $out
 
@@ -200,40 +201,8 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Guide the clk_core trunk onto the top metals: the north run on TopMetal1
-# from the root buffer to the middle buffer, and the east and west run on
-# TopMetal2 from the middle buffer to every tap, with a via stack over each
-# buffer pin
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc add_guide {net layer_name x0 y0 x1 y1} {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set rect [odb::new_Rect [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
-    odb::dbGuide_create $net $layer $layer $rect 0
-}
-
-set stack_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set reach [expr {round(4.0 * $dbu)}]
-foreach {net_name top} {clock_trunk_north TopMetal1 clock_trunk_east_west TopMetal2} {
-    set net [$block findNet $net_name]
-    $net clearGuides
-    set points {}
-    foreach iterm [$net getITerms] {
-        lassign [pin_center $iterm] x y
-        lappend points $x $y
-        foreach layer [lrange $stack_layers 0 [lsearch $stack_layers $top]] {
-            add_guide $net $layer [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]
-        }
-    }
-    set xs [lmap {x y} $points {set x}]
-    set ys [lmap {x y} $points {set y}]
-    add_guide $net $top [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
-        [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
-    puts "route: $net_name guided on $top over [expr {[llength $points] / 2}] pins"
-}
+# Guide the clk_core trunk onto the top metals
+guide_clock_trunk
 
 # Route in detail on Metal1 to Metal5 and the trunk's top metals. The
 # global routes keep every other net below TopMetal1.
