@@ -38,14 +38,15 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# Timing, antenna and router repairs on the routed database
+# Timing, antenna and router repairs on the routed database, the antenna
+# repairs in a session of their own
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/antenna.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/antenna.tcl)
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

@@ -5,6 +5,7 @@ source flow/checks.tcl
 source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
+file delete -force $out/drc_timing.rpt
 
 # Load both corners, setup at the slow one and hold at both
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -183,42 +184,8 @@ if {!$timing_ok} {
     route_in_detail $drc_report
 }
 
-# Protect the gates that the routed wires leave over the antenna ratio, and
-# route the diodes in, a few rounds at most
-set round 0
-set antennas [antenna_nets $out/antenna_0.rpt]
-puts "eco: $antennas nets break the antenna rules after routing"
-while {$antennas > 0 && $round < 3} {
-    incr round
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_placement
-    global_connect
-    set drc_report $out/drc_antenna_$round.rpt
-    route_in_detail $drc_report
-    set antennas [antenna_nets $out/antenna_$round.rpt]
-    puts "eco: $antennas nets break the antenna rules after round $round"
-}
-
-# Route again where the router's own checker still finds violations
-set violations [count_violations $drc_report]
-if {$violations > 0} {
-    set drc_report $out/drc_final.rpt
-    route_in_detail $drc_report
-    set violations [count_violations $drc_report]
-}
-puts "eco: $violations router violations"
-check_placement -verbose
-global_connect
-check_supplies
-
-# Time the repaired wires
-extract_parasitics -ext_model_file $rules
-write_spef $out/$design.spef
-read_spef -corner slow $out/$design.spef
-read_spef -corner fast $out/$design.spef
-report_corners "eco: repaired"
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
-
-write_db $out/$design.odb
-puts "eco: wrote $out/$design.odb with $antennas antenna nets and $violations router violations"
+# Keep the timing repair for the antenna session. Antenna repair runs in a
+# session of its own, because repair_antennas stopped the process (signal 6
+# in GlobalRouter::removeWireUsage) after the incremental routes above.
+write_db $out/${design}_timing.odb
+puts "eco: wrote $out/${design}_timing.odb"

@@ -37,3 +37,28 @@ proc guide_clock_trunk {} {
         puts "trunk: $net_name guided on $top over [expr {[llength $points] / 2}] pins"
     }
 }
+
+# Take the wires off every signal net on an SRAM or pad pin. Those pins lie
+# off the routing grid, and the detailed router cannot read back its own
+# wires into them (DRT-1010, non-orthogonal segments at the pin edge), so a
+# second detailed route draws these nets again from their guides.
+proc clear_offgrid_pin_wires {} {
+    set cleared 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts "reroute: wires taken off $cleared nets on SRAM and pad pins"
+}
