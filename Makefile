@@ -160,3 +160,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/groute $(BUILD)/picture build/check_negative
 include flow/backend.mk
 include scripts/sims.mk
+include scripts/clocks.mk
+include scripts/metal.mk

@@ -388,3 +388,153 @@ and prints each item as it goes. It fails on a miss in any of these:
 cache bank 0 turned to R0 and one cell moved into the keep-out
 (``tests/cases/floorplan_misplaced.tcl``), and passes only if the check
 fails it.
+
+Clock tree check
+----------------
+
+``make check-clocks`` measures the clock trees of the final layout in each
+mode (``func``, ``shift`` and ``bist``) at each corner (slow, typical and
+fast). ``scripts/check_clocks.tcl`` starts one OpenROAD session for each
+mode and corner, because with several corners loaded a generated clock's
+latency mixes them. A session reads the corner's Liberty, the database, the
+mode's SDC with ``::clock_tree_built`` set, and then the parasitics.
+
+=============== ====================================== ================================================
+Variable        Default                                Use
+=============== ====================================== ================================================
+``ODB``         ``build/ats_chip/final/ats_chip.odb``  the database that is measured
+``PARASITICS``  ``spef``                               ``spef``, ``extract`` or ``placement``
+``SPEF_DIR``    ``build/signoff/ats_chip/parasitics``  sign-off's SPEF of each corner, for ``spef``
+=============== ====================================== ================================================
+
+With ``spef`` the check reads the SPEF that ``signoff run`` extracted for
+each corner, so you run it after sign-off. With ``extract`` it extracts the
+layout once with the kit's rules, as the routing stage does, and uses the
+same nominal RC at every corner. ``placement`` estimates the wires from the
+placement and serves only for a database that is not yet routed.
+
+The sinks are the clock pins of the flip-flops and the clock inputs of the
+SRAMs. Each sink belongs to the tree of the clock pad that drives its root,
+so in ``shift`` mode, where ``clk_core`` drives all three trees through the
+test clock muxes, every sink still counts in its own tree. ``pat_clk``
+reaches no register, and its sink is the core-side input of its pad. The
+scan lockup latches pass data on the low phase of the clock, so their
+arrivals are printed but kept out of the skew.
+
+For each clock and tree the check reads the late arrival of the rising
+clock edge at every sink, with the SDC's 5% derate. The insertion delay is
+given as the least, mean and greatest arrival, and the skew is the greatest
+less the least. ``report_clock_skew`` is not used for this, because it
+takes the capture arrival early and adds the clock uncertainty. On the
+routed database of this revision it gave 1.84 ns for ``clk_core``, where
+the late arrivals spread by 1.51 ns.
+
+The slew is read at every connected pin that a clock reaches: pads, test
+clock muxes, buffers, clock gates, antenna diodes and sinks, and the
+pattern output muxes, where ``clk_link`` is the data. Each pin is held to
+the limit that the timer applies there, which is the kit Liberty's
+``max_transition`` unless an SDC sets a tighter one with
+``set_max_transition -clock_path``. None of the SDCs sets one at present.
+The Liberty limit is 2.507 ns on the standard cells and, at the SRAMs'
+clock inputs, 0.595 ns (slow), 0.476 ns (typical) and 0.38 ns (fast). The
+pads' board-side pins are not judged, since the board's 10 pF sets their
+slew and the port budgets cover them.
+
+The targets are in ``scripts/clock_targets.tcl``.
+
+=================== =========== ==============================================
+Figure              Target      Applies to
+=================== =========== ==============================================
+Skew                0.35 ns     the ``clk_core`` tree, every mode and corner
+Skew                0.60 ns     the ``clk_link`` and ``spi_sclk`` trees
+Insertion delay     3.0 ns      every tree at the slow corner
+Slew                pin's limit every clock pin, every mode and corner
+=================== =========== ==============================================
+
+The check prints the earliest and latest sink of each tree and every miss,
+and writes ``clocks.tsv`` under ``build/clocks/clocks/``, with one row for
+each mode, corner, clock and tree. It fails on a miss. It also fails when a
+session cannot run, a report line does not parse, a clock pin has no slew
+limit, or a tree with a target is measured in no mode.
+
+``make check-clocks-negative`` runs the ``func`` mode at the typical corner
+with ``tests/cases/clock_targets_tight.tcl``, which sets the ``clk_core``
+skew target to 1 ps, and passes only if the check fails on that skew.
+
+Re-targeting check
+------------------
+
+``make check-retarget`` runs the testbench's ``workload`` and ``retarget``
+runs on the final netlist (``NETLIST``, by default
+``build/ats_chip/final/ats_chip.v``) and holds the port-to-port latency
+that they print to the bound of 201.7 ns in the specification
+(Re-targeting path, Port-to-port bound). ``scripts/check_retarget.tcl``
+takes the bench's files and plusargs from ``design.json`` and builds it
+with Verilator, as sign-off builds the bench, on the netlist with the kit's
+Verilog models of the cells, pads and SRAMs (the SRAMs in their
+``FUNCTIONAL`` form) and no delays.
+
+The kit's cell models do not run unchanged in Verilator, so the script
+writes a copy of them under ``build/clocks/retarget/`` with three changes:
+
+- The ``specify`` blocks are removed.
+- Each ``delayed_*`` input, which only a timing check would drive, is tied
+  to its input.
+- Each flip-flop and latch output passes a nonblocking copy, so that it
+  changes only after every register clocked in the same instant has
+  sampled. Without it the order of zero-delay events behind a buffered
+  clock tree decides which register sees new data.
+
+The pads' models declare their pad pin ``inout``, so Verilator's
+``ASSIGNIN`` error is lowered to a warning. Every pick that the bench times
+at the ports counts, and the ``retarget`` run must also print its worst
+port-to-port latency. The check fails when a figure is above the bound or
+missing, when a run does not end with ``BENCH PASS``, and when a run times
+out. It writes ``retarget.tsv`` under ``build/clocks/retarget/``. The build
+takes 5 to 8 minutes and the two runs about 3 minutes together.
+
+``make check-retarget-negative`` builds a netlist from ``NETLIST`` with
+three more link-domain registers behind each fail and measurement pad
+(``tests/cases/retarget_extra_stage.tcl``), and passes only if the check
+fails it on the bound. One register would not do, because the 160 ns that
+the bench measures leaves two link cycles of margin under the bound.
+
+Results
+~~~~~~~
+
+The figures below come from the routed database of this revision
+(``build/ats_chip/route``, before filler cells), with the check's own
+extraction (``PARASITICS=extract``), and from its netlist, written by
+``write_verilog``. The final database and sign-off's SPEF were not yet
+built, so ``make check-clocks`` and ``make check-retarget`` have not run on
+them.
+
+======================= ======== ============== ========= ================ ===========
+Tree                    Mode     Insertion, max Skew      Worst slew       Result
+======================= ======== ============== ========= ================ ===========
+``clk_core``            all      2.801 ns       1.510 ns  1.753 ns         skew over
+``clk_link``            ``func`` 3.948 ns       1.359 ns  1.552 ns         both over
+``clk_link``            shift    4.450 ns       1.359 ns  1.552 ns         both over
+``spi_sclk``            ``func`` 1.693 ns       0.114 ns  0.788 ns         pass
+``spi_sclk``            shift    2.343 ns       0.114 ns  0.356 ns         pass
+``pat_clk`` (pad input) ``func`` 2.679 ns       none      none             pass
+======================= ======== ============== ========= ================ ===========
+
+All figures are at the slow corner. The ``clk_core`` skew is also over its
+target at the typical (1.306 ns) and fast (1.191 ns) corners, and the
+``clk_link`` skew at the typical (0.929 ns) and fast (0.653 ns) corners. No
+pin is over its slew limit. The worst ``clk_core`` slew is at the input of
+a leaf buffer (``clkbuf_leaf_42_clock_tap_0_out``), and the worst slew at a
+sink is 0.714 ns. The earliest ``clk_core`` sink is the clock input of
+``u_cache_bank1`` (1.291 ns), and the registers alone spread from 1.374 to
+2.801 ns. In ``shift`` mode the ``clk_link`` tree hangs behind the
+``clk_core`` trunk, which adds 0.50 ns to its insertion delay.
+
+======================= ============================ ========== =============
+Netlist                 Figure                       Bound      Result
+======================= ============================ ========== =============
+routed, ``workload``    port-to-port, 2 picks        201.7 ns   160.0 ns
+routed, ``retarget``    port-to-port, 40 picks       201.7 ns   160.0 ns
+routed, both runs       ``retarget_cycles``          11         10
+three added registers   port-to-port, ``retarget``   201.7 ns   220.0 ns, fails
+======================= ============================ ========== =============
