@@ -538,3 +538,173 @@ routed, ``retarget``    port-to-port, 40 picks       201.7 ns   160.0 ns
 routed, both runs       ``retarget_cycles``          11         10
 three added registers   port-to-port, ``retarget``   201.7 ns   220.0 ns, fails
 ======================= ============================ ========== =============
+
+Metal checks
+------------
+
+Four layout targets of the specification are not measured by sign-off, so
+the project measures them itself on the final layout: electromigration of
+the supply grid, TM2.bR spacing, the width of the clock trunks and the
+layers of signal wires. The rules are in ``scripts/metal.mk``, and every
+check prints each item as it goes and fails on a miss or on anything that it
+cannot read.
+
+======================== ========================================= =====================================================
+Target                   Runs                                      Reads
+======================== ========================================= =====================================================
+``check-em``             ``scripts/check_em.py`` (OpenROAD Python) ``METAL_ODB`` and signoff's ``ir/VDD.current.csv``,
+                                                                   ``ir/VSS.current.csv`` in ``METAL_IR``
+``check-tm2``            ``scripts/check_tm2.py`` (KLayout)        ``METAL_GDS``
+``check-route-layers``   ``scripts/check_routing_layers.tcl``      ``METAL_ODB`` and the slow corner's Liberty views
+``check-metal``          the three above
+======================== ========================================= =====================================================
+
+``METAL_ODB`` and ``METAL_GDS`` default to ``build/ats_chip/final/``, and
+``METAL_IR`` to ``build/signoff/ats_chip/ir``, which a full sign-off run
+writes. You can point them at another run, for example
+``make check-em METAL_IR=build/metal/signoff_ir/ir``. Run the checks after
+``make gds`` and after sign-off's power and IR checks, since no rule here
+rebuilds their inputs.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Sign-off's IR check solves each supply net as a resistor network at the
+workload's power and writes the current of every wire segment and via of
+that network, in amperes. The check scales every current by 1.25 and holds
+it to 42% of the DC current density of its layer in the technology LEF.
+The LEF gives mA per um of width for a metal and mA per cut for a via. The
+files give no widths or cut counts, so the check takes them from the
+database:
+
+- A segment is measured across the widest shape of the net that holds both
+  of its ends. The shapes are the net's special wires, the metal of its
+  vias, the supply pins of cells, pads and SRAMs, and the supply ports.
+  Where no one shape holds both ends, the narrower end counts.
+- The solver merges the nodes of a layer that lie within half its node
+  pitch (ten routing pitches, at most 10 um) and adds up the cuts of the
+  vias that it merges. The current of a via is therefore shared equally by
+  every cut of that via layer that lies within that distance of its lower
+  node, and each cut is judged on the sum of its shares.
+
+A row whose layers are unknown, whose via joins layers that are not
+neighbours, or which lies outside every shape or beside no cut, fails the
+check. The report gives the five worst items of each layer with their net,
+place, current and width.
+
+Metal that only a standard cell's own pin holds (a supply finger inside the
+cell) carries that cell's current alone, and its layout is the kit's. Those
+items are printed apart under "inside standard cells" and are not held to
+the limit. The pins of the SRAMs and pads are held to it, because the
+grid's current can pass through them.
+
+Note that the currents are those of sign-off's power corner (typical, by
+default), not of the slow corner, and that the share of a merged via among
+its cuts is an average, so a cut at the edge of a large array may carry
+more than its share.
+
+TM2.bR
+~~~~~~
+
+TopMetal2 lines wider than 5 um must keep 5 um from TopMetal2 lines that
+run beside them for more than 50 um. The check reads the final GDS, merges
+drawn TopMetal2 (134/0) with its fill (134/22) and takes away any slits
+(134/24), so that rings, straps, pad straps, the trunk, pads and fill are
+all measured. The parts wider than 5 um are found by shrinking the metal by
+2.5 um and growing it back. Each wide part is then measured against the
+narrow metal and against the other wide parts, edge to facing edge, and a
+pair closer than 5 um over a parallel run of more than 50 um is a marker.
+Pin shapes (134/2) are not counted, because every pin of the stream lies on
+drawn metal. The markers are printed with the cells that own the metal
+beside them and written to ``build/metal/tm2_markers.lyrdb``, which you can
+open in KLayout's marker browser over the GDS.
+
+Clock trunk width and signal layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check finds the clock nets by query, starting from the ports
+``clk_core``, ``clk_link`` and ``spi_sclk`` (``CLOCK_PORTS``). The pad net is
+the net that the port's pad drives, and each tree level is the set of nets
+driven from the level above through a unate combinational arc of a cell's
+Liberty view, which passes a buffer, an inverter, a mux input or a clock
+gate and ends at a register or at a mux select. The pad net and the first
+two levels must have every wire segment and special wire at least twice the
+minimum width of its layer, unless it lies wholly inside a wide segment of
+the same net. Vias and the router's patches are counted but not judged.
+For ``clk_core`` the two levels are the trunk nets ``clock_trunk_north`` and
+``clock_trunk_east_west``.
+
+Every net that is not a supply must have its wires, vias, patches and port
+pins on Metal1 to Metal5. Only the two ``clk_core`` trunk levels may also
+use TopMetal1 and TopMetal2. The check fails when the database holds no
+routed signal net, and it lists the nets with two or more pins but no wire
+(the ports that sit on their pads' pins), whose connection is judged by
+sign-off's routing check.
+
+Failing cases
+~~~~~~~~~~~~~
+
+Each check has a target that passes only if the check fails a bad input,
+which is generated from the current one:
+
+=============================== ==================================== ==================================================
+Target                          Case                                 The check must report
+=============================== ==================================== ==================================================
+``check-em-negative``           ``tests/cases/em_overload.py``       a TopMetal1 segment of VDD at 1 A, and a Metal3
+                                                                     segment where the die has no metal
+``check-tm2-negative``          ``tests/cases/tm2_spacing.py``       exactly three markers among seven pairs of lines
+``check-route-layers-negative`` ``tests/cases/route_layers_bad.tcl`` a minimum-width segment on the ``clk_core`` pad
+                                                                     net, and a TopMetal2 segment on a signal net,
+                                                                     each by the net's name
+=============================== ==================================== ==================================================
+
+The spacing cases are a small GDS of their own. They cover a wide line 3 um
+from a narrow one over 100 um and over 40 um, fill 3 um away, 5 um away,
+two 4.8 um and two 5.0 um lines 3 um apart, and two 6 um lines 3 um apart.
+
+Results
+~~~~~~~
+
+The checks were run on the first final layout that ``make gds`` wrote from
+the working tree after commit 853252a, repair stage included, and on
+sign-off's power and IR checks of that layout (``signoff run --only power,ir``, typical corner, 50.7
+mW at the workload). The three failing-case targets passed on the same
+inputs.
+
+==================== ====== ==========================================================================
+Check                Result Worst item
+==================== ====== ==========================================================================
+Electromigration     pass   Metal1 rail of VSS at (892.26, 1341.90) um, 37.2% of the LEF figure
+TM2.bR               pass   no marker among 32 wide TopMetal2 lines and 26,617 fill shapes
+Trunk width          fail   7 of 10 nets with 1 to 8 minimum-width Metal2 segments at pins, 0.01 to
+                            3.6 um long
+Signal layers        pass   45,762 routed nets, none above Metal5 outside the ``clk_core`` trunk
+==================== ====== ==========================================================================
+
+The worst rail runs along the row of the ``clk_core`` taps, which sit at
+about y = 1339 um. Every other layer of the grid stays under 10%.
+
+=========== ============== ========================================
+Layer       Worst use      Item
+=========== ============== ========================================
+Metal1      37.2%          rail, 0.164 mA over 0.44 um
+Via1 to 4   6.0%           rail to strap stack, 0.024 mA a cut
+Metal4      6.2%           SRAM supply pin, 0.349 mA over 2.81 um
+Metal5      4.7%           SRAM strap, 0.379 mA over 4 um
+TopVia1     4.2%           0.059 mA a cut
+TopMetal1   3.1%           ring, 9.2 mA over 20 um
+TopVia2     2.7%           0.266 mA a cut
+TopMetal2   4.2%           strap at the west ring, 3.2 mA over 4.8 um
+=========== ============== ========================================
+
+The narrow clock segments are the detailed router's pin access, which it
+draws at the default width whatever the net's rule: on the pads' ``p2c``
+pins for ``core_clk_link`` and ``core_spi_sclk``, and on buffer and mux pins
+of the tree roots and ``clock_trunk_east_west``. The ``clk_core`` pad net,
+``clock_trunk_north`` and ``u_core.clk_link_root`` have none.
+
+Not yet judged: the EM figures rest on sign-off's power of 50.7 mW, in which
+the eight SRAMs together draw 0.08 mW, far below the plan's estimate of
+10 mA a macro. Sign-off feeds VSS from its two pins on TopMetal2 only,
+because the other three VSS pads leave on TopMetal1, so the VSS currents
+are those of two pads.

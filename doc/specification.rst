@@ -520,3 +520,19 @@ Instance             Macro                                Content
 Every SRAM sits behind ``ats_sram`` with a clock gate on its clock, and every
 ``A_DOUT`` goes straight into a flop. ``A_BM``, ``A_BIST_BM`` and ``A_DLY``
 are tied high.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit d8df0d1, whose last change kept the scan
+output selects of ``ats_pat_tx`` as kit cells. From then on an RTL change
+needs a reason from a report, a review or a failing test, and each such
+change is recorded in the runs.
+
+At freeze the synthesized netlist holds 34,400 standard cells, 665,284 um2
+with the scan flops swapped in, and the eight SRAMs take 973,132 um2. At
+53% utilization (standard cells and SRAMs over the core less the 250 um
+keep-out) the core must be 1,775.9 um square, which gives a 2,535.9 um die
+with the core margin and pad ring. The 87-pad ring needs 2,460 um. The die
+is therefore 2,540 um square, the larger figure on the 10 um die grid, and
+its core of 1,779.84 by 1,776.60 um is at 52.9% utilization.

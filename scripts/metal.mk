@@ -58,8 +58,8 @@ check-route-layers-negative:
 	@set -o pipefail; if CHECK_ODB=$(METAL_OUT)/route_layers_bad.odb $(OPENROAD_METAL) scripts/check_routing_layers.tcl \
 			| tee $(METAL_OUT)/route_layers_bad.log; then \
 		echo "make: the routing layer check passed a narrow clock wire and a high signal wire"; exit 1; \
-	elif grep -q "MISS .*under twice minimum width" $(METAL_OUT)/route_layers_bad.log \
-			&& grep -q "MISS .*above their layers" $(METAL_OUT)/route_layers_bad.log; then \
+	elif grep -qF "MISS  $$(awk '$$1 == "narrow" {print $$2}' $(METAL_OUT)/route_layers_bad.nets):" $(METAL_OUT)/route_layers_bad.log \
+			&& grep -qF "  $$(awk '$$1 == "high" {print $$2}' $(METAL_OUT)/route_layers_bad.nets): segment on TopMetal2" $(METAL_OUT)/route_layers_bad.log; then \
 		echo "make: the routing layer check failed the narrow clock wire and the high signal wire, as it should"; \
 	else \
 		echo "make: the routing layer check failed, but not on both bad wires"; exit 1; \

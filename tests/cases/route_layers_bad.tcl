@@ -42,6 +42,7 @@ foreach iterm [$pad_net getITerms] {
     if {![[$iterm getInst] isPad]} {
         lassign [$iterm getAvgXY] found x y
         add_segment $pad_net Metal2 $x $y 2000
+        set narrow_net [$pad_net getName]
         puts "negative: [$pad_net getName] has a minimum-width Metal2 segment at [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
         break
     }
@@ -52,11 +53,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
         add_segment $net TopMetal2 $x $y 10000
+        set high_net [$net getName]
         puts "negative: [$net getName] has a TopMetal2 segment"
         break
     }
 }
 
+# Write the database and the names of the two nets beside it
 file mkdir [file dirname $out_file]
 write_db $out_file
+set names [open [file rootname $out_file].nets w]
+puts $names "narrow $narrow_net"
+puts $names "high $high_net"
+close $names
 puts "negative: wrote $out_file"
