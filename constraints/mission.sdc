@@ -25,10 +25,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
 
 # Fail, parametric and fill inputs
-set link_clock [at_mean_arrival clk_link]
+# The chip's port budgets count from the edge at the clock pad, where the
+# tester sees the clock, and not from the mean arrival at the registers
+set link_clock [list -clock clk_link]
 set link_inputs [get_ports {fail_valid fail_site[*] meas_valid meas_first meas_data[*] fill_valid fill_data[*]}]
 set_input_delay {*}$link_clock -max 10.0 $link_inputs
 set_input_delay {*}$link_clock -min 2.0 $link_inputs
@@ -56,7 +57,7 @@ set_false_path -rise_from [get_clocks clk_link] -fall_to [get_clocks pat_clk]
 set_false_path -fall_from [get_clocks clk_link] -rise_to [get_clocks pat_clk]
 
 # SPI, mode 0 on the rising edge
-set spi_clock [at_mean_arrival spi_sclk]
+set spi_clock [list -clock spi_sclk]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_clock -max 20.0 $spi_inputs
 set_input_delay {*}$spi_clock -min 0.0 $spi_inputs

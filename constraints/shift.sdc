@@ -14,10 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
 
 # Tester pins on the shift clock: 10 ns in, 2 ns hold, 12 ns clock-to-out
-set shift_clock [at_mean_arrival clk_core]
+set shift_clock [list -clock clk_core]
 set shift_inputs {}
 foreach port [all_inputs] {
     if {[get_name $port] ni {clk_core rst_core_n rst_link_n rst_spi_n hnd_start}} {

@@ -129,6 +129,11 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# Write the database before extraction, which drops the router's patches
+# (its Metal2 to Metal4 minimum-area fixes)
+write_db $out/$design.odb
+puts "antenna: wrote $out/$design.odb with $antennas antenna nets and $violations router violations"
+
 # Time the repaired wires
 extract_parasitics -ext_model_file $rules
 write_spef $out/$design.spef
@@ -137,6 +142,3 @@ read_spef -corner fast $out/$design.spef
 report_corners "antenna: repaired"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
-
-write_db $out/$design.odb
-puts "antenna: wrote $out/$design.odb with $antennas antenna nets and $violations router violations"

@@ -95,13 +95,22 @@ proc antenna_nets {report} {
     return $count
 }
 
-# Time the routed wires at both corners
+# Time the routed wires at both corners. A later round can take sign-off's
+# own parasitics of each corner (ECO_SPEF_DIR), whose maximum and minimum RC
+# the flow's nominal extraction does not show.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $out/routed.spef
-read_spef -corner slow $out/routed.spef
-read_spef -corner fast $out/routed.spef
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/routed.spef
+    read_spef -corner slow $out/routed.spef
+    read_spef -corner fast $out/routed.spef
+}
 report_corners "eco: routed"
+set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_violations slew and capacitance violations"
 
 # Record every instance's place, master and the net on each pin, so that
 # the nets of moved, resized, new and reconnected cells can be found
@@ -124,7 +133,8 @@ set drc_report $build_dir/route/drc.rpt
 
 # Repair slew, setup and hold on the extracted wires. Cells already placed
 # are locked, so that the legalizer moves only new and resized cells.
-set timing_ok [expr {[worst_slack slow max] >= 0 && [worst_slack slow min] >= 0 && [worst_slack fast min] >= 0}]
+set timing_ok [expr {[worst_slack slow max] >= 0 && [worst_slack slow min] >= 0 && [worst_slack fast min] >= 0
+    && $electrical_violations == 0}]
 if {!$timing_ok} {
     global_route -start_incremental
     repair_design
@@ -187,5 +197,11 @@ if {!$timing_ok} {
 # Keep the timing repair for the antenna session. Antenna repair runs in a
 # session of its own, because repair_antennas stopped the process (signal 6
 # in GlobalRouter::removeWireUsage) after the incremental routes above.
-write_db $out/${design}_timing.odb
+if {$timing_ok} {
+    # Nothing was repaired, and the session's extraction has dropped the
+    # router's patches, so the routed database goes on as it is
+    file copy -force $build_dir/route/$design.odb $out/${design}_timing.odb
+} else {
+    write_db $out/${design}_timing.odb
+}
 puts "eco: wrote $out/${design}_timing.odb"

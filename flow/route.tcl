@@ -253,7 +253,18 @@ while {[gets $def line] >= 0} {
 close $def
 puts "route: [llength $top_metal_nets] signal nets on TopMetal1 or TopMetal2 besides the trunk"
 
-# Extract and report both corners
+# Keep the result as the routed design when the global route was clean. The
+# repair stage takes the router's violations and the antenna nets that are
+# left, and signal nets on the top metals mean a broken guide.
+if {$overflow > 0 || [llength $top_metal_nets] > 0} {
+    write_db $out/${design}_unfinished.odb
+    error "routing left $overflow overflow and [llength $top_metal_nets] signal nets on the top metals"
+}
+write_db $out/$design.odb
+puts "route: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets for the repair stage"
+
+# Extract and report both corners, after the database is written, because
+# extraction drops the router's patches
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $out/$design.spef
@@ -264,12 +275,3 @@ report_corners "route: extracted"
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
-# Keep the result as the routed design when the global route was clean. The
-# repair stage takes the router's violations and the antenna nets that are
-# left, and signal nets on the top metals mean a broken guide.
-if {$overflow > 0 || [llength $top_metal_nets] > 0} {
-    write_db $out/${design}_unfinished.odb
-    error "routing left $overflow overflow and [llength $top_metal_nets] signal nets on the top metals"
-}
-write_db $out/$design.odb
-puts "route: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets for the repair stage"

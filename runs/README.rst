@@ -5,29 +5,31 @@ Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 
-=========================== ========= ======== ======== ========= ======== === ============= ======================
-Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area          Commit
-=========================== ========= ======== ======== ========= ======== === ============= ======================
-001_rule_slots              synthesis n/a      n/a      n/a       n/a      n/a 31,286 logic  fa9dc4f
-002_first_placement         place     -4.12    -441.98  n/a       n/a      n/a 33,375 logic  90ee28c
-003_mutants_baseline        mutants   n/a      n/a      n/a       n/a      n/a n/a           e5f1302
-004_mutants_first_score     mutants   n/a      n/a      n/a       n/a      n/a n/a           f9dcb6e
-005_mutants_better_tests    mutants   n/a      n/a      n/a       n/a      n/a n/a           cc6d7c7
-006_gatesim_synth           gatesim   n/a      n/a      n/a       n/a      n/a n/a           47c3962
-010_congestion_baseline     groute    -1.17    -109.55  n/a       16,261   n/a 1,664,487 um2 8de1c3c
-011_staggered_floorplan     groute    -0.45    -15.70   n/a       419      n/a 1,663,625 um2 8de1c3c
-012_regions_timing_driven   place     failed   n/a      n/a       n/a      n/a n/a           8de1c3c
-013_core_timing_rtl         place     -1.09    -71.40   n/a       n/a      n/a 1,668,504 um2 2ef3335
-014_placed_timing_closed    place     -0.066   -0.32    n/a       n/a      n/a 1,682,158 um2 47c3962
-015_back_gap_blockage       groute    +0.223   0.00     n/a       1,641    n/a 1,682,504 um2 412135b + working tree
-016_west_corridor           groute    -0.674   -1.05    n/a       6,944    n/a 1,688,575 um2 412135b + working tree
-017_fill_zone_one_channel   groute    -0.144   -0.52    n/a       190      n/a 1,682,127 um2 412135b + working tree
-018_channel_mouths          groute    -0.229   -0.23    n/a       126      n/a 1,681,953 um2 412135b + working tree
-019_result_channel_330      groute    +0.291   0.00     n/a       80       n/a 1,682,350 um2 8acefeb
-020_margin_and_desc_floor   groute    +0.305   0.00     n/a       0        n/a 1,682,542 um2 8acefeb + working tree
-021_scan_rows               groute    -9.858   -607.9   -1.613    0        n/a n/a           6a35cea
-022_repair_on_global_routes groute    -0.310   -0.7     -0.042    0        n/a n/a           6a35cea
-100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a n/a           67a49ec
-101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a n/a           67a49ec
-102_finish_density          finish    n/a      n/a      n/a       n/a      n/a n/a           67a49ec
-=========================== ========= ======== ======== ========= ======== === ============= ======================
+=========================== ========= ======== ======== ========= ======== ====== ============= ======================
+Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC    Area          Commit
+=========================== ========= ======== ======== ========= ======== ====== ============= ======================
+001_rule_slots              synthesis n/a      n/a      n/a       n/a      n/a    31,286 logic  fa9dc4f
+002_first_placement         place     -4.12    -441.98  n/a       n/a      n/a    33,375 logic  90ee28c
+003_mutants_baseline        mutants   n/a      n/a      n/a       n/a      n/a    n/a           e5f1302
+004_mutants_first_score     mutants   n/a      n/a      n/a       n/a      n/a    n/a           f9dcb6e
+005_mutants_better_tests    mutants   n/a      n/a      n/a       n/a      n/a    n/a           cc6d7c7
+006_gatesim_synth           gatesim   n/a      n/a      n/a       n/a      n/a    n/a           47c3962
+010_congestion_baseline     groute    -1.17    -109.55  n/a       16,261   n/a    1,664,487 um2 8de1c3c
+011_staggered_floorplan     groute    -0.45    -15.70   n/a       419      n/a    1,663,625 um2 8de1c3c
+012_regions_timing_driven   place     failed   n/a      n/a       n/a      n/a    n/a           8de1c3c
+013_core_timing_rtl         place     -1.09    -71.40   n/a       n/a      n/a    1,668,504 um2 2ef3335
+014_placed_timing_closed    place     -0.066   -0.32    n/a       n/a      n/a    1,682,158 um2 47c3962
+015_back_gap_blockage       groute    +0.223   0.00     n/a       1,641    n/a    1,682,504 um2 412135b + working tree
+016_west_corridor           groute    -0.674   -1.05    n/a       6,944    n/a    1,688,575 um2 412135b + working tree
+017_fill_zone_one_channel   groute    -0.144   -0.52    n/a       190      n/a    1,682,127 um2 412135b + working tree
+018_channel_mouths          groute    -0.229   -0.23    n/a       126      n/a    1,681,953 um2 412135b + working tree
+019_result_channel_330      groute    +0.291   0.00     n/a       80       n/a    1,682,350 um2 8acefeb
+020_margin_and_desc_floor   groute    +0.305   0.00     n/a       0        n/a    1,682,542 um2 8acefeb + working tree
+021_scan_rows               groute    -9.858   -607.9   -1.613    0        n/a    n/a           6a35cea
+022_repair_on_global_routes groute    -0.310   -0.7     -0.042    0        n/a    n/a           6a35cea
+023_first_routed_gds        eco       -0.334   -8.5     +0.015    0        0      831,808 um2   6a35cea + repair stage
+024_first_full_signoff      signoff   -2.963   n/a      -1.450    0        48,959 831,808 um2   6a35cea + repair stage
+100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
+101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
+102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
+=========================== ========= ======== ======== ========= ======== ====== ============= ======================

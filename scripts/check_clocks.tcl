@@ -157,14 +157,14 @@ if {[catch {
             if {![file exists $spef_file]} {
                 error "no parasitics at $spef_file"
             }
-            set channel [open $spef_file]
+            set spef_channel [open $spef_file]
             set divider /
-            while {[gets $channel line] >= 0} {
+            while {[gets $spef_channel line] >= 0} {
                 if {[regexp {^\*DIVIDER\s+(\S)} $line - divider] || [string match "\*D_NET*" $line]} {
                     break
                 }
             }
-            close $channel
+            close $spef_channel
 
             # Read the SPEF with its own divider, which sign-off changes
             # where a flat name holds a slash
