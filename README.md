@@ -6,26 +6,31 @@ streams pattern bursts from a 16 KB cache to the pin electronics at one
 32-bit vector per 50 MHz link cycle, counts the fail results and parametric
 measurements of four device sites, and between bursts a rule engine of
 `RULE_SLOTS` = 14 slots picks the burst that runs next within 11 core cycles
-of 118 MHz. The chip holds about 31,000 standard cells and eight SRAMs inside
+of 118 MHz. The chip holds about 34,000 standard cells and eight SRAMs inside
 an 87-pad ring.
 
-![Placed layout](doc/images/ats_chip_placed.png)
+![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the placed database, drawn by `make picture`
-(`scripts/layout_picture.py`). The layout is not routed yet.
+The picture is the final database of run 023 (routed, repaired and filled
+with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
+
+The design is **not signed off**. The first full run of the sign-off
+command on the routed layout ended in SIGNOFF FAIL with 20 checks passed
+(runs/024). Every open item is listed in `signoff/pending` and below.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | function, clocking, resets, memories, re-targeting path |
+| `doc/specification.rst` | function, clocking, modes and scan, resets, memories, re-targeting path, RTL freeze |
 | `doc/interface.rst` | ports, link protocols, SPI frames, registers, where requests meet |
 | `doc/units.rst` | unit boundaries inside `ats_core` |
 | `doc/cache_protocol.rst` | the pattern cache's tag protocol and what its Murphi models settle |
-| `doc/physical.rst` | die, pad order, SRAM floorplan, power grid, flow stages |
-| `doc/backend.rst` | clock trees, routing, fill, seal ring and GDS stages |
+| `doc/physical.rst` | die, pad order, SRAM floorplan, power grid, flow stages, the layout and clock checks |
+| `doc/backend.rst` | scan chains, clock trees, routing, repairs, fill, seal ring, GDS and hand-off views |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
 | `runs/README.rst` | the table of runs, with a record of each that decided something |
+| `tests/cases/README.rst` | device test cases, and the bad inputs that the project's checks must fail |
 
 ## Tools
 
@@ -34,8 +39,9 @@ carries none of them:
 
 - `signoff` (version 1.6d), the project's sign-off command. Only its
   verdict `SIGNOFF PASS` signs the design off.
-- Yosys with `read_slang`, OpenROAD, Verilator, KLayout with its Python
-  module, and the IHP SG13G2 kit under `$PDK_ROOT`.
+- Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with
+  its Python module, tclsh with tcllib, and the IHP SG13G2 kit under
+  `$PDK_ROOT`.
 - rumur from Debian's packages, for `make model` only (outside CI).
 
 ## Test command
@@ -43,56 +49,89 @@ carries none of them:
     make ci
 
 This runs `signoff run signoff/ats_chip.toml --only lock,design,bench`, the
-mutants check (`--only mutants`), the flow through placement (which stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), the floorplan check and its negative case,
-and `signoff run --early` on the placed database. `.ci/run` calls it on a
-clean clone; it took 306 s before the mutants check joined it.
+coverage check (`--only coverage`, in CI since RTL freeze), the mutants
+check (`--only mutants`), the flow through placement and the scan stage
+(which stops on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro, an unconnected supply or a broken scan rule), the
+floorplan check and its negative case, the chain trace, the scan stage's
+negative case, and `signoff run --early` on the scan-stitched database.
+`.ci/run` calls it on a clean clone; it took 900 s on commit cf5464c.
 
-Other targets: `make synth floorplan pdn place` (one stage each, rerun only
-when an input's content changes), `make groute` (global route probe),
-`make cts route finish gds` (back-end stages, `flow/backend.mk`),
-`make model` (Murphi models of the cache protocol), `make picture`.
+`make signoff` rebuilds the chip from a clean checkout to the GDS and the
+hand-off views (`make views`: Liberty at three corners, LEF, SDC, netlist,
+SPEF, GDS), runs `signoff run signoff/ats_chip.toml` in full, and then the
+project's own checks: `check-floorplan-final`, `check-scan-shift`,
+`check-bist-netlist`, `check-reset-x`, `check-em`, `check-tm2`,
+`check-route-layers`, `check-clocks` and `check-retarget`. It fails at the
+end if any of them failed. Each own check has a `-negative` target that
+passes only when the check fails on its bad input (`tests/cases/`). One
+stage at a time: `make synth floorplan pdn place scan cts route eco finish
+gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
-The design is not signed off: no run of `signoff run signoff/ats_chip.toml`
-in full has been made, and the layout is placed but not routed. Figures
-come from the runs named (records in `runs/`) at the commit given.
+Figures come from the runs named (records in `runs/`). Sign-off figures
+are from the full run of runs/024 on the layout of runs/023.
 
-| Target | Required | Measured | Run | Commit |
-|---|---|---|---|---|
-| Logic cells at the first synthesis | nearest 31,000 by `RULE_SLOTS` (8 to 24) | 31,286 at 14 slots | runs/001 | fa9dc4f |
-| Standard cells synthesized | at most 1.5 x 62,000 | 34,454 (32,721 logic) | runs/014 | 47c3962 |
-| Vectors per link cycle, workload | at least 1.0 | 1.0 | bench, workload | 32618a7 |
-| Re-targeting, core cycles | at most 11 | 10 | bench, every run | 32618a7 |
-| Re-targeting at the ports | at most 201.7 ns (derived bound) | 160 ns worst, phase stepped | bench, retarget | e5f1302 |
-| Placed `clk_core` setup, slow corner | no worse than -0.42 ns (5% of 8.474) | +0.291 ns (TNS 0) | runs/019 | 8acefeb |
-| Placed `clk_link`, `pat_clk`, `spi_sclk` setup | not negative | +3.22, +0.16, +17.52 ns | place log | 8acefeb |
-| Die | square, larger of pad ring and 53% utilization | 2,540 um (ring 2,460, utilization 2,536) | floorplan log | 47c3962 |
-| Utilization (plan's definition) | 53% at RTL freeze | 52.9% at floorplan, 53% placed | floorplan and place logs | 47c3962 |
-| Global route overflow | 0 | 80 (3,861 before the floorplan changes of runs/015 to 019) | runs/019 | 8acefeb |
-| Line and branch coverage | 90% each | 98.9% and 96.5% | `--only coverage` | e5f1302 |
-| Mutants caught | 85% of 30, 70% of 20 | 90% (27) and 80% (16, 2 more proved equivalent) | `--only mutants` | working tree of cc6d7c7 |
-| Early sign-off of the placed design | nothing failed | PARTIAL, nothing failed | CI run | 2ef3335 |
-| Hold, routing, DRC, LVS, IR drop, power, electromigration, TM2.bR | specification | not measured | | |
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Logic cells at the first synthesis | nearest 31,000 by `RULE_SLOTS` (8 to 24) | 31,286 at 14 slots | runs/001 |
+| Standard cells synthesized | at most 62,000 x 1.5 | 34,469 (32,679 logic) | runs/024 (size) |
+| Vectors per link cycle, workload | at least 1.0 | 1.0 | runs/024 (bench) |
+| Re-targeting, core cycles | at most 11 | 10 | runs/024 (bench) |
+| Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 160 ns worst of 40 picks | `check-retarget`, layout of runs/023 |
+| Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um (ring 2,460, utilization 2,535.9) | floorplan at freeze, runs/024 (goals) |
+| Utilization at RTL freeze (plan's definition) | 53% | 52.9% | floorplan log at freeze |
+| Keep-out, pin sides, SRAM orientation, signal layers | specification | pass | `check-floorplan-final`, runs/023 layout |
+| Global route overflow | 0 | 0 | runs/020, 021 |
+| Setup, slow corner, `func` | not negative | -0.821 ns core, -2.96 ns pattern port | runs/024 |
+| Hold, `func` | not negative | -0.021 ns (slow), +0.042 ns (fast) | runs/024 |
+| Setup and hold, `shift` | not negative | hold -1.45 ns, pattern outputs -21.6 ns | runs/024 |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | misses by up to 2.96 ns | runs/024 |
+| Slew, capacitance, fanout | Liberty and SDC | 211 slew, 159 capacitance, 6 fanout misses (slow) | runs/024 |
+| Clock-pin slew, typical | at most 150 ps | 728 ps, 77 pins | runs/024 |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.635 ns (slow) | `check-clocks`, runs/024 SPEF |
+| Routing: opens, shorts, rules | none | 7 opens, 2 shorts, 9,505 markers | runs/024 |
+| DRC, the kit's deck with density | no marker | 48,959 markers | runs/024 |
+| LVS | clean | 7 opens, 2 shorts | runs/024 |
+| Antennas | none | 0 | runs/024 |
+| Power at the workload | reported | 50.7 mW | runs/024 |
+| Static IR drop at the workload | at most 1.6% | 0.29% | runs/024 |
+| Electromigration at 1.25 x workload | under 42% of the LEF's DC limit | 37.2% worst (Metal1 rail) | `check-em` on runs/024 |
+| TM2.bR | no marker | 0 | `check-tm2`, runs/023 GDS |
+| Clock trunk at twice minimum width | every segment | 7 nets with 0.20 um pin stubs on Metal2 | `check-route-layers`, runs/023 |
+| Scan | 4 chains within one flop, full scan | 1,527 / 1,526 / 1,526 / 1,526, all 6,105 flops, shift passes | `check-scan-shift`, runs/023 netlist |
+| Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in bank 1 and in `u_param_hi_ram` | `check-bist-netlist`, runs/023 |
+| No unknown control output after reset | four-state | pass | `check-reset-x`, runs/023 |
+| Crossings | every crossing listed with its scheme | 12 of 12 | runs/024 |
+| Line and branch coverage | 90% each | 99.3% and 97.8% | runs/024 |
+| Mutants caught | 85% of 30, 70% of 20 | 90% and 80% | runs/024 |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | runs/024 |
+| Equivalence and RTL match of the final netlist | proved | pass (with `scan_en` = 0) | runs/024 |
 
 ## Open
 
-- Global route still overflows by 80 (runs/019): 33 on the west core margin
-  beside cache banks 3 and 0, and 24 at the east mouth of the cache channel
-  beside the descriptor SRAM. No design has been detail-routed, and there
-  is no GDS of a routed layout.
-- Mutants: three survivors over all modules and four in control logic are
-  still without a test (`runs/005_mutants_better_tests.rst`).
-- Scan chains are not stitched (scan flops are swapped in), and the scan
-  outputs on `pat_data[3:0]` are tied low until they are.
-- The clock trees, hold repair, routing, fill, seal ring and GDS exist as
-  scripts (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`) and have not
-  run to the end on a routable placement.
-- Not run yet: gate-level simulation, equivalence, crossings, structure,
-  power, IR drop, DRC and LVS, and the project's own checks of
-  electromigration, TM2.bR, trunk width, clock skew and scan shift.
+- Timing: the core misses setup by 0.82 ns at the slow corner on BIST
+  compare paths and the core reset tree, the pattern port misses its 2 ns
+  window, and shift mode misses hold by up to 1.45 ns between the clock
+  trees, which the flow does not repair (it times `func` only).
+- Electrical: slew and capacitance misses on long routed nets at the slow
+  corner, slew at the SRAM data inputs, and six clock-tree buffers with a
+  fanout of 16 to 32. Clock skew is 1.6 ns on `clk_core` and 1.4 ns on
+  `clk_link`, and clock-pin slew reaches 728 ps.
+- Layout: seven wide clock nets are open after the repair stage's reroute,
+  the trunk's TopMetal segments at the buffer pins are under the layers'
+  minimum width, the west pad ring rails are not on VDD and VSS (grid, LVS),
+  the minimum-area markers came from router patches that the repair stage
+  dropped (fixed in the scripts since, not yet in a layout), and the core's
+  metal fill is below the kit's coverage on Metal2 to Metal5.
+- The port budgets were counted from the mean clock arrival; the
+  constraints now count them from the clock pad's edge, which no sign-off
+  run has judged yet.
+- Mutant survivors without a test: all 10, 21 and 26, and control 90, 92,
+  95 and 106 (`runs/005_mutants_better_tests.rst`).
+- Not run: the hand-off views (`make views`), `make signoff` as one command
+  from a clean checkout, and a second round of the repair stage.
 - Known limits of the function are listed in the specification and the
   interface documents (for example a lost fill header stops filling until a
   reset).
