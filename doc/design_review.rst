@@ -128,8 +128,14 @@ Status
 ------
 
 Every bench case named above exists and passes, and both Murphi models
-pass. The sign-off crossings check and the static IR analysis have not been
-run yet, so the parts of DR-4, DR-5, DR-7, DR-11 and LR-1 that rest on them
-are open. DR-9 is open too: the floorplan check passes every band, but
-global route still leaves 419 overflow at the corners of the middle
-corridor (the runs table, records 010 and 011).
+pass. The first full sign-off (run 024) passed the crossings check in
+``func`` and ``bist``, with every crossing under a listed scheme, which
+covers the parts of DR-4, DR-5 and LR-1 that rest on it. Two schemes are
+taken on their reason and not verified by the tool: the SPI read data and
+the SPI reset, which DR-5 leaves without a synchronizer by design. The same
+run analysed static IR drop with the straps cut at the keep-out (0.29% at
+the workload, DR-11) and found no unconstrained reset endpoint in ``bist``
+mode (DR-7), but the memory BIST's compare paths miss setup by 0.82 ns and
+the core reset tree misses recovery by 0.82 ns at the slow corner, so DR-7
+stays open on timing. DR-9 is closed by the global routes of runs 020 and
+021, which have no overflow.

@@ -61,6 +61,11 @@ Causes found
   the layer's minimum (TM1.a, TM2.a), and the wide clock nets are open
   after the full reroute of the repair stage. Neither was diagnosed further.
 
+- The IR check fed VSS only over its two TopMetal2 pins, because the
+  three VSS pads on the north and south sides leave on TopMetal1. The drop
+  of 0.29% and the electromigration figures rest on that. The configuration
+  now names all five VSS pads as feed points.
+
 Not diagnosed: the west pad ring rails (grid and LVS), the TopVia2 markers
 at the west and east supply pad straps, and GFil.i in the back gap between
 cache banks 3 and 0.
