@@ -31,7 +31,7 @@ endef
 # Run a stage, log it and report its time
 define stage
 	@echo "make: $(1) started"
-	@start=$$(date +%s); $(2) 2>&1 | tee $(BUILD)/$(1)/$(1).log; status=$$?; \
+	@start=$$(date +%s); { $(2); } 2>&1 | tee $(BUILD)/$(1)/$(1).log; status=$$?; \
 	echo "make: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
 endef
 

@@ -23,7 +23,17 @@ foreach corner {slow fast} {
 }
 
 # Read the design after timing repair
-read_db $out/${design}_timing.odb
+# One round of antenna repair a session: repair_antennas stopped the
+# process (signal 6 in GlobalRouter::removeWireUsage) when it ran again
+# after a detailed route in the same session. Make runs up to three
+# sessions, each from the database of the one before.
+set round [expr {[info exists ::env(ANTENNA_ROUND)] ? $::env(ANTENNA_ROUND) : 1}]
+set last_round 3
+if {$round == 1} {
+    read_db $out/${design}_timing.odb
+} else {
+    read_db $out/${design}_antenna.odb
+}
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -97,17 +107,18 @@ proc antenna_nets {report} {
 
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set drc_report $out/drc_timing.rpt
+if {$round > 1} {
+    set drc_report $out/drc_antenna_[expr {$round - 1}].rpt
+}
 if {![file exists $drc_report]} {
     set drc_report $build_dir/route/drc.rpt
 }
 
 # Protect the gates that the routed wires leave over the antenna ratio, and
-# route the diodes in, a few rounds at most
-set round 0
-set antennas [antenna_nets $out/antenna_0.rpt]
-puts "antenna: $antennas nets break the antenna rules after routing"
-while {$antennas > 0 && $round < 3} {
-    incr round
+# route the diodes in
+set antennas [antenna_nets $out/antenna_before_$round.rpt]
+puts "antenna: $antennas nets break the antenna rules before round $round"
+if {$antennas > 0} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_placement
     global_connect
@@ -115,6 +126,11 @@ while {$antennas > 0 && $round < 3} {
     route_in_detail $drc_report
     set antennas [antenna_nets $out/antenna_$round.rpt]
     puts "antenna: $antennas nets break the antenna rules after round $round"
+    if {$antennas > 0 && $round < $last_round} {
+        write_db $out/${design}_antenna.odb
+        puts "antenna: wrote $out/${design}_antenna.odb for round [expr {$round + 1}]"
+        exit 0
+    }
 }
 
 # Route again where the router's own checker still finds violations

@@ -46,7 +46,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call digest,$< flow/eco.tcl flow/antenna.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/antenna.tcl)
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl && for round in 1 2 3; do ANTENNA_ROUND=$$round $(OPENROAD) flow/antenna.tcl || exit 1; [ -f $(BUILD)/eco/$(DESIGN).odb ] && break; done; [ -f $(BUILD)/eco/$(DESIGN).odb ])
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

@@ -5,7 +5,7 @@ source flow/checks.tcl
 source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
-file delete -force $out/drc_timing.rpt
+file delete -force $out/drc_timing.rpt $out/$design.odb $out/${design}_antenna.odb
 
 # Load both corners, setup at the slow one and hold at both
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
