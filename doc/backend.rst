@@ -242,11 +242,11 @@ move. It then takes off every signal wire but the trunk's and routes them
 again from their guides. Taking the wires off only the nets of changed
 cells left wires that the detailed router could not read (DRT-1010), so the
 whole design is routed again in that case. The stage then checks the
-antenna rules, and in up to three rounds adds diodes with
-``repair_antennas`` and routes them in. Each round runs in an OpenROAD
-session of its own (``flow/antenna.tcl`` with ``ANTENNA_ROUND``), because
-``repair_antennas`` stopped the process when it ran again after a detailed
-route in the same session. Before each detailed route the nets on SRAM and
+antenna rules, adds diodes with ``repair_antennas`` in one round and routes
+them in (``flow/antenna.tcl``). A second round stopped the process (signal
+6 in the global router) both in the same session and in a session of its
+own, on the wide clock net ``core_spi_sclk``, so the nets left after the
+round are reported and left open. Before each detailed route the nets on SRAM and
 pad pins lose their wires and are drawn again, because the router cannot
 read back its own wires into those off-grid pins (DRT-1010). Every database
 is written before ``extract_parasitics``, which drops the router's patches. Router violations that remain are

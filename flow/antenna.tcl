@@ -25,10 +25,11 @@ foreach corner {slow fast} {
 # Read the design after timing repair
 # One round of antenna repair a session: repair_antennas stopped the
 # process (signal 6 in GlobalRouter::removeWireUsage) when it ran again
-# after a detailed route in the same session. Make runs up to three
-# sessions, each from the database of the one before.
+# after a detailed route in the same session, and in a second session too,
+# on the wide clock net core_spi_sclk. So one round is made, and a later
+# session only finishes the database of the round before.
 set round [expr {[info exists ::env(ANTENNA_ROUND)] ? $::env(ANTENNA_ROUND) : 1}]
-set last_round 3
+set last_round 1
 if {$round == 1} {
     read_db $out/${design}_timing.odb
 } else {
@@ -118,7 +119,7 @@ if {![file exists $drc_report]} {
 # route the diodes in
 set antennas [antenna_nets $out/antenna_before_$round.rpt]
 puts "antenna: $antennas nets break the antenna rules before round $round"
-if {$antennas > 0} {
+if {$antennas > 0 && $round <= $last_round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_placement
     global_connect
