@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
     }
@@ -91,6 +91,9 @@ proc wire_shapes {net} {
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                continue
+            }
             lappend shapes [list [[$shape getTechLayer] getName] [$shape getBox]]
         }
     }

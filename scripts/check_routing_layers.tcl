@@ -135,9 +135,11 @@ proc wire_items {net} {
                 }
             }
         } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
-            lassign [$decoder getRect] dx0 dy0 dx1 dy1
+            # The Tcl binding of getRect cannot return the patch's offsets,
+            # so the patch is placed at the current point. Its layer is
+            # what the checks below judge.
             lassign $point x y
-            lappend items [list patch [$layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            lappend items [list patch [$layer getName] $x $y $x $y]
         } elseif {$opcode ni [list $::odb::dbWireDecoder_ITERM $::odb::dbWireDecoder_BTERM]} {
             odb::delete_dbWireDecoder $decoder
             error "net [$net getName]: wire opcode $opcode not understood"
