@@ -1,9 +1,13 @@
 Runs
 ====
 
-Each row is one run that decided something. Its record is the file named in
+``runs/signoff.csv`` holds the main figures of the last full sign-off run,
+written by ``signoff run --record`` (run 025) and compared by its ``record``
+check. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
+The sign-off rows give the worst setup slack of ``func`` at the slow corner
+over every path group (the pattern port), and the worst ``func`` hold.
 
 =========================== ========= ======== ======== ========= ======== ====== ============= ======================
 Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC    Area          Commit
@@ -29,6 +33,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 022_repair_on_global_routes groute    -0.310   -0.7     -0.042    0        n/a    n/a           6a35cea
 023_first_routed_gds        eco       -0.334   -8.5     +0.015    0        0      831,808 um2   6a35cea + repair stage
 024_first_full_signoff      signoff   -2.963   n/a      -1.450    0        48,959 831,808 um2   6a35cea + repair stage
+025_second_full_signoff     signoff   -2.964   n/a      -0.341    0        183    831,792 um2   6a35cea + repair stage of 4aef99a
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
