@@ -230,7 +230,19 @@ flow draws a strap from each of the ten core pads to its ring line. A VDD
 pad leaves on its TopMetal2 pin. A VSS pad leaves on TopMetal1 on the north
 and south sides, crossing the VDD ring on the other layer, and on TopMetal2
 on the east and west sides, with TopVia2 arrays on its bar and on the ring.
-The supply ports VDD and VSS are pins on these straps over the pads.
+The supply ports VDD and VSS are pins on these straps over the pads. Where
+a strap's TopVia2 array falls on an array that the grid already placed
+between the ring and a core strap, its cuts are left out there, because two
+arrays on different pitches overlap into cuts of the wrong size (TV2.a,
+TV2.b).
+
+The pads join their four supply rails by abutment, and the pad placement's
+abutment step puts those pins on nets of their own, named after a corner
+cell (``IO_CORNER_NORTH_WEST_INST.vdd_RING`` and so on). The power grid
+stage moves every such pin to VDD, VSS, IOVDD or IOVSS and removes those
+nets, so that the pad ring and the core grid are one net each. The I/O
+supplies IOVDD and IOVSS have their ports on the bond pads of their own
+supply pads.
 
 Widths come from electromigration. Every supply wire and via must stay under
 42% of the technology LEF's DC current density (70% of the product limit,

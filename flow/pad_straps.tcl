@@ -105,23 +105,61 @@ proc free_span {layer net side depth0 depth1 along0 along1} {
     return $widest
 }
 
-# Fill a rectangle with TopVia2 cuts
+# Areas that the grid's own TopVia2 arrays take, in dbu
+proc grid_top_via_areas {} {
+    set areas {}
+    foreach net {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $areas
+}
+
+# Fill a rectangle with TopVia2 cuts. A cut is left out where the grid has
+# its own array: two arrays on different pitches overlap into cuts that
+# break the width and space rules (TV2.a, TV2.b).
 proc via_array {swire box} {
     global dbu top_via
     set pitch 1.96
+    set clearance [expr {round(2.0 * $dbu)}]
+    set areas [grid_top_via_areas]
     lassign $box x0 y0 x1 y1
     set columns [expr {int(floor(($x1 - $x0 - 1.9) / $pitch)) + 1}]
     set rows [expr {int(floor(($y1 - $y0 - 1.9) / $pitch)) + 1}]
     set start_x [expr {($x0 + $x1) / 2 - ($columns - 1) * $pitch / 2}]
     set start_y [expr {($y0 + $y1) / 2 - ($rows - 1) * $pitch / 2}]
+    set cuts 0
     for {set column 0} {$column < $columns} {incr column} {
         for {set row 0} {$row < $rows} {incr row} {
             set x [expr {round(($start_x + $column * $pitch) * $dbu / 10) * 10}]
             set y [expr {round(($start_y + $row * $pitch) * $dbu / 10) * 10}]
-            odb::dbSBox_create $swire $top_via $x $y STRIPE
+            set free 1
+            foreach area $areas {
+                lassign $area ax0 ay0 ax1 ay1
+                if {$x > $ax0 - $clearance && $x < $ax1 + $clearance && $y > $ay0 - $clearance && $y < $ay1 + $clearance} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                odb::dbSBox_create $swire $top_via $x $y STRIPE
+                incr cuts
+            }
         }
     }
-    return [expr {$columns * $rows}]
+    return $cuts
 }
 
 proc draw {swire layer box} {
@@ -195,4 +233,46 @@ foreach inst [$block getInsts] {
     $pin setPlacementStatus FIRM
 
     puts [format "pdn: %-12s %-5s %s strap %.1f um wide on %s, %d cuts" [$inst getName] $side $net $width $layer $cuts]
+}
+
+# Block pins of the I/O supplies on the bond pads of their supply pads, so
+# that IOVDD and IOVSS are fed from outside like VDD and VSS
+foreach {master net} {sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+        $bterm setSigType [expr {$net eq "IOVDD" ? "POWER" : "GROUND"}]
+        $bterm setIoType INOUT
+    }
+    set pads 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set mterm [[$inst getMaster] findMTerm [string tolower $net]]
+        set bond ""
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"
+                    && [$box yMin] == 0} {
+                    set bond [list [odb::new_Point [$box xMin] [$box yMin]] [odb::new_Point [$box xMax] [$box yMax]]]
+                }
+            }
+        }
+        if {$bond eq ""} {
+            error "[$inst getName] has no bond pad on TopMetal2"
+        }
+        set transform [$inst getTransform]
+        foreach point $bond {
+            $transform apply $point
+        }
+        lassign $bond corner0 corner1
+        set xs [lsort -integer [list [$corner0 getX] [$corner1 getX]]]
+        set ys [lsort -integer [list [$corner0 getY] [$corner1 getY]]]
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer TopMetal2] [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]
+        $pin setPlacementStatus FIRM
+        incr pads
+    }
+    puts "pdn: $net pins on $pads bond pads"
 }

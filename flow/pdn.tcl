@@ -20,6 +20,36 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
+
+# Move the pad ring's supply pins onto the chip's supply nets. Abutment
+# joined them on nets of their own (IO_CORNER_*.vdd_RING and the like),
+# which global_connect leaves alone, so the ring would not be VDD, VSS,
+# IOVDD and IOVSS in the layout.
+set ring_supplies {vdd VDD vss VSS iovdd IOVDD iovss IOVSS}
+set moved_pins 0
+foreach net [$block getNets] {
+    if {![string match *_RING [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $ring_supplies $pin]} {
+            error "pad ring net [$net getName] holds [[$iterm getInst] getName]/$pin, which is no supply pin"
+        }
+        set supply [$block findNet [dict get $ring_supplies $pin]]
+        if {$supply eq "NULL"} {
+            set supply [odb::dbNet_create $block [dict get $ring_supplies $pin]]
+            $supply setSpecial
+            $supply setSigType [expr {[string match *dd $pin] ? "POWER" : "GROUND"}]
+        }
+        $iterm disconnect
+        $iterm connect $supply
+        incr moved_pins
+    }
+    odb::dbNet_destroy $net
+}
+puts "pdn: $moved_pins pad ring pins moved onto VDD, VSS, IOVDD and IOVSS"
+global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core ring, straps and rails
