@@ -5,15 +5,18 @@ source flow/checks.tcl
 set out $build_dir/cts
 file mkdir $out
 
-# Load both corners, setup at the slow one and hold at both
+# Load both corners, setup at the slow one and hold at both. A scan shift
+# session (see the end of this script) loads one corner only.
+set shift_corner [expr {[info exists ::env(CTS_SHIFT_CORNER)] ? $::env(CTS_SHIFT_CORNER) : ""}]
+set corners [expr {$shift_corner eq "" ? {slow fast} : [list $shift_corner]}]
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_lib(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 set sram_lib(fast) {}
 foreach master $sram_masters {
     lappend sram_lib(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$corners
+foreach corner $corners {
     read_liberty -corner $corner $cell_lib($corner)
     read_liberty -corner $corner $pad_lib($corner)
     foreach lib $sram_lib($corner) {
@@ -21,15 +24,21 @@ foreach corner {slow fast} {
     }
 }
 
-# Read the placement
-read_db $build_dir/scan/$design.odb
-read_constraints constraints/func.sdc
+# Read the placement, or the built trees in scan shift
+if {$shift_corner eq ""} {
+    read_db $build_dir/scan/$design.odb
+    read_constraints constraints/func.sdc
+} else {
+    read_db $out/$design.odb
+    set ::clock_tree_built 1
+    read_sdc constraints/shift.sdc
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDefUnits]
 
-# Estimate wires as placement did, at both corners
-foreach corner {slow fast} {
+# Estimate wires as placement did
+foreach corner $corners {
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
     }
@@ -43,7 +52,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $dont_use
 
 proc report_corners {stage} {
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         set scene [sta::find_scene $corner]
         puts [format "%s: %s corner setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, TNS %.1f ns" $stage $corner \
             [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
@@ -51,8 +60,80 @@ proc report_corners {stage} {
     }
 }
 
-# Report the placement at both corners with ideal clocks
+# Find the nets of each tree below its roots, through clock buffers and
+# clock gates
+proc tree_nets {roots} {
+    set nets $roots
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            set output NULL
+            if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+                set output [$inst findITerm X]
+            } elseif {$master eq $::clock_gate_cell && $pin eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
 estimate_parasitics -placement
+
+# In a scan shift session, report slack and the clock arrival at the
+# registers below each test clock mux and below the trunk, then stop
+if {$shift_corner ne ""} {
+    report_corners "cts: shift"
+    set tree_of {}
+    foreach net [$block getNets] {
+        if {![string match clock_mux_tap_*_out [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set mux [$iterm getInst]
+                foreach tree_net [tree_nets [list [[$mux findITerm X] getNet]]] {
+                    dict set tree_of [$tree_net getName] [$mux getName]
+                }
+            }
+        }
+    }
+    if {[dict size $tree_of] == 0} {
+        error "no test clock mux hangs on a clock_mux_tap net in $out/$design.odb"
+    }
+    set trees {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+        set tree [expr {[dict exists $tree_of $net_name] ? [dict get $tree_of $net_name] : "clock_trunk"}]
+        dict lappend trees $tree [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    }
+    dict for {tree arrivals} $trees {
+        set early [lsort -real [lmap arrival $arrivals {lindex $arrival 0}]]
+        set late [lsort -real [lmap arrival $arrivals {lindex $arrival 1}]]
+        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        dict set spread $tree [list [lindex $early 0] [lindex $late end] $mean]
+        puts [format "cts: shift %s corner, %-30s %5d registers, clock arrival %.3f to %.3f ns, late mean %.3f ns" \
+            $shift_corner $tree [llength $arrivals] [lindex $early 0] [lindex $late end] $mean]
+    }
+    lassign [dict get $spread clock_trunk] core_early core_late core_mean
+    dict for {tree figures} $spread {
+        if {$tree ne "clock_trunk"} {
+            lassign $figures early late mean
+            puts [format "cts: shift %s corner, %s leaves against the trunk's: mean %+.3f ns, latest less earliest %+.3f ns, earliest less latest %+.3f ns" \
+                $shift_corner $tree [expr {$mean - $core_mean}] [expr {$late - $core_early}] [expr {$early - $core_late}]]
+        }
+    }
+    report_checks -path_delay min -group_path_count 3 -format end
+    report_checks -path_delay max -group_path_count 1 -format end
+    exit
+}
+
+# Report the placement with ideal clocks
 report_corners "cts: placed"
 
 # Find the net that a clock pad drives into the core
@@ -212,16 +293,60 @@ foreach tap [concat $taps $gate_taps] {
     }
 }
 
+# Find the test clock muxes, which the link and SPI pads drive
+set clock_muxes {}
+foreach port {clk_link spi_sclk} {
+    foreach iterm [[pad_net $port] getITerms] {
+        if {![[$iterm getInst] isPad]} {
+            lappend clock_muxes [$iterm getInst]
+        }
+    }
+}
+
+# Place a mux tap on the north run at the point nearest its mux, a row
+# apart from the middle buffer and from the other mux taps
+proc place_mux_tap {tap mux index} {
+    set row_step [expr {round($::row_height * $::dbu)}]
+    lassign [$mux getLocation] x y
+    set y [expr {max([$::core yMin] + ($index + 1) * $row_step, min($y, $::trunk_y - ($index + 1) * $row_step))}]
+    lassign [nearest_site $::trunk_x $y [[$tap getMaster] getWidth]] x0 y0 orient
+    $tap setPlacementStatus PLACED
+    $tap setOrient $orient
+    $tap setLocation $x0 $y0
+    $tap setPlacementStatus FIRM
+}
+
 # Move every load of the pad net to its nearest tap of its kind, then join
-# the root. Registers go to register taps, and clock gates and the test
-# clock muxes to gate taps.
+# the root. Registers go to register taps, and clock gates and the lockup
+# latches to gate taps.
+#
+# Each test clock mux input gets a buffer of its own, whose net is left out
+# of the tree builder, so that in scan shift the registers below the mux see
+# the clock about when the trunk's registers do. Where to feed it is chosen
+# once every load has its tap (see below).
 set moved 0
+set mux_taps {}
+set tapped_muxes {}
 foreach iterm [$pad_clock_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst isPad]} {
         continue
     }
     lassign [$inst getLocation] x y
+    if {$inst in $clock_muxes} {
+        set index [llength $mux_taps]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_master] clock_mux_tap_$index]
+        place_mux_tap $tap $inst $index
+        set net [odb::dbNet_create $block clock_mux_tap_${index}_out]
+        $net setSigType CLOCK
+        [$tap findITerm X] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lappend mux_taps $tap
+        lappend tapped_muxes $inst
+        incr moved
+        continue
+    }
     set best_net ""
     set best_distance inf
     set kind_taps $taps
@@ -244,6 +369,44 @@ foreach iterm [$pad_clock_net getITerms] {
 }
 [$root findITerm A] connect $pad_clock_net
 
+# Measure the half perimeter of the loads of a tree, in dbu
+proc tree_span {root} {
+    set xs {}
+    set ys {}
+    foreach net [tree_nets [list $root]] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Choose the feed of each mux tap. A mux whose registers spread wider than
+# those of any register tap has a tree some levels deeper than a tap's, so
+# its tap hangs on the north run, a level ahead of the east and west taps
+# (the link mux). A mux with a smaller tree gets its tap on the output of
+# the nearest gate tap once the trees are built, a level behind the taps
+# (the SPI mux). The east and west run has no fanout to spare for either.
+set widest_tap 0
+foreach net $tap_nets {
+    set widest_tap [expr {max($widest_tap, [tree_span $net])}]
+}
+set local_muxes {}
+foreach tap $mux_taps mux $tapped_muxes {
+    set span [tree_span [[$mux findITerm X] getNet]]
+    if {$span > $widest_tap} {
+        [$tap findITerm A] connect $north
+    } else {
+        lappend local_muxes $mux
+    }
+    puts [format "cts: registers below %s span %.0f um, against %.0f um below the widest register tap" \
+        [$mux getName] [expr {$span / double($dbu)}] [expr {$widest_tap / double($dbu)}]]
+}
+
 # Drop a tap that found no load
 foreach tap [concat $taps $gate_taps] net [concat $tap_nets $gate_tap_nets] {
     if {[$net getITermCount] == 1} {
@@ -262,11 +425,11 @@ foreach tap [concat $taps $gate_taps] net [concat $tap_nets $gate_tap_nets] {
     }
 }
 global_connect
-puts "cts: moved $moved loads of [$pad_clock_net getName] onto [llength [concat $taps $gate_taps]] taps"
-foreach tap [concat $taps $gate_taps] net [concat $tap_nets $gate_tap_nets] {
+puts "cts: moved $moved loads of [$pad_clock_net getName] onto [llength [concat $taps $gate_taps $mux_taps]] taps"
+foreach tap [concat $taps $gate_taps $mux_taps] {
     lassign [$tap getLocation] x y
     puts [format "cts: %-17s at %8.2f %8.2f um, %4d loads" [$tap getName] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[$net getITermCount] - 1}]]
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[[[$tap findITerm X] getNet] getITermCount] - 1}]]
 }
 
 # Find the nets of each tree below its roots, through the clock gates
@@ -308,13 +471,8 @@ puts "cts: took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off thei
 
 # Build the trees below the taps and below the link and SPI clock muxes
 set clock_roots [concat $tap_nets $gate_tap_nets]
-foreach port {clk_link spi_sclk} {
-    foreach iterm [[pad_net $port] getITerms] {
-        set inst [$iterm getInst]
-        if {![$inst isPad]} {
-            lappend clock_roots [[$inst findITerm X] getNet]
-        }
-    }
+foreach mux $clock_muxes {
+    lappend clock_roots [[$mux findITerm X] getNet]
 }
 set tree_nets [gated_nets $clock_roots]
 puts "cts: building [llength $tree_nets] clock nets"
@@ -329,6 +487,110 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] \
 foreach {iterm net} $sram_clock_pins {
     $iterm connect $net
 }
+
+# Move each mux tap on the north run beside its mux again, since the tree
+# builder moves the muxes towards their trees (the link mux by about
+# 900 um). Hang each mux tap of a local tree on the output of the gate tap
+# nearest its mux, a row below that tap.
+foreach tap $mux_taps mux $tapped_muxes {
+    if {$mux in $local_muxes} {
+        lassign [$mux getLocation] x y
+        set best_distance inf
+        foreach gate_tap $gate_taps {
+            lassign [$gate_tap getLocation] tap_x tap_y
+            set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set feed $gate_tap
+            }
+        }
+        [$tap findITerm A] connect [[$feed findITerm X] getNet]
+        lassign [$feed getLocation] tap_x tap_y
+        $tap setPlacementStatus PLACED
+        $tap setLocation $tap_x [expr {$tap_y - round($row_height * $dbu)}]
+        set place "below [$feed getName]"
+    } else {
+        place_mux_tap $tap $mux [lsearch $mux_taps $tap]
+        set place "on the north run"
+    }
+    lassign [$tap getLocation] x y
+    puts [format "cts: %s at %.2f %.2f um %s, feeding %s" [$tap getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $place [$mux getName]]
+}
+set_dont_touch [get_nets clock_mux_tap_*_out]
+set_dont_touch [get_cells clock_mux_tap_*]
+
+# Split the loads of a clock buffer into the given number of groups of at
+# most limit pins, halving each set across its longer side
+proc fanout_groups {loads count limit} {
+    if {$count == 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set first_count [expr {$count / 2}]
+    set size [llength $loads]
+    set first_size [expr {min($limit * $first_count, max($size - $limit * ($count - $first_count), round(double($size) * $first_count / $count)))}]
+    return [concat [fanout_groups [lrange $sorted 0 [expr {$first_size - 1}]] $first_count $limit] \
+        [fanout_groups [lrange $sorted $first_size end] [expr {$count - $first_count}] $limit]]
+}
+
+# Split every tree buffer that drives more than the kit's fanout limit.
+# With -distance_between_buffers the tree builder puts a buffer only every
+# that many um and at the leaves, so the root of a tree smaller than the
+# distance drives all of its leaf buffers itself (32 under the SPI mux).
+# A new buffer at the middle of each group of loads adds one level to the
+# whole subtree, which keeps the subtree balanced.
+set max_fanout 8
+set split_master sg13g2_buf_16
+set pending {}
+foreach net [tree_nets $clock_roots] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend pending [$iterm getInst]
+        }
+    }
+}
+set splits 0
+while {[llength $pending] > 0} {
+    set buffer [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $max_fanout} {
+        continue
+    }
+    puts "cts: [$buffer getName] drives [llength $loads] pins and is split"
+    set count [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    foreach group [fanout_groups $loads $count $max_fanout] {
+        set split [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] clock_split_$splits]
+        set split_net [odb::dbNet_create $block clock_split_${splits}_out]
+        $split_net setSigType CLOCK
+        set x_sum 0
+        set y_sum 0
+        foreach load $group {
+            lassign $load x y iterm
+            incr x_sum $x
+            incr y_sum $y
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $split setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+        $split setPlacementStatus PLACED
+        [$split findITerm A] connect $net
+        [$split findITerm X] connect $split_net
+        incr splits
+    }
+    lappend pending $buffer
+}
+puts "cts: added $splits buffers to split clock buffers over $max_fanout pins"
 
 # Legalize the new buffers around the fixed trunk
 detailed_placement
@@ -359,8 +621,8 @@ global_connect
 check_supplies
 
 # Report after repair, and free the trunk for the later stages
-unset_dont_touch [get_nets [list clock_trunk_north clock_trunk_east_west [$pad_clock_net getName]]]
-unset_dont_touch [get_cells [list clock_trunk_root clock_trunk_middle clock_tap_* clock_gate_tap_*]]
+unset_dont_touch [get_nets [list clock_trunk_north clock_trunk_east_west clock_mux_tap_*_out [$pad_clock_net getName]]]
+unset_dont_touch [get_cells [list clock_trunk_root clock_trunk_middle clock_tap_* clock_gate_tap_* clock_mux_tap_*]]
 estimate_parasitics -placement
 report_clock_skew
 report_corners "cts: repaired"
@@ -368,5 +630,33 @@ report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 report_design_area
 
+# Report the largest fanout of a clock buffer, the trunk's included
+set worst_fanout 0
+foreach net [tree_nets [concat [list $north] $clock_roots]] {
+    set driver ""
+    set fanout [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr fanout
+        }
+    }
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] && $fanout > $worst_fanout} {
+        set worst_fanout $fanout
+        set worst_buffer [$driver getName]
+    }
+}
+puts "cts: largest clock buffer fanout $worst_fanout pins, at $worst_buffer"
+
 write_db $out/$design.odb
 puts "cts: wrote $out/$design.odb"
+
+# Time scan shift on the written trees, one corner a session, since the
+# functional constraints cannot be taken back in this one
+foreach corner {slow fast} {
+    puts "cts: scan shift session at the $corner corner"
+    set ::env(CTS_SHIFT_CORNER) $corner
+    exec openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
+}
+unset ::env(CTS_SHIFT_CORNER)
