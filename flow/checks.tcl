@@ -47,6 +47,26 @@ proc read_constraints {sdc} {
         error "[llength $open] unconstrained endpoints"
     }
     puts "flow: every endpoint is constrained"
+    protect_port_nets
+}
+
+# Keep repairs off the nets between the ports and their pads. Hold repair
+# at the clock tree stage put buffers on them (a buf_16 on fill_data[10]),
+# whose wires the global router then had to take through the pad ring.
+proc protect_port_nets {} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend names [$net getName]
+        }
+    }
+    set nets [get_nets $names]
+    if {[llength $nets] != [llength $names]} {
+        error "found [llength $nets] of the [llength $names] port nets"
+    }
+    set_dont_touch $nets
+    puts "flow: [llength $nets] port nets kept from repair"
 }
 
 proc check_supplies {} {

@@ -3,7 +3,13 @@
 source flow/config.tcl
 source flow/checks.tcl
 source flow/trunk.tcl
-set out $build_dir/route
+
+# The repair stage routes its repaired database again with this script
+# (ROUTE_INPUT, ROUTE_STAGE), without the repairs on the global routes
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "route"}]
+set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build_dir/cts/$design.odb"}]
+set repair_on_global [expr {$stage eq "route"}]
+set out $build_dir/$stage
 file mkdir $out
 
 # Load both corners
@@ -23,7 +29,7 @@ foreach corner {slow fast} {
 }
 
 # Read the clock trees with propagated clocks
-read_db $build_dir/cts/$design.odb
+read_db $input
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
@@ -65,7 +71,9 @@ foreach layer [$tech getLayers] {
         lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
     }
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
+if {[$block findNonDefaultRule clock_double] eq "NULL"} {
+    create_ndr -name clock_double -width $widths -spacing $spacings
+}
 
 proc driven_nets {net} {
     set nets {}
@@ -81,6 +89,11 @@ proc driven_nets {net} {
 }
 
 set wide_nets {clock_trunk_north clock_trunk_east_west}
+foreach net [$block getNets] {
+    if {[string match clock_mux_tap_*_out [$net getName]]} {
+        lappend wide_nets [$net getName]
+    }
+}
 foreach port {clk_core clk_link spi_sclk} {
     set pad_net ""
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -167,7 +180,7 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 3
 # Repair what the global routes show before any wire is drawn: slew and
 # capacitance on the long nets first, then setup and hold. Each repair is
 # routed again incrementally, and the new cells are legalized.
-if {$overflow == 0} {
+if {$overflow == 0 && $repair_on_global} {
     set_dont_use $dont_use
     repair_design
     global_route -start_incremental
@@ -261,7 +274,7 @@ if {$overflow > 0 || [llength $top_metal_nets] > 0} {
     error "routing left $overflow overflow and [llength $top_metal_nets] signal nets on the top metals"
 }
 write_db $out/$design.odb
-puts "route: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets for the repair stage"
+puts "route: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets"
 
 # Extract and report both corners, after the database is written, because
 # extraction drops the router's patches
