@@ -133,6 +133,7 @@ Instance                          Cell           Placed
 ``clock_trunk_middle``            sg13g2_buf_16  where the trunk turns, near the core's middle
 ``clock_tap_0`` .. ``_3``         sg13g2_buf_8   at four points spread evenly across the core
 ``clock_gate_tap_0`` .. ``_3``    sg13g2_buf_8   20 um east of each register tap
+``clock_mux_tap_0``, ``_1``       sg13g2_buf_8   beside the link and SPI test clock muxes
 ================================= ============== ==============================================
 
 The root buffer takes the pad net. Its output net ``clock_trunk_north`` runs
@@ -144,9 +145,24 @@ core's middle, each moved into the nearest gap between the power straps of
 its layer, with four times the layer's spacing to either strap. Each tap
 sits in a gap of the TopMetal1 straps too, so that its via stack can rise to
 TopMetal2. Every register clock pin of the pad net moves to the nearest
-register tap, and every clock gate and test clock mux input to the nearest
-gate tap. A tap that finds no load is removed. The tree builder then builds
+register tap, and every clock gate and lockup latch to the nearest gate
+tap. A tap that finds no load is removed. The tree builder then builds
 a tree below each tap with ``-clk_nets``, so that it leaves the trunk alone.
+
+Each test clock mux takes ``clk_core`` from a mux tap of its own, whose
+output net the tree builder leaves alone. In scan shift the link and SPI
+trees hang on ``clk_core`` behind their muxes, and a mux fed from a gate
+tap's buffered tree put the link registers 1.28 ns behind the trunk's
+registers at the slow corner, which broke shift hold on every path from
+the core into the link synchronizers. A mux whose registers spread wider
+than those of any register tap (the link mux) has its tap on the north run,
+one level ahead of the taps. A mux with a smaller tree (the SPI mux) has its
+tap on the output of the nearest gate tap, a level behind them. With
+estimated wires this took the link registers' mean arrival to 0.37 ns
+behind the trunk's and the SPI registers' to 0.31 ns ahead, and shift hold
+from -1.104 ns to -0.247 ns at the slow corner. After writing its database
+the stage times shift mode in one session a corner and prints these
+arrivals.
 
 The gate taps are there because the tree builder does not balance a gated
 branch against the registers beside it when the nets are named. A clock
@@ -165,7 +181,12 @@ Trees
 The tree builder builds a tree below each tap, below the link and SPI test
 clock muxes, and below every clock gate of those trees. A buffer drives at
 most eight sinks (``-sink_clustering_size 8``), because the kit's Liberty
-limits every pin to a fanout of 8, clock pins included. The SRAM clock pins
+limits every pin to a fanout of 8, clock pins included. With
+``-distance_between_buffers 200`` the builder places a buffer only every
+200 um and at the leaves, so the root of a tree smaller than that drove all
+of its leaf buffers (32 under the SPI mux). The stage therefore splits every
+tree buffer over eight pins into groups of at most eight by place, each
+behind a new ``clock_split_N`` buffer. The SRAM clock pins
 are taken off their gated nets while the trees are built and joined again
 afterwards, so each macro hangs on its own clock gate, which is a sink of
 the register tree. The trees are built without a non-default rule, because
@@ -196,7 +217,13 @@ width and spacing of every routing layer and assigns it to these nets:
   ``spi_sclk``),
 - the two nets of the ``clk_core`` trunk,
 - the output net of the link and SPI test clock muxes and the nets one
-  buffer level below them.
+  buffer level below them,
+- the output nets of the mux taps.
+
+Every repair in the flow leaves the nets between the ports and their pads
+alone (``protect_port_nets`` in ``flow/checks.tcl``). Hold repair at the
+clock tree stage once put buffers on them, and the global router then had
+to route those nets through the pad ring (an overflow of 701).
 
 Routing
 ~~~~~~~
@@ -234,25 +261,35 @@ before detailed routing and prints how many there were.
 Repairs on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The repair stage (``make eco``) fixes what is left after routing, as a
-script on the routed database. It extracts the routed wires and times both
-corners. Where setup or hold is still negative, it repairs slew, setup and
-hold with every placed cell locked, so that only new and resized cells
-move. It then takes off every signal wire but the trunk's and routes them
-again from their guides. Taking the wires off only the nets of changed
-cells left wires that the detailed router could not read (DRT-1010), so the
-whole design is routed again in that case. The stage then checks the
-antenna rules, adds diodes with ``repair_antennas`` in one round and routes
-them in (``flow/antenna.tcl``). A second round stopped the process (signal
-6 in the global router) both in the same session and in a session of its
-own, on the wide clock net ``core_spi_sclk``, so the nets left after the
-round are reported and left open. Before each detailed route the nets on SRAM and
-pad pins lose their wires and are drawn again, because the router cannot
-read back its own wires into those off-grid pins (DRT-1010). Every database
-is written before ``extract_parasitics``, which drops the router's patches. Router violations that remain are
-given one more detailed route. The stage writes ``eco/ats_chip.odb`` and
-its SPEF, and prints the antenna and violation counts and the timing of
-both corners.
+The repair stage (``make eco``) fixes what is left after routing, as
+scripts on the routed database, in three OpenROAD sessions:
+
+1. ``flow/eco.tcl`` in func mode extracts the routed wires, times both
+   corners and repairs slew, capacitance, setup and hold (margin 0.03 ns).
+   Every placed cell is locked during legalization, so that only new and
+   resized cells move.
+2. ``flow/eco.tcl`` in shift mode (``ECO_MODE=shift``) reads the result with
+   ``constraints/shift.sdc`` and the first session's parasitics, and repairs
+   hold alone. In shift mode the link and SPI trees hang on ``clk_core``
+   behind their test clock muxes, so the scan paths and the paths that
+   cross between the domains in func mode are timed on one clock there.
+   The session then takes every signal wire and guide off and writes
+   ``eco/ats_chip_repaired.odb``.
+3. ``flow/route.tcl`` routes that database again (``ROUTE_STAGE=eco``), from
+   a clean global route through antenna repair, the trunk's guides and
+   detailed routing, without the repairs on the global routes. It writes
+   ``eco/ats_chip.odb`` before extraction and the SPEF after it.
+
+A full second route costs about as much as the first, but the partial
+repairs tried before it broke the layout. Taking the wires off only the
+nets of changed cells left wires that the detailed router could not read
+(DRT-1010, non-orthogonal segments at off-grid SRAM and pad pins).
+``repair_antennas`` stopped the process (signal 6 in the global router)
+after an incremental global route and on a database read back after
+detailed routing. An antenna round on the read-back database also lost the
+trunk's TopMetal wires and left the wide link and SPI clock nets open,
+because the global routes it made for them replaced the trunk's guides.
+Antenna nets that the clean route leaves are reported and stay open.
 
 Finishing and GDS
 ~~~~~~~~~~~~~~~~~

@@ -38,15 +38,16 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# Timing, antenna and router repairs on the routed database, the antenna
-# repairs in a session of their own
+# Timing repair on the extracted routes in func mode, hold repair in shift
+# mode, then a second route of the repaired design from a clean global route
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/antenna.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/route.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl && for round in 1 2 3; do ANTENNA_ROUND=$$round $(OPENROAD) flow/antenna.tcl || exit 1; [ -f $(BUILD)/eco/$(DESIGN).odb ] && break; done; [ -f $(BUILD)/eco/$(DESIGN).odb ])
+	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& ROUTE_STAGE=eco ROUTE_INPUT=$(BUILD)/eco/$(DESIGN)_repaired.odb $(OPENROAD) flow/route.tcl)
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

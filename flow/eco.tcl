@@ -2,10 +2,17 @@
 
 source flow/config.tcl
 source flow/checks.tcl
-source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
-file delete -force $out/drc_timing.rpt $out/$design.odb $out/${design}_antenna.odb
+
+# Repair func mode first, then shift-mode hold in a second session
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "ECO_MODE must be func or shift, not $mode"
+}
+if {$mode eq "func"} {
+    file delete -force $out/${design}_func.odb $out/${design}_repaired.odb $out/$design.odb
+}
 
 # Load both corners, setup at the slow one and hold at both
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -23,10 +30,14 @@ foreach corner {slow fast} {
     }
 }
 
-# Read the routed design
-read_db $build_dir/route/$design.odb
+# Read the routed design, or the func-mode repair for the shift session
+if {$mode eq "func"} {
+    read_db $build_dir/route/$design.odb
+} else {
+    read_db $out/${design}_func.odb
+}
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints constraints/$mode.sdc
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
@@ -44,10 +55,6 @@ foreach corner {slow fast} {
 }
 set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}
 set_wire_rc -clock -layers {Metal2 Metal3 Metal4 Metal5}
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 proc report_corners {stage} {
     foreach corner {slow fast} {
@@ -58,63 +65,28 @@ proc report_corners {stage} {
     }
 }
 
-proc worst_slack {corner kind} {
-    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
-}
-
-proc count_violations {report} {
-    set count 0
-    if {[file exists $report]} {
-        set file [open $report]
-        foreach line [split [read $file] "\n"] {
-            if {[string match "violation type:*" $line]} {
-                incr count
-            }
-        }
-        close $file
-    }
-    return $count
-}
-
-# Route in detail on Metal1 to Metal5 and the trunk's top metals, whose
-# global routes keep every other net below TopMetal1
-proc route_in_detail {report} {
-    global signal_layers
-    set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set_routing_layers -signal $signal_layers -clock $signal_layers
-}
-
-proc antenna_nets {report} {
-    utl::teeStringBegin
-    check_antennas -report_file $report
-    set log [utl::teeStringEnd]
-    if {![regexp {Found (\d+) net violations} $log - count]} {
-        error "the antenna checker printed no count"
-    }
-    return $count
-}
-
 # Time the routed wires at both corners. A later round can take sign-off's
 # own parasitics of each corner (ECO_SPEF_DIR), whose maximum and minimum RC
-# the flow's nominal extraction does not show.
+# the flow's nominal extraction does not show. The shift session reads the
+# func session's extraction, so the nets of its new cells are estimated.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-} else {
+} elseif {$mode eq "func"} {
     extract_parasitics -ext_model_file $rules
     write_spef $out/routed.spef
     read_spef -corner slow $out/routed.spef
     read_spef -corner fast $out/routed.spef
+} else {
+    read_spef -corner slow $out/routed.spef
+    read_spef -corner fast $out/routed.spef
 }
-report_corners "eco: routed"
-set electrical_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical_violations slew and capacitance violations"
+report_corners "eco: routed, $mode mode"
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+report_checks -path_delay min -group_path_count 3 -format end
 
-# Record every instance's place, master and the net on each pin, so that
-# the nets of moved, resized, new and reconnected cells can be found
-# afterwards
+# Note every instance's place, master and nets, to find the changed ones
 proc instance_state {inst} {
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -129,79 +101,117 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
 }
 
-set drc_report $build_dir/route/drc.rpt
+# Repair slew, setup and hold in func mode, and hold alone in shift mode,
+# where the scan paths and the crossings that shift puts on one clock are
+# timed. The setup margin covers the second route and sign-off's
+# extraction, which read 0.43 ns worse than this session's in run 025.
+# The incremental global route gives the resizer wire estimates for the
+# nets that it changes; without it repair_timing -hold stopped the process
+# (signal 11 in RepairHold::repairEndHold).
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
-# Repair slew, setup and hold on the extracted wires. Cells already placed
-# are locked, so that the legalizer moves only new and resized cells.
-set timing_ok [expr {[worst_slack slow max] >= 0 && [worst_slack slow min] >= 0 && [worst_slack fast min] >= 0
-    && $electrical_violations == 0}]
-if {!$timing_ok} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin 0.03
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+# Buffer each input pad's core net beside the pad, and keep the nets on pad
+# pins out of hold repair. repair_timing -hold stopped the process (signal
+# 11 in RepairHold::repairEndHold) on the routed database wherever it
+# worked on a net that a pad drives, so input hold is mended behind these
+# buffers.
+set clock_pad_nets {}
+foreach port {clk_core clk_link spi_sclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[$iterm getInst] isPad]} {
+            lappend clock_pad_nets [[[$iterm getInst] findITerm p2c] getNet]
         }
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+}
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set pad_nets {}
+set buffered 0
+foreach inst [$block getInsts] {
+    if {![$inst isPad]} {
+        continue
     }
-    check_placement -verbose
-
-    # Take the wires off every net that touches a moved, resized or new cell
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-    puts "eco: [dict size $touched] nets touch a changed cell"
-
-    # Taking the wires off the touched nets alone left wires that the
-    # detailed router could not read (DRT-1010, non-orthogonal segments at
-    # SRAM pins), so every signal wire is taken off and drawn again from its
-    # guides. The trunk gets its top-metal guides again, since the global
-    # router replaces them.
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || $net in $clock_pad_nets} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
+        if {$mode eq "func" && [[$iterm getMTerm] getName] eq "p2c" && [$net getITermCount] > 1} {
+            set box [$iterm getBBox]
+            set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+            set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+            insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location [list $x $y] \
+                -buffer_name pad_input_buffer_$buffered
+            incr buffered
         }
+        lappend pad_nets [$net getName]
     }
-    puts "eco: $cleared nets to route again after timing repair"
-    global_connect
-    global_route -end_incremental
-    guide_clock_trunk
-    set drc_report $out/drc_timing.rpt
-    route_in_detail $drc_report
+}
+puts "eco: $buffered input pads buffered, [llength $pad_nets] pad nets kept out of hold repair"
+
+if {$mode eq "func"} {
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.5 -skip_last_gasp
+}
+set_dont_touch [get_nets $pad_nets]
+repair_timing -hold -hold_margin 0.03
+unset_dont_touch [get_nets $pad_nets]
+
+# Legalize with the cells already placed locked, so that only new and
+# resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+        incr changed
+    }
+}
+puts "eco: $changed cells new, resized, moved or reconnected in $mode mode"
+report_corners "eco: repaired, $mode mode"
+
+if {$mode eq "func"} {
+    write_db $out/${design}_func.odb
+    puts "eco: wrote $out/${design}_func.odb"
+    exit 0
 }
 
-# Keep the timing repair for the antenna session. Antenna repair runs in a
-# session of its own, because repair_antennas stopped the process (signal 6
-# in GlobalRouter::removeWireUsage) after the incremental routes above.
-if {$timing_ok} {
-    # Nothing was repaired, and the session's extraction has dropped the
-    # router's patches, so the routed database goes on as it is
-    file copy -force $build_dir/route/$design.odb $out/${design}_timing.odb
-} else {
-    write_db $out/${design}_timing.odb
+# Take every signal wire and guide off for a fresh route. Wires kept from
+# the first route broke the detailed router (DRT-1010 at off-grid SRAM and
+# pad pins), and antenna repair after an incremental global route stopped
+# the process, so the routing stage runs again from a clean global route.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    $net clearGuides
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
 }
-puts "eco: wrote $out/${design}_timing.odb"
+puts "eco: wires taken off $cleared nets"
+write_db $out/${design}_repaired.odb
+puts "eco: wrote $out/${design}_repaired.odb for the second route"
