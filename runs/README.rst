@@ -34,6 +34,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 023_first_routed_gds        eco       -0.334   -8.5     +0.015    0        0      831,808 um2   6a35cea + repair stage
 024_first_full_signoff      signoff   -2.963   n/a      -1.450    0        48,959 831,808 um2   6a35cea + repair stage
 025_second_full_signoff     signoff   -2.964   n/a      -0.341    0        183    831,792 um2   6a35cea + repair stage of 4aef99a
+026_clean_rebuild_overflow  groute    -7.302   -401.4   -1.828    701      n/a    n/a           af9b833
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
