@@ -157,9 +157,13 @@ if {$mode eq "func"} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.5 -skip_last_gasp
 }
-set_dont_touch [get_nets $pad_nets]
+foreach name $pad_nets {
+    set_dont_touch [get_nets $name]
+}
 repair_timing -hold -hold_margin 0.03
-unset_dont_touch [get_nets $pad_nets]
+foreach name $pad_nets {
+    unset_dont_touch [get_nets $name]
+}
 
 # Legalize with the cells already placed locked, so that only new and
 # resized cells move
