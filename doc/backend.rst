@@ -315,6 +315,20 @@ and then builds the GDS in four KLayout steps:
    NoMetFiller, Activ:nofill and GatPoly:nofill, so that no fill of any
    layer enters it.
 4. The kit's ``filler.py`` fills Metal1 to TopMetal2.
+5. ``flow/metal_fill.py`` fills Metal2 to Metal5 again in the core, outside
+   the SRAMs. It takes the area at least 0.42 um from wires and from the
+   kit's fill, keeps out of the no-fill marks, and cuts it into squares of
+   4.58 um on a 5 um grid, dropping any piece under 1 um wide. The kit's
+   fixed squares fit few of the gaps between routed wires and covered under
+   3% of the logic area, so 800 um windows of the core stayed under the
+   kit's 25% coverage (M2Fil.h to M5Fil.h), and Metal2 under its global 35%
+   (M2.j). With this step the kit's density deck passed on the layout of
+   run 025, with the worst window at 35.8% on Metal2.
+
+Only a hard blockage that also blocks routing is marked as keep-out for
+fill, which is the sensor's. The placement blockage between cache banks 3
+and 0 is 784 um long, and a GatPoly:nofill mark along it broke the kit's
+limit of 400 um (GFil.i).
 
 Without the own fill the chip reaches 30.5% Activ and 12.3% GatPoly
 density, against the kit's minimums of 35% and 15%, because filler cells

@@ -55,7 +55,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call digest,$< flow/finish.tcl $(FLOW_COMMON))
+	$(call digest,$< flow/finish.tcl flow/metal_fill.py $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)

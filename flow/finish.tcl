@@ -96,6 +96,39 @@ exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/sealring.py \
     -rd width=[expr {[$die dx] / double($dbu)}] -rd height=[expr {[$die dy] / double($dbu)}] \
     -rd input=$out/${design}_stream.gds -rd output=$out/${design}_seal.gds >@ stdout 2>@ stderr
 
+# Read core, keep-out and macro outlines in um for the fill steps
+proc um_box {box dbu} {
+    join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] ,
+}
+set core_box [um_box [$block getCoreArea] $dbu]
+
+# Take as keep-out only a hard blockage that also blocks routing. The
+# placement blockage between banks 3 and 0 must stay open to fill, because a
+# GatPoly:nofill mark along its 784 um breaks the kit's GFil.i (400 um at most).
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    lappend obstructed [um_box [$obstruction getBBox] $dbu]
+}
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [um_box [$blockage getBBox] $dbu]
+    if {![$blockage isSoft] && $box in $obstructed} {
+        lappend keepouts $box
+    }
+}
+if {[llength $keepouts] == 0} {
+    error "finish: no keep-out found in the database"
+}
+puts "finish: keep-out at [join $keepouts { }]"
+
+# List the macro outlines
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros [um_box [$inst getBBox] $dbu]
+    }
+}
+
 # Fill Activ and GatPoly inside the seal ring wherever no instance stands,
 # which is the band between the pad ring and the core and the band outside
 # the pads, in tiles of our own. Each tile holds a 5 um Activ square crossed
@@ -103,15 +136,6 @@ exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/sealring.py \
 # caps. The kit's own Activ and GatPoly step does not
 # finish in reasonable time on a die of this size. The script also marks
 # the sensor's keep-out so that no fill of any layer enters it.
-set core [$block getCoreArea]
-set core_box [join [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] ,]
-set keepouts {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend keepouts [join [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] ,]
-    }
-}
 set fill_script $out/active_fill.py
 set script [open $fill_script w]
 puts $script {import pya
@@ -163,5 +187,12 @@ exec klayout -zz -r $fill_script -rd input_gds=$out/${design}_seal.gds -rd outpu
 # and GatPoly step
 puts "finish: filling the metal layers"
 exec klayout -n sg13g2 -zz -r $klayout_tech/tech/scripts/filler.py -rd no_activ \
-    -rd output_file=$out/$design.gds $out/${design}_active.gds >@ stdout 2>@ stderr
+    -rd output_file=$out/${design}_metal.gds $out/${design}_active.gds >@ stdout 2>@ stderr
+
+# Fill Metal2 to Metal5 again between the wires of the core's logic. The
+# kit's fixed squares fit few of the narrow gaps there and covered under 3%
+# of that area, so 800 um windows stayed under the kit's 25% (MFil.h).
+puts "finish: filling Metal2 to Metal5 in the core"
+exec klayout -zz -r flow/metal_fill.py -rd input_gds=$out/${design}_metal.gds -rd output_gds=$out/$design.gds \
+    -rd core_box=$core_box -rd macros=[join $macros ";"] >@ stdout 2>@ stderr
 puts "finish: wrote $out/$design.gds"
