@@ -165,21 +165,11 @@ foreach name $pad_nets {
     unset_dont_touch [get_nets $name]
 }
 
-# Legalize with the cells already placed locked, so that only new and
-# resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Legalize with every cell free to move a little. With the placed cells
+# locked, an upsized gate in a full row went hundreds of um away, and its
+# nets came back from the second route 400 fF long (-3.5 ns). Every net is
+# routed again anyway.
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 global_connect
 global_route -end_incremental
