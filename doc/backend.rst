@@ -262,34 +262,44 @@ Repairs on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repair stage (``make eco``) fixes what is left after routing, as
-scripts on the routed database, in three OpenROAD sessions:
+scripts on the routed database, in two OpenROAD sessions:
 
 1. ``flow/eco.tcl`` in func mode extracts the routed wires, times both
-   corners and repairs slew, capacitance, setup and hold (margin 0.03 ns).
-   Every placed cell is locked during legalization, so that only new and
-   resized cells move.
+   corners and repairs slew and capacitance with a 20% margin, setup with a
+   0.5 ns margin and hold with 0.03 ns. The setup margin covers the routes
+   of the changed nets and sign-off's own extraction, which read 0.43 ns
+   worse than the flow's in run 025.
 2. ``flow/eco.tcl`` in shift mode (``ECO_MODE=shift``) reads the result with
-   ``constraints/shift.sdc`` and the first session's parasitics, and repairs
+   ``constraints/shift.sdc`` and the first session's parasitics and repairs
    hold alone. In shift mode the link and SPI trees hang on ``clk_core``
    behind their test clock muxes, so the scan paths and the paths that
    cross between the domains in func mode are timed on one clock there.
-   The session then takes every signal wire and guide off and writes
-   ``eco/ats_chip_repaired.odb``.
-3. ``flow/route.tcl`` routes that database again (``ROUTE_STAGE=eco``), from
-   a clean global route through antenna repair, the trunk's guides and
-   detailed routing, without the repairs on the global routes. It writes
-   ``eco/ats_chip.odb`` before extraction and the SPEF after it.
 
-A full second route costs about as much as the first, but the partial
-repairs tried before it broke the layout. Taking the wires off only the
-nets of changed cells left wires that the detailed router could not read
-(DRT-1010, non-orthogonal segments at off-grid SRAM and pad pins).
-``repair_antennas`` stopped the process (signal 6 in the global router)
-after an incremental global route and on a database read back after
-detailed routing. An antenna round on the read-back database also lost the
-trunk's TopMetal wires and left the wide link and SPI clock nets open,
-because the global routes it made for them replaced the trunk's guides.
-Antenna nets that the clean route leaves are reported and stay open.
+Each session works inside an incremental global route. After legalization
+it takes the wires off every net of a new, resized, moved or reconnected
+cell, and the global router routes those nets again. The shift session then
+routes them in detail, with the trunk's guides, writes
+``eco/ats_chip.odb`` before extraction and the SPEF after it, and reports
+the router's violations, the antenna nets and both corners. The nets on
+SRAM and pad pins lose their wires before that detailed route too, because
+the router cannot read its own wires back into those off-grid pins
+(DRT-1010).
+
+The other nets keep their wires. A trial that routed the whole repaired
+design again from a clean global route detoured other nets than the first
+route did, and a 240 um net on a repaired path came back 2 mm long, 3.5 ns
+late. No antenna repair runs in this stage: ``repair_antennas`` stopped the
+process (signal 6 in the global router) after an incremental route, and a
+round on a database read back after detailed routing lost the trunk's
+TopMetal wires and left the wide link and SPI clock nets open (run 025).
+Antenna nets that the stage leaves are reported and stay open.
+
+Two workarounds hold the repairs together. ``repair_timing -hold`` stopped
+the process (signal 11 in ``RepairHold::repairEndHold``) on the routed
+database wherever it worked on a net that a pad drives, so the func session
+puts a ``sg13g2_buf_2`` on each input pad's core net beside the pad, and
+the nets on pad pins are kept out of hold repair. The incremental global
+route gives the resizer estimates for the nets that it changes.
 
 Finishing and GDS
 ~~~~~~~~~~~~~~~~~

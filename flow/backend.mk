@@ -38,16 +38,15 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# Timing repair on the extracted routes in func mode, hold repair in shift
-# mode, then a second route of the repaired design from a clean global route
+# Timing repair on the extracted routes in func mode, then hold repair in
+# shift mode and the detailed route of the changed nets
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/route.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
-		&& ROUTE_STAGE=eco ROUTE_INPUT=$(BUILD)/eco/$(DESIGN)_repaired.odb $(OPENROAD) flow/route.tcl)
+	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

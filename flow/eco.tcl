@@ -2,6 +2,7 @@
 
 source flow/config.tcl
 source flow/checks.tcl
+source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
 
@@ -11,7 +12,7 @@ if {$mode ni {func shift}} {
     error "ECO_MODE must be func or shift, not $mode"
 }
 if {$mode eq "func"} {
-    file delete -force $out/${design}_func.odb $out/${design}_repaired.odb $out/$design.odb
+    file delete -force $out/${design}_func.odb $out/$design.odb $out/drc.rpt
 }
 
 # Load both corners, setup at the slow one and hold at both
@@ -103,7 +104,7 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold in func mode, and hold alone in shift mode,
 # where the scan paths and the crossings that shift puts on one clock are
-# timed. The setup margin covers the second route and sign-off's
+# timed. The setup margin covers the new routes and sign-off's
 # extraction, which read 0.43 ns worse than this session's in run 025.
 # The incremental global route gives the resizer wire estimates for the
 # nets that it changes; without it repair_timing -hold stopped the process
@@ -165,23 +166,37 @@ foreach name $pad_nets {
     unset_dont_touch [get_nets $name]
 }
 
-# Legalize with every cell free to move a little. With the placed cells
-# locked, an upsized gate in a full row went hundreds of um away, and its
-# nets came back from the second route 400 fF long (-3.5 ns). Every net is
-# routed again anyway.
+# Legalize. Only the cells that overlap move.
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental
 
+# Take the wires off every net of a new, resized, moved or reconnected cell,
+# and route those nets again globally. The other nets keep their wires,
+# since a second route of the whole design detoured different nets, and a
+# 240 um net of a repaired path came back 2 mm long (-3.5 ns).
+set touched {}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
         incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
     }
 }
-puts "eco: $changed cells new, resized, moved or reconnected in $mode mode"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
+global_route -end_incremental
 report_corners "eco: repaired, $mode mode"
 
 if {$mode eq "func"} {
@@ -190,22 +205,48 @@ if {$mode eq "func"} {
     exit 0
 }
 
-# Take every signal wire and guide off for a fresh route. Wires kept from
-# the first route broke the detailed router (DRT-1010 at off-grid SRAM and
-# pad pins), and antenna repair after an incremental global route stopped
-# the process, so the routing stage runs again from a clean global route.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+# Route the open nets in detail. The nets on SRAM and pad pins lose their
+# wires first, because the router cannot read its own wires back into
+# those off-grid pins (DRT-1010), and the trunk gets its top-metal guides
+# again, since the global router replaced them. No antenna repair runs
+# here: repair_antennas stopped the process (signal 6 in the global
+# router) after an incremental route, and on a database read back after
+# detailed routing it lost the trunk's TopMetal wires and opened the wide
+# link and SPI clock nets.
+clear_offgrid_pin_wires
+guide_clock_trunk
+set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
+detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set violations 0
+if {[file exists $out/drc.rpt]} {
+    set report [open $out/drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
     }
-    $net clearGuides
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
+    close $report
 }
-puts "eco: wires taken off $cleared nets"
-write_db $out/${design}_repaired.odb
-puts "eco: wrote $out/${design}_repaired.odb for the second route"
+puts "eco: $violations violations after detailed route"
+
+utl::teeStringBegin
+check_antennas -report_file $out/antenna.rpt
+set log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $log - antenna_nets]} {
+    error "the antenna checker printed no count"
+}
+puts "eco: $antenna_nets nets break the antenna rules"
+
+# Write the database before extraction, which drops the router's patches
+write_db $out/$design.odb
+puts "eco: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets"
+
+# Time the repaired layout
+extract_parasitics -ext_model_file $rules
+write_spef $out/$design.spef
+read_spef -corner slow $out/$design.spef
+read_spef -corner fast $out/$design.spef
+report_corners "eco: extracted, $mode mode"
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
