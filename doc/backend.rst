@@ -254,6 +254,12 @@ The number of congestion passes is ``groute_iterations`` from
 passes. A stage that fails, a trial included, writes
 ``route/ats_chip_unfinished.odb`` and never ``route/ats_chip.odb``.
 
+During detailed routing, TopMetal1 and TopMetal2 carry obstructions over
+the whole die but the trunk's two corridors (``block_top_metals`` in
+``flow/trunk.tcl``), which are taken off again afterwards. Without them the
+router took the wide SPI clock pad net ``core_spi_sclk`` up to TopMetal1 for
+212 um where Metal4 had no room for its double spacing.
+
 The global router takes the rule off a clock net when it cannot otherwise
 ease congestion (GRT-0273). The stage gives the rule back to every such net
 before detailed routing and prints how many there were.
@@ -277,15 +283,16 @@ scripts on the routed database, in two OpenROAD sessions:
 
 Each session works inside an incremental global route. After legalization
 it takes the wires off every net of a new, resized, moved or reconnected
-cell, and the global router routes those nets again. The shift session then
-routes them in detail, with the trunk's guides, writes
-``eco/ats_chip.odb`` before extraction and the SPEF after it, and reports
-the router's violations, the antenna nets and both corners. The nets on
-SRAM and pad pins lose their wires before that detailed route too, because
-the router cannot read its own wires back into those off-grid pins
-(DRT-1010).
+cell, and the global router routes those nets again, while every other net
+keeps the global route of the routing stage. The shift session then takes
+every signal wire off and routes the whole design in detail from those
+guides, with the trunk's guides again, writes ``eco/ats_chip.odb`` before
+extraction and the SPEF after it, and reports the router's violations, the
+antenna nets and both corners. The detailed router in a new session draws
+every net with a guide again, and wires read back into the off-grid SRAM and
+pad pins broke it (DRT-1010), so no wire is kept.
 
-The other nets keep their wires. A trial that routed the whole repaired
+The global routes are kept because a trial that routed the whole repaired
 design again from a clean global route detoured other nets than the first
 route did, and a 240 um net on a repaired path came back 2 mm long, 3.5 ns
 late. No antenna repair runs in this stage: ``repair_antennas`` stopped the

@@ -205,18 +205,28 @@ if {$mode eq "func"} {
     exit 0
 }
 
-# Route the open nets in detail. The nets on SRAM and pad pins lose their
-# wires first, because the router cannot read its own wires back into
-# those off-grid pins (DRT-1010), and the trunk gets its top-metal guides
-# again, since the global router replaced them. No antenna repair runs
-# here: repair_antennas stopped the process (signal 6 in the global
-# router) after an incremental route, and on a database read back after
-# detailed routing it lost the trunk's TopMetal wires and opened the wide
-# link and SPI clock nets.
-clear_offgrid_pin_wires
+# Route every signal net again in detail, from the guides of the first
+# route and of the incremental ones. The detailed router in a new session
+# draws every net with a guide again, and wires read back into the off-grid
+# SRAM and pad pins broke it (DRT-1010), so every signal wire is taken off
+# first. The trunk gets its top-metal guides again, since the global
+# router replaced them. No antenna repair runs here: repair_antennas
+# stopped the process (signal 6 in the global router) after an incremental
+# route, and on a database read back after detailed routing it lost the
+# trunk's TopMetal wires and opened the wide link and SPI clock nets.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "eco: wires taken off $cleared nets for the detailed route"
 guide_clock_trunk
 set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
+set top_metal_obstructions [block_top_metals]
 detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
+unblock_top_metals $top_metal_obstructions
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set violations 0
 if {[file exists $out/drc.rpt]} {

@@ -62,3 +62,70 @@ proc clear_offgrid_pin_wires {} {
     }
     puts "reroute: wires taken off $cleared nets on SRAM and pad pins"
 }
+
+# Block TopMetal1 and TopMetal2 for the detailed router everywhere but along
+# the trunk. The router otherwise took the wide SPI clock pad net up to
+# TopMetal1 for 212 um where Metal4 had no room for its double spacing, and
+# only the trunk and the supply may use the top metals. The obstructions
+# are taken off again after routing.
+proc block_top_metals {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set die [$block getDieArea]
+    set clearance [expr {round(10.0 * [$block getDefUnits])}]
+    set obstructions {}
+    foreach {net_name layer_name} {clock_trunk_north TopMetal1 clock_trunk_east_west TopMetal2} {
+        set xs {}
+        set ys {}
+        foreach iterm [[$block findNet $net_name] getITerms] {
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        dict set corridor $net_name [list [expr {[tcl::mathfunc::min {*}$xs] - $clearance}] [expr {[tcl::mathfunc::min {*}$ys] - $clearance}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $clearance}] [expr {[tcl::mathfunc::max {*}$ys] + $clearance}]]
+    }
+
+    # Each layer is open over both corridors, since the east and west run's
+    # via stacks pass TopMetal1 at every tap
+    foreach layer_name {TopMetal1 TopMetal2} {
+        set layer [$tech findLayer $layer_name]
+        set open [dict values $corridor]
+        set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+        foreach hole $open {
+            lassign $hole hx0 hy0 hx1 hy1
+            set remaining {}
+            foreach piece $pieces {
+                lassign $piece x0 y0 x1 y1
+                if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+                    lappend remaining $piece
+                    continue
+                }
+                if {$hy0 > $y0} {
+                    lappend remaining [list $x0 $y0 $x1 $hy0]
+                }
+                if {$hy1 < $y1} {
+                    lappend remaining [list $x0 $hy1 $x1 $y1]
+                }
+                if {$hx0 > $x0} {
+                    lappend remaining [list $x0 [expr {max($y0, $hy0)}] $hx0 [expr {min($y1, $hy1)}]]
+                }
+                if {$hx1 < $x1} {
+                    lappend remaining [list $hx1 [expr {max($y0, $hy0)}] $x1 [expr {min($y1, $hy1)}]]
+                }
+            }
+            set pieces $remaining
+        }
+        foreach piece $pieces {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$piece]
+        }
+    }
+    puts "trunk: [llength $obstructions] obstructions keep signals off the top metals"
+    return $obstructions
+}
+
+proc unblock_top_metals {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
