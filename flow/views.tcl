@@ -1,6 +1,7 @@
 # Foothill-ATS hand-off views
 
 source flow/config.tcl
+source flow/checks.tcl
 set out $build_dir/views
 file mkdir $out
 
