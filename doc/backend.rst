@@ -268,7 +268,7 @@ Repairs on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repair stage (``make eco``) fixes what is left after routing, as
-scripts on the routed database, in two OpenROAD sessions:
+scripts on the routed database, in three OpenROAD sessions:
 
 1. ``flow/eco.tcl`` in func mode extracts the routed wires, times both
    corners and repairs slew and capacitance with a 20% margin, setup with a
@@ -285,21 +285,28 @@ Each session works inside an incremental global route. After legalization
 it takes the wires off every net of a new, resized, moved or reconnected
 cell, and the global router routes those nets again, while every other net
 keeps the global route of the routing stage. The shift session then takes
-every signal wire off and routes the whole design in detail from those
-guides, with the trunk's guides again, writes ``eco/ats_chip.odb`` before
-extraction and the SPEF after it, and reports the router's violations, the
-antenna nets and both corners. The detailed router in a new session draws
-every net with a guide again, and wires read back into the off-grid SRAM and
-pad pins broke it (DRT-1010), so no wire is kept.
+every signal wire off and writes ``eco/ats_chip_guided.odb``. The detailed
+router in a new session draws every net with a guide again, and wires read
+back into the off-grid SRAM and pad pins broke it (DRT-1010), so no wire is
+kept.
+
+3. ``flow/eco_route.tcl`` reads that database in a session of its own, adds
+   antenna diodes with ``repair_antennas`` on the kept global routes, gives
+   the trunk its top-metal guides again and routes the whole design in
+   detail. It writes ``eco/ats_chip.odb`` before extraction and the SPEF
+   after it, and reports the router's violations, the antenna nets and both
+   corners. Should ``repair_antennas`` stop the process, the stage routes
+   once more without it (``ECO_ANTENNA=0``) and its log says so.
 
 The global routes are kept because a trial that routed the whole repaired
 design again from a clean global route detoured other nets than the first
 route did, and a 240 um net on a repaired path came back 2 mm long, 3.5 ns
-late. No antenna repair runs in this stage: ``repair_antennas`` stopped the
-process (signal 6 in the global router) after an incremental route, and a
-round on a database read back after detailed routing lost the trunk's
-TopMetal wires and left the wide link and SPI clock nets open (run 025).
-Antenna nets that the stage leaves are reported and stay open.
+late. ``repair_antennas`` runs in a session of its own on a database
+without wires: it stopped the process (signal 6 in the global router) after
+an incremental route in the same session, and a round on a database read
+back after detailed routing lost the trunk's TopMetal wires and left the
+wide link and SPI clock nets open (run 025). Antenna nets that the stage
+leaves are reported and stay open.
 
 Two workarounds hold the repairs together. ``repair_timing -hold`` stopped
 the process (signal 11 in ``RepairHold::repairEndHold``) on the routed

@@ -38,15 +38,19 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN).odb FORCE
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-# Timing repair on the extracted routes in func mode, then hold repair in
-# shift mode and the detailed route of the changed nets
+# Timing repair on the extracted routes in func mode, hold repair in shift
+# mode, then antenna repair and the detailed route in a session of its own.
+# The route is made once more without antenna repair if that stops the
+# process, and the log says so.
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
-	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed, routing again without antenna repair"; \
+		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

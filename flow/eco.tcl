@@ -2,7 +2,6 @@
 
 source flow/config.tcl
 source flow/checks.tcl
-source flow/trunk.tcl
 set out $build_dir/eco
 file mkdir $out
 
@@ -12,7 +11,7 @@ if {$mode ni {func shift}} {
     error "ECO_MODE must be func or shift, not $mode"
 }
 if {$mode eq "func"} {
-    file delete -force $out/${design}_func.odb $out/$design.odb $out/drc.rpt
+    file delete -force $out/${design}_func.odb $out/${design}_guided.odb $out/$design.odb $out/drc.rpt
 }
 
 # Load both corners, setup at the slow one and hold at both
@@ -205,15 +204,9 @@ if {$mode eq "func"} {
     exit 0
 }
 
-# Route every signal net again in detail, from the guides of the first
-# route and of the incremental ones. The detailed router in a new session
-# draws every net with a guide again, and wires read back into the off-grid
-# SRAM and pad pins broke it (DRT-1010), so every signal wire is taken off
-# first. The trunk gets its top-metal guides again, since the global
-# router replaced them. No antenna repair runs here: repair_antennas
-# stopped the process (signal 6 in the global router) after an incremental
-# route, and on a database read back after detailed routing it lost the
-# trunk's TopMetal wires and opened the wide link and SPI clock nets.
+# Take every signal wire off for the detailed route of the next session,
+# which draws every net with a guide again. Wires read back into the
+# off-grid SRAM and pad pins broke the detailed router (DRT-1010).
 set cleared 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -222,41 +215,5 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires taken off $cleared nets for the detailed route"
-guide_clock_trunk
-set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
-set top_metal_obstructions [block_top_metals]
-detailed_route -output_drc $out/drc.rpt -droute_end_iter 64 -verbose 1
-unblock_top_metals $top_metal_obstructions
-set_routing_layers -signal $signal_layers -clock $signal_layers
-set violations 0
-if {[file exists $out/drc.rpt]} {
-    set report [open $out/drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $report
-}
-puts "eco: $violations violations after detailed route"
-
-utl::teeStringBegin
-check_antennas -report_file $out/antenna.rpt
-set log [utl::teeStringEnd]
-if {![regexp {Found (\d+) net violations} $log - antenna_nets]} {
-    error "the antenna checker printed no count"
-}
-puts "eco: $antenna_nets nets break the antenna rules"
-
-# Write the database before extraction, which drops the router's patches
-write_db $out/$design.odb
-puts "eco: wrote $out/$design.odb with $violations violations and $antenna_nets antenna nets"
-
-# Time the repaired layout
-extract_parasitics -ext_model_file $rules
-write_spef $out/$design.spef
-read_spef -corner slow $out/$design.spef
-read_spef -corner fast $out/$design.spef
-report_corners "eco: extracted, $mode mode"
-report_checks -path_delay max -group_path_count 1 -format end
-report_checks -path_delay min -group_path_count 1 -format end
+write_db $out/${design}_guided.odb
+puts "eco: wrote $out/${design}_guided.odb"
