@@ -52,10 +52,22 @@ proc report_corners {stage} {
 }
 
 # Protect the gates that the global routes leave over the antenna ratio.
+# The trunk's top-metal guides stand in for a pin box on Metal2 meanwhile:
+# repair_antennas builds wires from the guides and stopped the process on
+# them (signal 11 in dbTechVia::getTopLayer), and without guides on the
+# trunk it took the design as not routed globally (GRT-0045).
 # ECO_ANTENNA=0 routes without this step, for the case that
 # repair_antennas stops the process, as it did after an incremental route
 # in one session and on a database read back after detailed routing.
 if {![info exists ::env(ECO_ANTENNA)] || $::env(ECO_ANTENNA) ne "0"} {
+    foreach name {clock_trunk_north clock_trunk_east_west} {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            lassign [pin_center $iterm] x y
+            add_guide $net Metal2 [expr {$x - 2000}] [expr {$y - 2000}] [expr {$x + 2000}] [expr {$y + 2000}]
+        }
+    }
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     detailed_placement
     check_placement -verbose
