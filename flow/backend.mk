@@ -49,7 +49,7 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
-		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed, routing again without antenna repair"; \
+		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed so the route is made again without antenna repair"; \
 		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
