@@ -35,6 +35,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 024_first_full_signoff      signoff   -2.963   n/a      -1.450    0        48,959 831,808 um2   6a35cea + repair stage
 025_second_full_signoff     signoff   -2.964   n/a      -0.341    0        183    831,792 um2   6a35cea + repair stage of 4aef99a
 026_clean_rebuild_overflow  groute    -7.302   -401.4   -1.828    701      n/a    n/a           af9b833
+027_repair_stage_rework     eco       -0.809   n/a      +0.002    0        0      n/a           trials on 6a35cea's route
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
