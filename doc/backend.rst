@@ -11,7 +11,7 @@ Target      Runs                  Reads                                Result
 ``scan``    ``flow/scan.tcl``     ``place/ats_chip.odb``               ``scan/ats_chip.odb``, netlist and ``chains.txt``
 ``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
 ``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
-``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing, antenna and router repairs
+``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
 ``finish``  ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
 ``gds``     ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty at three corners, LEF, SDC, netlist, SPEF, GDS
