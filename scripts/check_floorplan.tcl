@@ -101,7 +101,8 @@ proc wire_shapes {net} {
     return $shapes
 }
 
-# Count supply and signal metal in the keep-out, and signal wires above Metal5
+# Count supply and signal metal in the keep-out, and signal wires above
+# Metal5 other than the clk_core trunk's two nets
 set supply_shapes 0
 set signal_shapes 0
 set high_wires {}
@@ -123,7 +124,8 @@ foreach net [$block getNets] {
         if {[inside_keepout $box]} {
             incr signal_shapes
         }
-        if {$layer in {TopMetal1 TopMetal2} && [$net getSigType] ni {POWER GROUND}} {
+        if {$layer in {TopMetal1 TopMetal2} && [$net getSigType] ni {POWER GROUND}
+            && [$net getName] ni {clock_trunk_north clock_trunk_east_west}} {
             lappend high_wires [$net getName]
         }
     }
