@@ -137,5 +137,7 @@ run analysed static IR drop with the straps cut at the keep-out (0.29% at
 the workload, DR-11) and found no unconstrained reset endpoint in ``bist``
 mode (DR-7), but the memory BIST's compare paths miss setup by 0.82 ns and
 the core reset tree misses recovery by 0.82 ns at the slow corner, so DR-7
-stays open on timing. DR-9 is closed by the global routes of runs 020 and
-021, which have no overflow.
+stays open on timing. In run 028 the compare paths miss setup by 1.43 ns
+and the reset tree misses recovery by 0.21 ns, so DR-7 is still open. DR-9
+is closed by the global routes of runs 020, 021 and 028, which have no
+overflow, and run 028's layout passed the routing, DRC and LVS checks.

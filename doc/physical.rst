@@ -276,8 +276,8 @@ workload.
 TopMetal2 lines wider than 5 um keep 5 um from parallel TopMetal2 lines that
 run beside them over 50 um (TM2.bR). The TopMetal2 straps are 4.8 um wide,
 so the rule does not bind them, and the two ring lines are 6 um apart. The
-pad straps keep 5 um from the other net's shapes. TM2.bR has not yet been
-measured on the layout.
+pad straps keep 5 um from the other net's shapes. ``make check-tm2`` found
+no TM2.bR marker on the GDS of run 028.
 
 Placement
 ---------
@@ -514,40 +514,36 @@ the bench measures leaves two link cycles of margin under the bound.
 Results
 ~~~~~~~
 
-The figures below come from the routed database of this revision
-(``build/ats_chip/route``, before filler cells), with the check's own
-extraction (``PARASITICS=extract``), and from its netlist, written by
-``write_verilog``. The final database and sign-off's SPEF were not yet
-built, so ``make check-clocks`` and ``make check-retarget`` have not run on
-them.
+The figures below come from ``make signoff`` in run 028: the final
+database and sign-off's SPEF of each corner for the clock check.
 
 ======================= ======== ============== ========= ================ ===========
 Tree                    Mode     Insertion, max Skew      Worst slew       Result
 ======================= ======== ============== ========= ================ ===========
-``clk_core``            all      2.801 ns       1.510 ns  1.753 ns         skew over
-``clk_link``            ``func`` 3.948 ns       1.359 ns  1.552 ns         both over
-``clk_link``            shift    4.450 ns       1.359 ns  1.552 ns         both over
-``spi_sclk``            ``func`` 1.693 ns       0.114 ns  0.788 ns         pass
-``spi_sclk``            shift    2.343 ns       0.114 ns  0.356 ns         pass
-``pat_clk`` (pad input) ``func`` 2.679 ns       none      none             pass
+``clk_core``            all      2.659 ns       1.363 ns  1.475 ns         skew over
+``clk_link``            ``func`` 3.798 ns       1.592 ns  1.655 ns         both over
+``clk_link``            shift    3.773 ns       1.592 ns  1.655 ns         both over
+``spi_sclk``            ``func`` 1.608 ns       0.012 ns  0.851 ns         pass
+``spi_sclk``            shift    1.671 ns       0.012 ns  0.134 ns         pass
+``pat_clk`` (pad input) ``func`` 2.291 ns       none      none             pass
 ======================= ======== ============== ========= ================ ===========
 
 All figures are at the slow corner. The ``clk_core`` skew is also over its
-target at the typical (1.306 ns) and fast (1.191 ns) corners, and the
-``clk_link`` skew at the typical (0.929 ns) and fast (0.653 ns) corners. No
+target at the typical (1.094 ns) and fast (0.909 ns) corners, and the
+``clk_link`` skew at the typical (0.978 ns) and fast (0.616 ns) corners. No
 pin is over its slew limit. The worst ``clk_core`` slew is at the input of
-a leaf buffer (``clkbuf_leaf_42_clock_tap_0_out``), and the worst slew at a
-sink is 0.714 ns. The earliest ``clk_core`` sink is the clock input of
-``u_cache_bank1`` (1.291 ns), and the registers alone spread from 1.374 to
-2.801 ns. In ``shift`` mode the ``clk_link`` tree hangs behind the
-``clk_core`` trunk, which adds 0.50 ns to its insertion delay.
+a leaf buffer (``clkbuf_leaf_59_clock_tap_1_out``). The earliest
+``clk_core`` sink is the clock input of ``u_cache_bank0`` (1.296 ns), and
+the registers alone spread from 1.409 to 2.659 ns, the gated registers
+latest. In shift mode the link tree hangs on the trunk through its own mux
+tap, and its registers arrive 0.43 ns after the trunk's on average.
 
 ======================= ============================ ========== =============
 Netlist                 Figure                       Bound      Result
 ======================= ============================ ========== =============
-routed, ``workload``    port-to-port, 2 picks        201.7 ns   160.0 ns
-routed, ``retarget``    port-to-port, 40 picks       201.7 ns   160.0 ns
-routed, both runs       ``retarget_cycles``          11         10
+final, ``workload``     port-to-port, 2 picks        201.7 ns   160.0 ns
+final, ``retarget``     port-to-port, 40 picks       201.7 ns   160.0 ns
+final, both runs        ``retarget_cycles``          11         10
 three added registers   port-to-port, ``retarget``   201.7 ns   220.0 ns, fails
 ======================= ============================ ========== =============
 

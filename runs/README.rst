@@ -3,7 +3,8 @@ Runs
 
 ``runs/signoff.csv`` holds the main figures of the last full sign-off run,
 written by ``signoff run --record`` (run 025) and compared by its ``record``
-check. Each row is one run that decided something. Its record is the file named in
+check; run 028 moved several of them past their tolerance, and the file is
+to be written again by the next full run with ``--record``. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -36,6 +37,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 025_second_full_signoff     signoff   -2.964   n/a      -0.341    0        183    831,792 um2   6a35cea + repair stage of 4aef99a
 026_clean_rebuild_overflow  groute    -7.302   -401.4   -1.828    701      n/a    n/a           af9b833
 027_repair_stage_rework     eco       -0.809   n/a      +0.002    0        0      n/a           trials on 6a35cea's route
+028_third_full_signoff      signoff   -2.650   n/a      +0.028    0        0      840,648 um2   ee72295
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
