@@ -60,7 +60,7 @@ check (`--only mutants`), the flow through placement and the scan stage
 nothing, an illegal macro, an unconnected supply or a broken scan rule), the
 floorplan check and its negative case, the chain trace, the scan stage's
 negative case, and `signoff run --early` on the scan-stitched database.
-`.ci/run` calls it on a clean clone; it took 744 s on commit 7b12d84.
+`.ci/run` calls it on a clean clone; it took 771 s on commit 9d6f673.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS and the
 hand-off views (`make views`: Liberty at three corners, LEF, SDC, netlist,
