@@ -650,6 +650,51 @@ while {[llength $pending] > 0} {
 }
 puts "cts: added $splits buffers to split clock buffers over $max_fanout pins"
 
+# The pattern port's low half loads on the falling link edge through an
+# inverting gate (u_low_clock) that the tree builder does not take for a
+# tree cell, so its net got no tree: run 030 had it drive 17 flops
+# unbuffered (1,384 ps clock-pin slew at typical, fanout 17 against 8).
+# Given to the tree builder it was balanced as a late sink and delayed the
+# whole link tree, so its net gets a tree of its own here: a buffer amid
+# each group of at most 6 of its flops. It stays out of the balance, as
+# its flops load half a period before the select shows them.
+set low_clock [$block findInst u_core.u_pat_tx.u_low_clock]
+if {$low_clock eq "NULL"} {
+    error "no u_core.u_pat_tx.u_low_clock"
+}
+set low_clock_net [[$low_clock findITerm Y] getNet]
+set loads {}
+foreach iterm [$low_clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+    }
+}
+set low_limit 6
+set count [expr {([llength $loads] + $low_limit - 1) / $low_limit}]
+set low_buffers 0
+foreach group [fanout_groups $loads $count $low_limit] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_low_half_$low_buffers]
+    set buffer_net [odb::dbNet_create $block clock_low_half_${low_buffers}_out]
+    $buffer_net setSigType CLOCK
+    set x_sum 0
+    set y_sum 0
+    foreach load $group {
+        lassign $load x y iterm
+        incr x_sum $x
+        incr y_sum $y
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $low_clock_net
+    [$buffer findITerm X] connect $buffer_net
+    incr low_buffers
+}
+$low_clock_net setSigType CLOCK
+puts "cts: u_low_clock drives $low_buffers buffers for its [llength $loads] flops"
+
 # Legalize the new buffers around the fixed trunk
 detailed_placement
 check_placement -verbose
@@ -738,15 +783,55 @@ proc pad_input {iterm room} {
     return $added
 }
 
+# Split sinks into groups of at most 8 that each span at most 60 um,
+# halving a set across its longer side
+set sink_group_span [expr {round(60 * $dbu)}]
+proc sink_groups {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 8 && max($width, $height) <= $::sink_group_span || [llength $sinks] == 1} {
+        return [list $sinks]
+    }
+    set keyed [lmap sink $sinks x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $sink}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
 # Put buffers between a net and those of its sinks that are early, for a
-# delay of about the room of the latest of them. A tree buffer can drive
-# sinks and the next level of its tree together.
+# delay of about the room of the latest of them, one chain amid each group
+# of nearby sinks. One chain for all the early sinks of a net stood at the
+# first of them and drove sinks up to 500 um away (run 030: up to 252 ps
+# of clock-pin slew at typical). A tree buffer can drive sinks and the
+# next level of its tree together.
 set sink_delay_cell sg13g2_buf_4
 set sink_delay 0.15
-proc pad_sinks {sinks room} {
+proc pad_sinks {sinks target} {
+    foreach group [sink_groups $sinks] {
+        set latest -inf
+        foreach sink $group {
+            set latest [expr {max($latest, [get_property [sta_pin $sink] arrival_max_rise])}]
+        }
+        pad_sink_group $group [expr {$target - $latest}]
+    }
+}
+proc pad_sink_group {sinks room} {
     set loads [lmap sink $sinks {sta_pin $sink}]
-    lassign [[[lindex $sinks 0] getInst] getLocation] x y
-    set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+    set location [list [expr {$x_sum / double([llength $sinks]) / $::dbu}] [expr {$y_sum / double([llength $sinks]) / $::dbu}]]
     set added 0.0
     set delay [expr {$::sink_delay * $::delay_scale}]
     while {$room - $added >= $delay - $::overshoot} {
@@ -767,16 +852,14 @@ proc pad_sinks {sinks room} {
 proc pad_below {net target added} {
     lassign [clock_fanout $net] cells sinks
     set early {}
-    set early_latest -inf
     foreach sink $sinks {
         set arrival [get_property [sta_pin $sink] arrival_max_rise]
         if {$target - $arrival - $added >= 0.5 * $::sink_delay} {
             lappend early $sink
-            set early_latest [expr {max($early_latest, $arrival)}]
         }
     }
     if {[llength $early] > 0} {
-        pad_sinks $early [expr {$target - $early_latest - $added}]
+        pad_sinks $early [expr {$target - $added}]
     }
     foreach iterm $cells {
         if {$::latest_of($iterm) == -inf} {
@@ -855,6 +938,87 @@ puts "cts: $delays_added delay cells balance the trees"
 # Legalize the delay cells
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# Sharpen the clock edge at every register and SRAM clock pin whose slew
+# at the slow corner is over 0.18 ns, about 110 ps at typical against
+# sign-off's 150 ps: a buffer that drives such pins is swapped for the next
+# larger one, and a delay cell or the largest buffer gets a buffer of its
+# own ahead of those pins. Two rounds, legalized after each.
+set clock_slew_limit 0.18
+set buffer_steps {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 2} {incr round} {
+    set resized 0
+    set buffered 0
+    set worst 0.0
+    set over 0
+    foreach net [tree_nets [concat $clock_roots $pattern_select_roots [list $low_clock_net]]] {
+        set driver ""
+        set slow_pins {}
+        set net_worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [dict exists $sink_pins $iterm]} {
+                set slew [get_property [sta_pin $iterm] slew_max]
+                set net_worst [expr {max($net_worst, $slew)}]
+                if {$slew > $clock_slew_limit} {
+                    lappend slow_pins $iterm
+                }
+            }
+        }
+        set worst [expr {max($worst, $net_worst)}]
+        if {$driver eq "" || [llength $slow_pins] == 0} {
+            continue
+        }
+        incr over [llength $slow_pins]
+        set master [[$driver getMaster] getName]
+        set step [lsearch $buffer_steps $master]
+        if {$step >= 0 && $master ne "sg13g2_buf_16"} {
+            $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_steps [expr {$step + 1}]]]
+            incr resized
+        } else {
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [dict exists $sink_pins $iterm]} {
+                    lappend sinks $iterm
+                }
+            }
+            set x_sum 0
+            set y_sum 0
+            foreach sink $sinks {
+                lassign [[$sink getInst] getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap sink $sinks {sta_pin $sink}] \
+                -location [list [expr {$x_sum / double([llength $sinks]) / $dbu}] [expr {$y_sum / double([llength $sinks]) / $dbu}]] \
+                -buffer_name clock_edge_ -net_name clock_edge_net_
+            incr buffered
+        }
+    }
+    puts [format "cts: clock-pin slew round %d: worst %.3f ns, %d pins over %.2f ns, %d drivers upsized, %d buffers added" \
+        $round $worst $over $clock_slew_limit $resized $buffered]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Centre pat_clk in the pattern data window. With the output muxes at the
+# pads, the pins leave within the window with 0.005 ns to spare on the
+# setup side and 0.85 ns on the hold side (slow corner, estimated wires,
+# one corner loaded), because the pads' rising edge is slower than their
+# falling one. A delay cell ahead of the select of the pat_clk mux moves
+# the clock's edges later by about a quarter of the window: 0.32 ns setup
+# and 0.53 ns hold to spare at the slow corner, 0.70 and 1.08 ns at the
+# fast one, on the same placement.
+set clock_mux_select [get_pins u_core.u_pat_tx.u_clk_mux/S]
+set clock_mux [$block findInst u_core.u_pat_tx.u_clk_mux]
+lassign [$clock_mux getLocation] x y
+insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $clock_mux_select \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_pattern_centre_ -net_name clock_pattern_centre_net_
+puts "cts: pat_clk delayed by a sg13g2_dlygate4sd2_1 ahead of u_clk_mux/S"
+detailed_placement
 estimate_parasitics -placement
 
 report_clock_skew

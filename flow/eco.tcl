@@ -183,7 +183,9 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
-global_route -end_incremental
+# As in the route stage, a few overflowing edges are left to the detailed
+# route of the repair stage's last session
+global_route -end_incremental -allow_congestion
 report_corners "eco: repaired, $mode mode"
 
 if {$mode eq "func"} {
