@@ -177,3 +177,6 @@ include flow/backend.mk
 include scripts/sims.mk
 include scripts/clocks.mk
 include scripts/metal.mk
+include scripts/handoff.mk
+include scripts/views.mk
+include scripts/power.mk

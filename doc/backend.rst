@@ -14,7 +14,7 @@ Target      Runs                  Reads                                Result
 ``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
 ``finish``  ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
 ``gds``     ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
-``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty at three corners, LEF, SDC, netlist, SPEF, GDS
+``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ===================== ==================================== ==================================================
 
 ``finish`` and ``gds`` are made by one run of ``flow/finish.tcl``. Every
@@ -211,7 +211,10 @@ corner and takes its latest register or SRAM clock pin as the tree's target.
 Delay cells then go in ahead of every tree cell whose whole subtree is
 early, at the highest such cell, so that few cells serve many sinks. Sinks
 that hang on a tree buffer beside the next level of its tree get a
-``sg13g2_buf_4`` of their own. The trunk and its taps are never delayed, so
+``sg13g2_buf_4`` for each group of at most eight sinks within 60 um, placed
+amid the group. One buffer for all the early sinks of a net, placed at the
+first of them, drove sinks up to 500 um apart in run 030 and left 126 clock
+pins over sign-off's 150 ps slew at typical. The trunk and its taps are never delayed, so
 that the trunk nets keep only their own buffers.
 
 ================================== ==================================
@@ -230,6 +233,19 @@ takes a cell out again and a late branch adds to the skew. The delay cells
 are named ``clock_delay_N``. The link and SPI trees are balanced in the
 same way below their test clock muxes.
 
+After balancing, every register and SRAM clock pin whose slew at the slow
+corner is over 0.18 ns (about 110 ps at typical) has its driver swapped for
+the next larger buffer, or gets a ``sg13g2_buf_8`` of its own where the
+driver is a delay cell or already the largest buffer. Two rounds are run.
+
+The low half of the pattern port is loaded through ``u_low_clock``, an
+``sg13g2_xnor2_1`` that inverts the link clock in functional mode. The tree
+builder does not take that gate for a tree cell, so its net gets three
+``sg13g2_buf_8`` of its own, each amid at most six of its 17 flops. The net
+stays out of the balance, because its flops load half a link period before
+the select shows them. Handed to the tree builder, the net was balanced as a
+sink 10 ns late and the whole link tree was delayed towards it (run 030).
+
 Each mux tap is then delayed so that in scan shift the registers below its
 mux see ``clk_core`` about when the trunk's latest registers do. The stage
 estimates that arrival in the functional session, as the arrival at the
@@ -242,10 +258,21 @@ the pattern pads back, through each pad's core-side input and its mux. If
 the selects hang on the link tree itself, they stay leaves of it. If a cell
 of its own drives them (``u_select_gate``), it is placed at the middle of
 the muxes, and its output net gets a tree of its own there, one leaf of the
-link tree. The muxes themselves are placed freely. Fixed at the core's east
-edge beside the pattern pads, they drew the pattern FIFO's read side and the
-half registers east, and the global route of the placement grew from
-4,358 mm to 4,668 mm with one overflow (run 029).
+link tree. The muxes themselves are moved by the placement stage, after
+global placement, to the core's east edge level with their own pads, so
+that each pad's core-side net stays short and its input edge sharp. Fixed
+there before global placement, they drew the pattern FIFO's read side and
+the half registers east, and the global route of the placement grew from
+4,358 mm to 4,668 mm with one overflow (run 029). The four southern muxes
+stand just north of the keep-out.
+
+The pads' rising edge into 10 pF is slower than their falling edge, so with
+equal paths the pins change late in the window on the setup side. A
+``sg13g2_dlygate4sd2_1`` ahead of the select of the ``pat_clk`` mux delays
+the forwarded clock's edges and centres them in the data window. On the
+placement of run 031, at the slow corner with one corner loaded, the window
+had 0.005 ns to spare on the setup side and 0.847 ns on the hold side
+without it, and 0.316 ns and 0.529 ns with it (runs/031).
 
 Run on the scan placement of run 028, the stage gave the figures below.
 Skew, insertion and slew were read by ``scripts/check_clocks.tcl`` with
@@ -324,7 +351,10 @@ adjustments of ``flow/config.tcl``, and stops on any overflow. Timing is
 then repaired on the global routes, before any wire is drawn:
 ``repair_design`` buffers the nets that the routes made long, and
 ``repair_timing`` repairs setup and then hold with a margin of 0.03 ns, each
-followed by legalization and an incremental global route. On the first
+followed by legalization and an incremental global route. The incremental
+routes keep their result when a few edges overflow and print the overflow,
+since the detailed router clears such edges and the repair stage routes
+every net again (run 031 stopped on GRT-0116 at the first of them). On the first
 routable placement with scan chains this took the slow-corner setup slack
 from -9.86 ns to -0.31 ns (run 022), because a few long nets driven by
 small gates had passed placement with their estimated length.
@@ -604,8 +634,33 @@ where bond pads are added.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` writes the views that an integrator takes: a timing model of
-the chip at each corner (``ats_chip_slow.lib``, ``_typ`` and ``_fast``, each
-in an OpenROAD session of its own so that the corners do not mix), the
-abstract LEF, the SDC as read, and copies of the final netlist, the SPEF of
-the repair stage and the GDS.
+``make views`` writes the views that an integrator takes, all from the
+final database:
+
+=============================================== ================================================
+View                                            Written as
+=============================================== ================================================
+Timing model, slow, typical and fast            ``ats_chip_slow.lib``, ``_typ``, ``_fast``
+SPEF at each corner                             ``ats_chip_slow.spef``, ``_typ``, ``_fast``
+Abstract                                        ``ats_chip.lef``
+Netlist, without and with supply pins           ``ats_chip.v``, ``ats_chip_pg.v``
+SDC of each mode                                ``ats_chip_func.sdc``, ``_shift``, ``_bist``
+GDS with seal ring and fill                     ``ats_chip.gds``
+=============================================== ================================================
+
+Each corner is written in an OpenROAD session of its own, so that the
+corners do not mix, and its timing model reads its own SPEF. The SPEF is
+extracted once with the kit's OpenRCX rules and scaled in capacitance as
+sign-off's corners are (1.12, 1.0 and 0.88). Before a model is written, the
+generated clock on ``pat_clk`` is removed and the port gets an output delay
+on ``clk_link``, so that the model carries a ``clk_link`` to ``pat_clk``
+arc. The netlists leave the filler cells out, as sign-off's own export does.
+
+``make check-views`` uses each view once as you would: it reads the LEF
+with the kit's LEFs and links the netlist in a fresh session, checks the
+ports against the LEF pins, compares the netlists with the ones that
+sign-off's equivalence and LVS read, and times 24 arcs per corner on the
+timing model and on the final database with the SPEF view. A model may be
+up to 0.10 ns later or 0.02 ns earlier than the flat timing. The model
+counts the tester's driver on the clock pin twice, which makes every
+clock-to-out arc about 0.05 ns late at the slow corner.

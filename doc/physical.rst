@@ -294,7 +294,17 @@ Global placement is timing and
 routability driven at a target density of 0.60, with the unit zones in
 place. The zones are then
 removed, because the legalizer treats a partial blockage as a full one and
-would push each zone's own units out of it. Every constant input then gets a
+would push each zone's own units out of it. The 18 pattern output muxes are
+then moved to the core's east edge, each level with its own pad, so that
+the nets into the pads stay short (see the back-end guide, Balancing).
+Each SRAM signal pin whose net reaches more than 100 um then gets a buffer
+beside the pin, just outside the macro's halo: an ``sg13g2_buf_2`` ahead of
+an input, and an ``sg13g2_buf_4`` behind an output for all of its loads.
+The nets into the SRAMs otherwise reach them across the SRAM rows and are
+routed round the macros, and in run 030 they gave the SRAM data inputs
+2.44 ns of slew against their 0.595 ns limit and an SRAM output 289.8 fF
+against its 64 fF. On the placement of run 031 this is 621 pins, and the
+utilization after scan is 54.8% against 55%. Every constant input then gets a
 tie cell beside it, because one tie cell for the whole design would drive
 over 3,000 pins, mostly the SRAMs' byte masks. Each tie cell then takes
 over the pins of its neighbours within 20 um, up to eight pins (the kit's
@@ -576,6 +586,8 @@ Target                   Runs                                      Reads
 ``check-tm2``            ``scripts/check_tm2.py`` (KLayout)        ``METAL_GDS``
 ``check-route-layers``   ``scripts/check_routing_layers.tcl``      ``METAL_ODB`` and the slow corner's Liberty views
 ``check-metal``          the three above
+``check-ir``             ``scripts/ir_rails.py`` (OpenROAD Python) ``METAL_ODB`` and signoff's ``ir/VDD.voltage.csv``,
+                                                                   ``ir/VSS.voltage.csv`` in ``METAL_IR``
 ======================== ========================================= =====================================================
 
 ``METAL_ODB`` and ``METAL_GDS`` default to ``build/ats_chip/final/``, and
@@ -621,6 +633,26 @@ Note that the currents are those of sign-off's power corner (typical, by
 default), not of the slow corner, and that the share of a merged via among
 its cuts is an average, so a cut at the edge of a large array may carry
 more than its share.
+
+The report also gives the worst TopVia1, TopMetal1, TopVia2 and TopMetal2
+item where each of the ten core supply pads meets the ring and the straps
+(from the pad to 50 um inside the core), the worst item within 100 um of
+the keep-out, and the margin left below the limit.
+
+IR drop at 1.25 times peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-ir`` (``scripts/power.mk``) reads sign-off's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in ``METAL_IR``. The grid
+is a linear resistor network, so the drop at 1.25 times the power is 1.25
+times the solved drop. The check gives the worst scaled drop of each rail
+as a share of the supply, judged against the specification's 2% at the
+slow corner's 1.08 V, lists the ten worst instances with their places and
+writes a map of each rail to ``doc/images/ir_VDD.png`` and
+``doc/images/ir_VSS.png``. It fails on a missing or unreadable file, on a
+disagreement between the file's worst drop and sign-off's log, and on a
+drop over 2%. ``make check-ir-negative`` must see it fail on a drop that
+passes as solved and fails once scaled, and on an unreadable row.
 
 TM2.bR
 ~~~~~~

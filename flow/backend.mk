@@ -63,15 +63,17 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
 	$(call stage,final,$(OPENROAD) flow/finish.tcl)
 
-# Hand-off views: timing models at each corner, abstract, constraints,
-# netlist, parasitics and GDS
+# Hand-off views of the final database: timing models, SPEF at each corner,
+# abstract, netlists with and without supply pins and GDS, then the SDC of
+# the shift and bist modes
 views: $(BUILD)/views/$(DESIGN).lef
 
 $(BUILD)/views/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call digest,$< $(BUILD)/eco/$(DESIGN).spef flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< $(BUILD)/final/$(DESIGN).gds flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
-	$(call stage,views,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done)
+	$(call stage,views,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
+		&& for mode in shift bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
 	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views build/check_negative/scan

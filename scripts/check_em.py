@@ -19,6 +19,15 @@ NODE_PITCHES = 10
 NODE_PITCH_UM = 10.0
 BUCKET_UM = 20.0
 
+# Reach of the places reported apart, on the ring and strap layers: a pad's
+# junction runs from the pad over the ring to this far inside the core and
+# this far to either side of the pad, and the straps beside the keep-out lie
+# within one strap pitch of it
+JUNCTION_DEPTH_UM = 50.0
+JUNCTION_SIDE_UM = 50.0
+KEEPOUT_REACH_UM = 100.0
+SUPPLY_LAYERS = ("TopVia1", "TopMetal1", "TopVia2", "TopMetal2")
+
 
 def log(message):
     print(f"em: {message}", flush=True)
@@ -71,6 +80,56 @@ block = database.getChip().getBlock()
 tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
 layers = {layer.getName(): layer for layer in tech.getLayers()}
+
+
+# Find the core supply pads, which are the pads under the net's ports, and
+# the keep-out, which blocks the two top supply layers
+def touches(first, second):
+    return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+
+
+def box_of(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+core = box_of(block.getCoreArea())
+regions = []
+for net_name in arguments.nets:
+    net = block.findNet(net_name)
+    if net is None:
+        fail(f"net {net_name} not in the database")
+    ports = [box_of(box) for port in net.getBTerms() for pin in port.getBPins() for box in pin.getBoxes()]
+    for inst in block.getInsts():
+        if not inst.getMaster().isPad():
+            continue
+        pad = box_of(inst.getBBox())
+        if not any(touches(pad, port) for port in ports):
+            continue
+        depth = int(JUNCTION_DEPTH_UM * dbu)
+        side = int(JUNCTION_SIDE_UM * dbu)
+        if pad[1] >= core[3]:
+            area = (pad[0] - side, core[3] - depth, pad[2] + side, pad[3])
+        elif pad[3] <= core[1]:
+            area = (pad[0] - side, pad[1], pad[2] + side, core[1] + depth)
+        elif pad[0] >= core[2]:
+            area = (core[2] - depth, pad[1] - side, pad[2], pad[3] + side)
+        else:
+            area = (pad[0], pad[1] - side, core[0] + depth, pad[3] + side)
+        regions.append((f"pad {inst.getName()}", net_name, area))
+pads = len(regions)
+if pads == 0:
+    fail("no core supply pad lies under a supply port")
+keepout = {box_of(obstruction.getBBox()) for obstruction in block.getObstructions()
+           if obstruction.getBBox().getTechLayer() is not None
+           and obstruction.getBBox().getTechLayer().getName() in ("TopMetal1", "TopMetal2")}
+if not keepout:
+    fail("no obstruction on TopMetal1 or TopMetal2 marks the keep-out")
+reach = int(KEEPOUT_REACH_UM * dbu)
+for box in sorted(keepout):
+    for net_name in arguments.nets:
+        regions.append(("beside the keep-out", net_name, (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)))
+log(f"{pads} core supply pad junctions, {len(keepout)} keep-out at "
+    + ", ".join(f"({box[0] / dbu:.2f}, {box[1] / dbu:.2f}) to ({box[2] / dbu:.2f}, {box[3] / dbu:.2f}) um" for box in sorted(keepout)))
 
 
 def merge_radius(layer):
@@ -167,6 +226,7 @@ def to_dbu(text):
 
 # Judge every segment and via of each net
 worst = {}
+regional = {}
 unmatched = []
 rows_read = 0
 over = 0
@@ -267,6 +327,15 @@ for net_name in arguments.nets:
         entry.sort(reverse=True)
         del entry[arguments.list:]
 
+        # Keep the worst item of each layer at each pad junction and beside the keep-out
+        if owner != "grid" or layer_name not in SUPPLY_LAYERS:
+            continue
+        for label, region_net, area in regions:
+            if region_net == net_name and area[0] <= x <= area[2] and area[1] <= y <= area[3]:
+                key = (label, net_name, layer_name)
+                if key not in regional or use > regional[key][0]:
+                    regional[key] = (use, x / dbu, y / dbu, text)
+
 log(f"{rows_read} rows read, currents scaled by {arguments.scale:g}, limit {100 * arguments.limit:.0f}% of the LEF")
 
 # Report each layer's worst items, bottom up, and then those inside cells
@@ -280,6 +349,34 @@ for owner in ("grid", "cell"):
             status = "cell" if owner == "cell" else ("MISS" if use > arguments.limit else "pass")
             label = f"{status}  {key[1]:10}" if rank == 0 else f"      {'':10}"
             log(f"{label} {100 * use:6.1f}%  {net_name} at ({x:.2f}, {y:.2f}) um, {text}")
+
+# Report the places where current crowds, each layer's worst item there
+for title, kind in (("where the core pads meet the ring and straps:", "pad"),
+                    (f"within {KEEPOUT_REACH_UM:g} um of the keep-out:", "beside")):
+    log(title)
+    labels = []
+    for label, net_name, _ in regions:
+        if label.startswith(kind) and (label, net_name) not in labels:
+            labels.append((label, net_name))
+    for label, net_name in labels:
+        keys = sorted((key for key in regional if key[:2] == (label, net_name)), key=lambda key: order.index(key[2]))
+        if not keys:
+            log(f"  {net_name} {label}: no grid item")
+        for key in keys:
+            use, x, y, text = regional[key]
+            status = "MISS" if use > arguments.limit else "pass"
+            log(f"  {status}  {net_name} {label:24} {key[2]:10} {100 * use:6.1f}%  at ({x:.2f}, {y:.2f}) um, {text}")
+
+# State the margin left on the grid's worst item
+grid_worst = max((items[0] + (key[1],) for key, items in worst.items() if key[0] == "grid" and items), default=None)
+if grid_worst is not None:
+    use, net_name, x, y, text, layer_name = grid_worst
+    place = f"the worst grid item, {net_name} {layer_name} at ({x:.2f}, {y:.2f}) um, uses {100 * use:.1f}% of the LEF"
+    if use > arguments.limit:
+        log(f"margin: none, {place}, {100 * (use - arguments.limit):.1f} points over {100 * arguments.limit:.0f}%")
+    else:
+        log(f"margin: {place} against {100 * arguments.limit:.0f}%, {100 * (arguments.limit - use):.1f} points below it, "
+            f"so its current can grow {arguments.limit / use:.2f} times beyond {arguments.scale:g} times the workload")
 
 if unmatched:
     log(f"{len(unmatched)} rows could not be matched to a wire or via:")

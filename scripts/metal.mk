@@ -19,7 +19,8 @@ check-metal: check-em check-tm2 check-route-layers
 
 # Supply currents of signoff's IR run at 1.25 times the workload's power
 check-em:
-	$(OPENROAD_PYTHON) scripts/check_em.py --odb $(METAL_ODB) --ir $(METAL_IR)
+	@mkdir -p $(METAL_OUT)
+	@set -o pipefail; $(OPENROAD_PYTHON) scripts/check_em.py --odb $(METAL_ODB) --ir $(METAL_IR) | tee $(METAL_OUT)/em.log
 
 check-em-negative:
 	python3 tests/cases/em_overload.py --ir $(METAL_IR) --out $(METAL_OUT)/em_overload
