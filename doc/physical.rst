@@ -297,14 +297,7 @@ removed, because the legalizer treats a partial blockage as a full one and
 would push each zone's own units out of it. The 18 pattern output muxes are
 then moved to the core's east edge, each level with its own pad, so that
 the nets into the pads stay short (see the back-end guide, Balancing).
-Each SRAM signal pin whose net reaches more than 100 um then gets a buffer
-beside the pin, just outside the macro's halo: an ``sg13g2_buf_2`` ahead of
-an input, and an ``sg13g2_buf_4`` behind an output for all of its loads.
-The nets into the SRAMs otherwise reach them across the SRAM rows and are
-routed round the macros, and in run 030 they gave the SRAM data inputs
-2.44 ns of slew against their 0.595 ns limit and an SRAM output 289.8 fF
-against its 64 fF. On the placement of run 031 this is 621 pins, and the
-utilization after scan is 54.8% against 55%. Every constant input then gets a
+Every constant input then gets a
 tie cell beside it, because one tie cell for the whole design would drive
 over 3,000 pins, mostly the SRAMs' byte masks. Each tie cell then takes
 over the pins of its neighbours within 20 um, up to eight pins (the kit's

@@ -82,68 +82,6 @@ if {$moved_muxes != 18} {
     error "found $moved_muxes pattern output muxes, not 18"
 }
 
-# Give each SRAM signal pin whose net reaches more than 100 um a buffer of
-# its own just outside the macro's halo: ahead of an input (sg13g2_buf_2,
-# which drives only the pin), or behind an output for all of its loads
-# (sg13g2_buf_4). The repairs of run 030 left such nets to reach the pins
-# from up to 600 um away, and after routing round the macros the data
-# inputs of cache banks 2 and 3 saw 2.44 ns of slew against 0.595 ns and
-# an output of u_desc_ram drove 289.8 fF against 64 fF. The buffers are
-# not kept from later repairs, since a kept cell stops the resizer from
-# buffering the net ahead of it.
-set sram_reach [expr {round(100 * $dbu)}]
-set sram_gap [expr {round(($macro_halo + 2.0) * $dbu)}]
-set sram_buffers {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$mterm getSigType] in {POWER GROUND CLOCK}
-            || [$mterm getName] in {A_CLK A_BIST_CLK}} {
-            continue
-        }
-        lassign [$iterm getAvgXY] - pin_x pin_y
-        set reach 0
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
-            continue
-        }
-        foreach other [$net getITerms] {
-            if {[$other getInst] ne $inst} {
-                lassign [[$other getInst] getLocation] x y
-                set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
-            }
-        }
-        if {$reach <= $sram_reach} {
-            continue
-        }
-        # Just outside the edge that the pin lies on
-        set distances [list [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}] \
-            [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}]]
-        switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-            0 {set x $pin_x; set y [expr {[$box yMin] - $sram_gap - round($row_height * $dbu)}]}
-            1 {set x $pin_x; set y [expr {[$box yMax] + $sram_gap}]}
-            2 {set x [expr {[$box xMin] - $sram_gap - round(4 * $dbu)}]; set y $pin_y}
-            3 {set x [expr {[$box xMax] + $sram_gap}]; set y $pin_y}
-        }
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set name sram_pin_buffer_[llength $sram_buffers]
-        if {[$iterm isOutputSignal]} {
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
-                -buffer_name $name -net_name ${name}_net
-        } else {
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [sta::find_pin "[$inst getName]/[$mterm getName]"]] \
-                -location $location -buffer_name $name -net_name ${name}_net
-        }
-        lappend sram_buffers $name
-    }
-}
-puts "place: [llength $sram_buffers] SRAM pins whose nets reach over 100 um got a buffer beside the pin"
-
 # Give every constant input a tie cell beside it, then let each tie cell
 # take over the pins of its neighbours within 20 um, up to eight pins (the
 # kit's fanout limit). One tie cell for each pin took 22,000 um2.
