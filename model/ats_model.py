@@ -130,8 +130,19 @@ def encode_ops(*ops):
 
 
 def pattern_vector(burst, line, half):
-    low = (burst * 5 + line * 3 + half) % 4096
-    return (burst & 0xFF) << 24 | (line & 0x7FF) << 13 | (half & 1) << 12 | low
+    # A 24-bit mix of burst, line and half. The top byte makes the four bytes
+    # XOR to the burst number, so every vector still names its burst.
+    mixed = (burst & 0xFF) << 12 | (line & 0x7FF) << 1 | (half & 1)
+    mixed = mixed * 0x9E3779 & 0xFFFFFF
+    mixed ^= mixed >> 12
+    mixed = mixed * 0x5BD1E9 & 0xFFFFFF
+    mixed ^= mixed >> 11
+    top = (burst ^ mixed ^ mixed >> 8 ^ mixed >> 16) & 0xFF
+    return top << 24 | mixed
+
+
+def vector_burst(vector):
+    return (vector ^ vector >> 8 ^ vector >> 16 ^ vector >> 24) & 0xFF
 
 
 def iter_lines(descriptor):
@@ -674,8 +685,12 @@ def selftest():
             failures += 1
 
     # Pattern formula
-    check("pattern vector b=3 l=5 h=1", pattern_vector(3, 5, 1), 0x0300_B01F)
-    check("pattern vector b=255 l=2047 h=0", pattern_vector(255, 2047, 0), 0xFFFF_ECF8)
+    # Steps for b=3 l=5 h=1: 0x00300B, times 0x9E3779 is 0x331233, xor >> 12 gives 0x331102,
+    # times 0x5BD1E9 is 0x131CD2, xor >> 11 gives 0x131EB1, top 0x03 ^ 0x13 ^ 0x1E ^ 0xB1 = 0xBF
+    check("pattern vector b=3 l=5 h=1", pattern_vector(3, 5, 1), 0xBF13_1EB1)
+    # Steps for b=255 l=2047 h=0: 0x0FFFFE, 0x53910E, 0x539437, 0x9FCD0F, 0x9FDEF6, top 0x48
+    check("pattern vector b=255 l=2047 h=0", pattern_vector(255, 2047, 0), 0x489F_DEF6)
+    check("burst read back from a vector", vector_burst(pattern_vector(0xA5, 17, 1)), 0xA5)
 
     # Line order
     plain = decode_descriptor(encode_descriptor(last_line=3, repeat=1))

@@ -168,8 +168,11 @@ reason = "the SPI clock stops between frames and idles low, so the SPI frame sta
 
 # The three VSS pads on the north and south sides leave on TopMetal1, where
 # the grid has no pin, so each of the five VSS pads is named as a feed point
-# on its strap at the pad's inner edge
+# on its strap at the pad's inner edge. Power is averaged over the
+# workload's peak window, which the bench prints.
 [power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 sources.VSS = [
     ["TopMetal1", 482.83, 2230.0],
     ["TopMetal1", 2129.83, 2230.0],

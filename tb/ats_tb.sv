@@ -378,9 +378,9 @@ module ats_tb;
         index = 0;
         picks = 0;
         while (index < count) begin
-            burst = int'(stream_words[index][31:24]);
+            burst = vector_burst(stream_words[index]);
             length = walk_burst(burst, count - index, 0);
-            if (stream_words[index + length - 1][31:24] != 8'(burst)) begin
+            if (vector_burst(stream_words[index + length - 1]) != burst) begin
                 note($sformatf("case stream leaves burst %0d early at vector %0d, so later picks are not timed", burst,
                                index));
                 break;
@@ -697,15 +697,31 @@ module ats_tb;
     task automatic sustained_workload(output real rate);
         localparam int FIRST = 8'hA0;
         localparam int BURSTS = 8;
-        localparam int PLAY = 2 * 32 * 3;
+        localparam int SPARE = 2;
+        localparam int LINES = 63;
+        localparam int PLAY = 2 * (LINES + 2 * 32);
+        localparam int LEAD = 2 * (LINES + 4 * 32);
+        logic [63:0] word;
         int count;
         longint span;
-        for (int index = 0; index < BURSTS; index++) begin
-            program_desc(FIRST + index, make_desc(31, FIRST + (index + 1) % BURSTS, 2, 0, index == BURSTS - 1));
+
+        // Loop lines 0 to 31 so that a burst streams its 254 vectors in the 254 link cycles of its fill return
+        // (an idle cycle, a header and four beats a line). Each burst start prefetches the next two bursts, so
+        // the fill port never rests. The first burst loops twice more to give the fills a lead, and two spare
+        // bursts that never play keep the port busy through the last one.
+        for (int index = 0; index < BURSTS + SPARE; index++) begin
+            word = make_desc(LINES - 1, FIRST + (index + 1) % (BURSTS + SPARE), 0, 0, index == BURSTS - 1);
+            word[42:36] = 7'd1;
+            word[45:43] = index == 0 ? 3'd4 : 3'd2;
+            program_desc(FIRST + index, word);
         end
         clear_expectations();
         for (int index = 0; index < BURSTS; index++) begin
             expect_burst(FIRST + index);
+        end
+        if (expect_total != LEAD + (BURSTS - 1) * PLAY) begin
+            error($sformatf("workload: the chain walks to %0d vectors, expected %0d", expect_total,
+                            LEAD + (BURSTS - 1) * PLAY));
         end
         u_tester.fail_every = 1;
         u_tester.fail_every_sites = 4'hF;
@@ -718,16 +734,16 @@ module ats_tb;
         // Measure from the second burst on, since the first waits for its own fill
         count = int'(u_tester.vector_cycle.size());
         rate = 0.0;
-        if (count != BURSTS * PLAY) begin
+        if (count != LEAD + (BURSTS - 1) * PLAY) begin
             return;
         end
-        span = u_tester.vector_cycle[count - 1] - u_tester.vector_cycle[PLAY] + 1;
-        rate = real'(count - PLAY) / real'(span);
-        note($sformatf("workload: sustained vectors %0d to %0d took %0d link cycles, %0d measurements sent", PLAY,
+        span = u_tester.vector_cycle[count - 1] - u_tester.vector_cycle[LEAD] + 1;
+        rate = real'(count - LEAD) / real'(span);
+        note($sformatf("workload: sustained vectors %0d to %0d took %0d link cycles, %0d measurements sent", LEAD,
                        count - 1, span, u_tester.periodic_count));
 
         // Give the power analysis its window
-        $display("FIGURE peak_start_ns %0.1f", u_tester.vector_time[PLAY]);
+        $display("FIGURE peak_start_ns %0.1f", u_tester.vector_time[LEAD]);
         $display("FIGURE peak_end_ns %0.1f", u_tester.vector_time[count - 1]);
     endtask
 

@@ -46,11 +46,34 @@ package ats_tb_pkg;
     localparam real PORT_BOUND_NS = 201.7;
     localparam logic [7:0] FILL_HEADER = 8'h5A;
 
-    // Pattern content of the tester's own memory
+    // Pattern content of the tester's own memory, a 24-bit mix of burst, line and half. The top byte makes the
+    // four bytes XOR to the burst number, so every vector still names its burst.
     function automatic logic [31:0] pattern_vector(input int burst, input int line, input int half);
-        logic [11:0] tail;
-        tail = 12'((burst * 5 + line * 3 + half) % 4096);
-        return {burst[7:0], line[10:0], half[0], tail};
+        logic [23:0] mixed;
+        logic [7:0] top;
+        mixed = {burst[7:0], line[10:0], half[0]};
+        mixed = mixed * 24'h9E3779;
+        mixed = mixed ^ (mixed >> 12);
+        mixed = mixed * 24'h5BD1E9;
+        mixed = mixed ^ (mixed >> 11);
+        top = burst[7:0] ^ mixed[23:16] ^ mixed[15:8] ^ mixed[7:0];
+        return {top, mixed};
+    endfunction
+
+    function automatic int vector_burst(input logic [31:0] vector);
+        return int'(vector[31:24] ^ vector[23:16] ^ vector[15:8] ^ vector[7:0]);
+    endfunction
+
+    // Find the line of a vector within its burst, or -1
+    function automatic int vector_line(input logic [31:0] vector);
+        int burst;
+        burst = vector_burst(vector);
+        for (int line = 0; line < 2048; line++) begin
+            if (pattern_vector(burst, line, 0) == vector || pattern_vector(burst, line, 1) == vector) begin
+                return line;
+            end
+        end
+        return -1;
     endfunction
 
     function automatic logic [63:0] pattern_line(input int burst, input int line);

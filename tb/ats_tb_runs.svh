@@ -751,7 +751,7 @@
             if (index > 0) begin
                 text = {text, " "};
             end
-            text = {text, $sformatf("%h.%0d", vectors[index][31:24], vectors[index][23:13])};
+            text = {text, $sformatf("%h.%0d", 8'(vector_burst(vectors[index])), vector_line(vectors[index]))};
         end
         return text;
     endfunction
@@ -1697,3 +1697,115 @@
         expect_reg(REG_HIST + 16'(BURST_SAT), HISTORY + 64'h0001_0000_0001_0001, '1,
                    "loops/fail_count_saturates: HIST");
     endtask
+
+    // Peak load at the ports
+
+    // Record what the ports carry in each link cycle of the sustained stream, and report it over the
+    // printed peak window, which starts at the second burst. The record only reads the ports, so the
+    // stimulus stays as it is.
+    initial begin
+        longint port_cycle[$];
+        bit port_fill[$];
+        bit port_fail[$];
+        logic [3:0] port_sites[$];
+        bit port_meas[$];
+        bit port_vector[$];
+        logic [31:0] vectors[$];
+        logic [15:0] low_half;
+        bit low_valid;
+        int first;
+        int last;
+        int start;
+        int span;
+        int fills;
+        int fails;
+        int site_fails[4];
+        int measurements;
+        int vector_total;
+        int toggles;
+        int gap;
+        int longest_gap;
+        forever begin
+            wait (u_tester.fail_every && u_tester.meas_period > 0);
+
+            // Sample the inputs after the tester drives them, and both pattern halves as the tester does
+            while (u_tester.fail_every) begin
+                @(posedge clk_link);
+                #4.0;
+                port_cycle.push_back(u_tester.cycle);
+                port_fill.push_back(fill_valid);
+                port_fail.push_back(fail_valid);
+                port_sites.push_back(fail_valid ? fail_site : 4'h0);
+                port_meas.push_back(meas_valid && meas_first);
+                #2.0;
+                low_half = pat_data;
+                low_valid = pat_valid;
+                #10.0;
+                port_vector.push_back(low_valid && pat_valid);
+                if (low_valid && pat_valid) begin
+                    vectors.push_back({pat_data, low_half});
+                end
+            end
+
+            // Find the window from the first vector of the second burst to the last vector
+            first = -1;
+            last = -1;
+            start = -1;
+            vector_total = 0;
+            foreach (port_cycle[index]) begin
+                if (port_vector[index]) begin
+                    if (first < 0 && vector_burst(vectors[vector_total]) != vector_burst(vectors[0])) begin
+                        first = index;
+                        start = vector_total;
+                    end
+                    last = index;
+                    vector_total++;
+                end
+            end
+            if (first < 0 || last - first < 64) begin
+                error("workload: the sustained stream has no second burst, so the peak load was not measured");
+            end else begin
+                span = last - first + 1;
+                fills = 0;
+                fails = 0;
+                site_fails = '{0, 0, 0, 0};
+                measurements = 0;
+                gap = 0;
+                longest_gap = 0;
+                for (int index = first; index <= last; index++) begin
+                    fills += port_fill[index];
+                    fails += port_fail[index];
+                    measurements += port_meas[index];
+                    for (int site = 0; site < 4; site++) begin
+                        site_fails[site] += port_sites[index][site];
+                    end
+                    gap = port_fill[index] ? 0 : gap + 1;
+                    longest_gap = gap > longest_gap ? gap : longest_gap;
+                end
+                toggles = 0;
+                for (int index = start + 1; index < vector_total; index++) begin
+                    toggles += $countones(vectors[index] ^ vectors[index - 1]);
+                end
+                note($sformatf("workload: peak window link cycles %0d to %0d, %0d cycles", port_cycle[first],
+                               port_cycle[last], span));
+                note($sformatf("workload: peak vectors %0d (%0.4f a link cycle), %0.2f of 32 pattern bits change from one vector to the next",
+                               vector_total - start, real'(vector_total - start) / real'(span),
+                               real'(toggles) / real'(vector_total - start - 1)));
+                note($sformatf("workload: peak fill beats %0d (%0.4f a link cycle, %0.1f cache lines), longest fill pause %0d link cycles",
+                               fills, real'(fills) / real'(span), real'(fills) / 4.0, longest_gap));
+                note($sformatf("workload: peak fail results %0d (%0.4f a link cycle), failing sites %0d %0d %0d %0d (%0.4f %0.4f %0.4f %0.4f a link cycle)",
+                               fails, real'(fails) / real'(span), site_fails[0], site_fails[1], site_fails[2],
+                               site_fails[3], real'(site_fails[0]) / real'(span), real'(site_fails[1]) / real'(span),
+                               real'(site_fails[2]) / real'(span), real'(site_fails[3]) / real'(span)));
+                note($sformatf("workload: peak measurements %0d (one in %0.2f link cycles)", measurements,
+                               real'(span) / real'(measurements > 0 ? measurements : 1)));
+            end
+            port_cycle.delete();
+            port_fill.delete();
+            port_fail.delete();
+            port_sites.delete();
+            port_meas.delete();
+            port_vector.delete();
+            vectors.delete();
+        end
+    end

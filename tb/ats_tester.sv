@@ -563,7 +563,7 @@ module ats_tester (
         if (pick_pending) begin
             pick_pending = 0;
             latency = int'(cycle - pick_capture_cycle);
-            burst = int'(vector[31:24]);
+            burst = vector_burst(vector);
             capture_time = edge_time[pick_capture_cycle % RING];
             cached = fill_requests[burst] > 0 && fill_done_time[burst] >= fill_request_time[burst]
                      && fill_done_time[burst] < capture_time;
@@ -592,7 +592,7 @@ module ats_tester (
         end
         if (pick_point.exists(index)) begin
             pick_pending = 1;
-            pick_from = int'(vector[31:24]);
+            pick_from = vector_burst(vector);
             pick_capture_cycle = cycle + result_latency + 1;
             if (release_after_pick) begin
                 release_cycle = pick_capture_cycle + release_offset;
