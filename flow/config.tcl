@@ -125,10 +125,13 @@ set mouth_reach 20.0
 set mouth_density 15
 
 # Global-route derating of each signal layer, after the kit's notes for
-# IHP at this size. A corridor's crossings can use the vertical layers
-# (Metal2 and Metal4) at 0.48 um pitch, each less its derating, so 2.5 tracks
-# an um of corridor.
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# IHP at this size, with the horizontal layers eased by 0.05 (Metal3 0.45,
+# Metal5 0.10). At 0.5 and 0.15 the east mouth of the cache channel, where
+# it meets the middle corridor, overflowed by 14 once the pattern muxes'
+# data nets crossed it to the east pads (run 033). A corridor's crossings
+# can use the vertical layers (Metal2 and Metal4) at 0.48 um pitch, each
+# less its derating, so 2.5 tracks an um of corridor.
+set layer_adjustment {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.10}
 set vertical_layers {Metal2 Metal4}
 set vertical_pitch 0.48
 set vertical_tracks_per_um 0.0
