@@ -316,8 +316,9 @@ Global route
 floorplan's tracks lie at 0.48 um (x) and 0.42 um (y) on Metal1 to Metal5,
 on the cells' grid, and routes signals and clocks on Metal2 to Metal5, never
 on TopMetal1 or TopMetal2. Each layer is derated for the global router as
-detailed routing needs it: Metal2 by 0.65, Metal3 by 0.5, Metal4 and Metal5
-by 0.15. The router may take 30 extra iterations
+detailed routing needs it: Metal2 by 0.65, Metal3 by 0.45, Metal4 by 0.15
+and Metal5 by 0.10. Metal3 and Metal5 were derated by 0.5 and 0.15 until
+the cache channel's east mouth overflowed by 14 (run 033). The router may take 30 extra iterations
 (``groute_iterations`` in ``flow/config.tcl``). A placement that routes
 needs far fewer, so a run that uses them all points at the floorplan, not
 at the router's settings. At this revision the route still uses all 30 and
