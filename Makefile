@@ -151,8 +151,8 @@ ci:
 # hand-off views, the sign-off command in every mode and corner, then the
 # project's own checks. Every check runs, and the target fails at the end if
 # any of them failed.
-OWN_CHECKS := check-floorplan-final check-scan-shift check-bist-netlist check-reset-x \
-	check-em check-tm2 check-route-layers check-clocks check-retarget
+OWN_CHECKS := check-floorplan-final check-scan-shift check-scan-capture check-bist-netlist check-reset-x \
+	check-em check-ir check-tm2 check-route-layers check-clocks check-retarget check-views
 
 check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl

@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 SIM_MK := $(lastword $(MAKEFILE_LIST))
 NETLIST ?= build/ats_chip/final/ats_chip.v
-SIM_BUILD := build/sims
+SIM_BUILD ?= build/sims
 SIM_THREADS ?= 4
 
 # One build folder for each netlist, named after its folder (ats_chip-final)
@@ -25,8 +25,9 @@ SIM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREAD
 	--x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 SIM_VERILATOR_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
-.PHONY: check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative \
-	check-reset-x check-reset-x-negative check-sims check-sims-negative
+.PHONY: check-scan-shift check-scan-shift-negative check-scan-capture check-scan-capture-negative scan-capture-run \
+	check-bist-netlist check-bist-netlist-negative check-reset-x check-reset-x-negative check-sims check-sims-negative \
+	check-sims-sdf sims-sdf-files
 
 # Stop with a message when the netlist is missing
 define sim_need_netlist
@@ -110,6 +111,68 @@ check-scan-shift-negative:
 		echo "sims: FAIL, the stopped clock was not caught by the shift on chain 2"; exit 1; \
 	fi
 
+# Scan capture
+
+SIM_CAPTURE_DIR = $(SIM_BUILD)/capture/$(SIM_TAG)
+SIM_CAPTURE_PATTERNS ?= 4
+SIM_CAPTURE_SEED ?= 1
+SIM_CAPTURE_FILES ?= $(SIM_CAPTURE_DIR)
+
+$(SIM_BUILD)/capture/%/Vats_capture_tb: tb/scan/ats_capture_tb.sv tb/netlist/physical_cells.tcl $(SIM_VERILATOR_CELLS) $(NETLIST)
+	$(call sim_need_netlist)
+	@mkdir -p $(@D)
+	tclsh tb/netlist/physical_cells.tcl $(NETLIST) $(@D)/physical_cells.v $(SIM_VERILATOR_CELLS)
+	$(call sim_timed,verilating the capture testbench,\
+		$(SIM_VERILATOR) --top-module ats_capture_tb --Mdir $(@D)/obj -o ../Vats_capture_tb \
+		$(SIM_VERILATOR_CELLS) $(@D)/physical_cells.v $(NETLIST) tb/scan/ats_capture_tb.sv > $(@D)/verilator.log 2>&1 \
+		|| { tail -20 $(@D)/verilator.log; false; })
+
+# Predict the captured state in Icarus, then shift, capture and unload in Verilator.
+# A failed chain trace is check-scan-shift's finding, so the capture goes on with the chains it found.
+check-scan-capture:
+	$(call sim_need_netlist)
+	@mkdir -p $(SIM_CAPTURE_DIR)
+	$(call sim_timed,tracing the scan chains,tclsh scripts/scan_trace.tcl $(NETLIST) $(SIM_CAPTURE_DIR) > $(SIM_CAPTURE_DIR)/trace.log \
+		|| { grep "FAULT\|FAIL" $(SIM_CAPTURE_DIR)/trace.log | head -5; echo "sims: the chain trace failed and the capture uses the chains it found"; }; \
+		test -s $(SIM_CAPTURE_DIR)/chains.txt)
+	$(call sim_timed,writing the capture patterns,tclsh tb/scan/capture_patterns.tcl $(NETLIST) $(SIM_CAPTURE_DIR)/chains.txt \
+		$(SIM_CAPTURE_DIR) $(SIM_CAPTURE_PATTERNS) $(SIM_CAPTURE_SEED) | tee $(SIM_CAPTURE_DIR)/patterns.log)
+	$(call sim_timed,compiling the capture model in Icarus,\
+		iverilog -g2012 -s ats_capture_model_tb -I$(SIM_CAPTURE_DIR) -o $(SIM_CAPTURE_DIR)/ats_capture_model_tb.vvp \
+		tb/scan/ats_capture_model_tb.sv $(NETLIST) $(SIM_ICARUS_CELLS) > $(SIM_CAPTURE_DIR)/iverilog.log 2>&1 \
+		|| { grep -v "sorry: ifnone\|sorry: procedural continuous" $(SIM_CAPTURE_DIR)/iverilog.log | tail -20; false; })
+	$(call sim_timed,predicting the captured state,vvp -n $(SIM_CAPTURE_DIR)/ats_capture_model_tb.vvp +dir=$(SIM_CAPTURE_DIR) \
+		| tee $(SIM_CAPTURE_DIR)/model.log && grep -q "^CAPTURE MODEL DONE" $(SIM_CAPTURE_DIR)/model.log)
+	@$(MAKE) --no-print-directory -f $(SIM_MK) scan-capture-run NETLIST=$(NETLIST) SIM_CAPTURE_FILES=$(SIM_CAPTURE_DIR)
+
+# Run the capture testbench on NETLIST against the patterns and prediction in SIM_CAPTURE_FILES
+scan-capture-run:
+	@$(MAKE) --no-print-directory -f $(SIM_MK) $(SIM_CAPTURE_DIR)/Vats_capture_tb NETLIST=$(NETLIST)
+	$(call sim_timed,loading capturing and unloading,$(SIM_CAPTURE_DIR)/Vats_capture_tb $(SIM_VERILATOR_RUN) +dir=$(SIM_CAPTURE_FILES) \
+		| tee $(SIM_CAPTURE_DIR)/capture.log && grep -q "^SCAN CAPTURE PASS" $(SIM_CAPTURE_DIR)/capture.log)
+
+# The netlist with one flop's D input cut must fail against the good netlist's prediction, on that flop alone
+SIM_CAPTURE_NEGATIVE = $(SIM_BUILD)/negative/$(SIM_TAG)/scan_capture_cut_d
+
+check-scan-capture-negative:
+	$(call sim_need_netlist)
+	@mkdir -p $(SIM_CAPTURE_NEGATIVE)
+	@$(MAKE) --no-print-directory -f $(SIM_MK) check-scan-capture NETLIST=$(NETLIST) > $(SIM_CAPTURE_NEGATIVE)/good.log 2>&1 \
+		|| { tail -5 $(SIM_CAPTURE_NEGATIVE)/good.log; echo "sims: FAIL, the good netlist does not pass the capture, so no bad one can be judged"; exit 1; }
+	tclsh tests/cases/scan_capture_cut_d.tcl $(NETLIST) $(SIM_CAPTURE_DIR) $(SIM_CAPTURE_NEGATIVE)/ats_chip.v
+	@if $(MAKE) --no-print-directory -f $(SIM_MK) scan-capture-run NETLIST=$(SIM_CAPTURE_NEGATIVE)/ats_chip.v \
+		SIM_CAPTURE_FILES=$(SIM_CAPTURE_DIR) > $(SIM_CAPTURE_NEGATIVE).log 2>&1; then \
+		echo "sims: FAIL, the capture passed a flop with its D input cut"; exit 1; \
+	fi; \
+	read flop count < $(SIM_CAPTURE_NEGATIVE)/expected_mismatches.txt; \
+	grep "^capture: .*mismatches$$\|SCAN CAPTURE" $(SIM_CAPTURE_NEGATIVE).log; \
+	if grep -q "^capture: $$count mismatches$$" $(SIM_CAPTURE_NEGATIVE).log \
+		&& [ $$(grep "^capture: pattern " $(SIM_CAPTURE_NEGATIVE).log | grep -cF "($$flop):") -eq $$count ]; then \
+		echo "sims: the capture failed the cut D input of $$flop in $$count patterns, as it should"; \
+	else \
+		echo "sims: FAIL, the capture did not fail on $$flop alone in $$count patterns"; exit 1; \
+	fi
+
 # Memory BIST
 
 SIM_BIST_DIR = $(SIM_BUILD)/bist/$(SIM_TAG)
@@ -182,7 +245,57 @@ check-reset-x-negative:
 		echo "sims: FAIL, the reset run failed without an unknown hnd_done"; exit 1; \
 	fi
 
-# All three, and their negatives
-check-sims: check-scan-shift check-bist-netlist check-reset-x
+# Delay annotation
 
-check-sims-negative: check-scan-shift-negative check-bist-netlist-negative check-reset-x-negative
+SIM_ODB ?= $(patsubst %.v,%.odb,$(NETLIST))
+SIM_PARASITICS ?= build/signoff/ats_chip/parasitics
+SIM_SDF_DIR = $(SIM_BUILD)/sdf/$(SIM_TAG)
+SIM_SDF_TIMEOUT ?= 1800
+SIM_SDF_CORNERS ?= slow fast
+SIM_SPEF_slow := slow_1p08V_125C
+SIM_SPEF_fast := fast_1p32V_m40C
+
+# Write each corner's SDF from the final database and its sign-off SPEF
+$(SIM_BUILD)/sdf/%.sdf: tb/netlist/write_sdf.tcl $(SIM_ODB)
+	@mkdir -p $(@D)
+	$(call sim_timed,writing the $(basename $(@F)) SDF,\
+		SDF_CORNER=$(basename $(@F)) SDF_ODB=$(SIM_ODB) SDF_SPEF=$(SIM_PARASITICS)/$(SIM_SPEF_$(basename $(@F))).spef SDF_OUT=$@ \
+		openroad -exit -no_init -threads $(SIM_THREADS) tb/netlist/write_sdf.tcl > $(@D)/$(basename $(@F))_sdf.log 2>&1 \
+		|| { tail -5 $(@D)/$(basename $(@F))_sdf.log; false; })
+
+# Rename the netlist and the SDF for Icarus, and leave out what it cannot take
+sims-sdf-files: $(foreach corner,$(SIM_SDF_CORNERS),$(SIM_SDF_DIR)/$(corner).sdf)
+	@for corner in $(SIM_SDF_CORNERS); do \
+		python3 tb/netlist/sdf_names.py $(NETLIST) $(SIM_SDF_DIR)/$$corner.sdf $(SIM_SDF_DIR)/ats_chip.v \
+			$(SIM_SDF_DIR)/$${corner}_icarus.sdf || exit 1; \
+	done
+
+# Reset run with each corner's cell delays. It passes only where the reset
+# run does, and it reports every SDF message of Icarus by kind.
+check-sims-sdf: sims-sdf-files
+	@failed=""; \
+	for corner in $(SIM_SDF_CORNERS); do \
+		run=$(SIM_SDF_DIR)/reset_x_$$corner; \
+		delay=max; [ $$corner = fast ] && delay=min; \
+		mkdir -p $$run; \
+		echo "sims: compiling the reset testbench with specify blocks, $$corner corner"; \
+		iverilog -g2012 -gspecify -ginterconnect -T$$delay -DSDF_SCOPE=ats_reset_x_tb.dut \
+			-s ats_reset_x_tb -s ats_sdf_annotate -o $$run/ats_reset_x_tb.vvp tb/ats_tb_pkg.sv tb/reset_x/ats_reset_x_tb.sv \
+			tb/netlist/sdf_annotate.sv $(SIM_SDF_DIR)/ats_chip.v $(SIM_ICARUS_CELLS) > $$run/iverilog.log 2>&1 \
+			|| { tail -20 $$run/iverilog.log; failed="$$failed $$corner"; continue; }; \
+		echo "sims: annotating and running, $$corner corner, at most $(SIM_SDF_TIMEOUT) s"; \
+		start=$$(date +%s); \
+		timeout -s KILL $(SIM_SDF_TIMEOUT) vvp -n $$run/ats_reset_x_tb.vvp +sdf=$(SIM_SDF_DIR)/$${corner}_icarus.sdf +settle_ns=10 > $$run/reset_x.log 2>&1; \
+		echo "sims: $$corner run took $$(( $$(date +%s) - start )) s"; \
+		grep -o "SDF [A-Z]*: [^:]*:[0-9]*: .*\|^Error: .*\|SDF [A-Z]*: .*: Too many.*" $$run/reset_x.log \
+			| sed 's/:[0-9]*: /: /' | sort | uniq -c | sort -rn | head -10; \
+		grep "^ERROR\|^reset x\|^RESET X" $$run/reset_x.log | head -16; \
+		grep -q "^RESET X PASS" $$run/reset_x.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sims: FAIL, the annotated reset run failed at:$$failed"; exit 1; fi; \
+	echo "sims: the annotated reset run passed at $(SIM_SDF_CORNERS)"
+
+# All four, and their negatives
+check-sims: check-scan-shift check-scan-capture check-bist-netlist check-reset-x
+
+check-sims-negative: check-scan-shift-negative check-scan-capture-negative check-bist-netlist-negative check-reset-x-negative

@@ -65,6 +65,7 @@ module ats_reset_x_tb;
     bit checking = 0;
     string phase = "";
     realtime select_changed = -1.0e6;
+    real settle_ns;
 
     // Sample the control outputs every nanosecond. The constraints give the
     // spi_cs_n to spi_miso enable path two SPI periods, so spi_miso is not
@@ -108,14 +109,19 @@ module ats_reset_x_tb;
                  CORE_RESET_MIN_NS, LINK_RESET_MIN_NS, SPI_RESET_MIN_NS);
 
         // Assert the resets after time 0, so their asynchronous clears see an
-        // edge, and judge the outputs from half a nanosecond later
+        // edge, and judge the outputs once the clear has reached the pads:
+        // half a nanosecond later at zero delay, and later with the layout's
+        // delays (+settle_ns), where a pad alone takes up to 6 ns
+        if (!$value$plusargs("settle_ns=%f", settle_ns)) begin
+            settle_ns = 0.5;
+        end
         #1.0;
         rst_core_n = 1'b0;
         rst_link_n = 1'b0;
         rst_spi_n = 1'b0;
-        #0.5;
+        #(settle_ns);
         checking = 1;
-        hold(SPI_RESET_MIN_NS - 0.5, "every reset asserted");
+        hold(SPI_RESET_MIN_NS - settle_ns, "every reset asserted");
         rst_spi_n = 1'b1;
         phase = "core and link resets asserted";
         fork
