@@ -112,3 +112,40 @@ proc find_sram {name} {
     }
     return [lindex $found 0]
 }
+
+# Read the total overflow from the router's final congestion table
+proc router_overflow {log} {
+    set total ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line - value]} {
+            set total $value
+        }
+    }
+    return $total
+}
+
+# End an incremental global route. Where it leaves overflow, the detailed
+# router refuses its congested guides (DRT-0352, run 034), so every net is
+# routed globally again with the congestion passes, which saves guides that
+# the detailed router takes and clears most of the overflow.
+proc end_incremental_route {stage report} {
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
+    set total [router_overflow [utl::teeStringEnd]]
+    puts "$stage: incremental global route overflow [expr {$total eq "" ? "not printed" : $total}]"
+    if {$total eq "0"} {
+        return 0
+    }
+    utl::teeStringBegin
+    global_route -congestion_iterations $::groute_iterations -allow_congestion -verbose \
+        -congestion_report_file [file rootname $report]_again.rpt
+    set total [router_overflow [utl::teeStringEnd]]
+    if {$total eq ""} {
+        error "the router printed no final congestion table"
+    }
+    puts "$stage: every net routed globally again, overflow $total"
+    if {$total > 100} {
+        error "the global route after repair overflows by $total"
+    }
+    return $total
+}

@@ -183,9 +183,7 @@ dict for {name net} $touched {
     }
 }
 puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
-# As in the route stage, a few overflowing edges are left to the detailed
-# route of the repair stage's last session
-global_route -end_incremental -allow_congestion
+end_incremental_route eco $out/congestion_$mode.rpt
 report_corners "eco: repaired, $mode mode"
 
 if {$mode eq "func"} {

@@ -172,42 +172,36 @@ report_checks -path_delay max -fields {fanout cap slew} -digits 3
 # Repair what the global routes show before any wire is drawn: slew and
 # capacitance on the long nets first, then setup and hold. Each repair is
 # routed again incrementally, and the new cells are legalized.
-# The incremental routes keep their result when a few edges overflow: run
-# 031 stopped there (GRT-0116) after the repair had put 497 buffers in,
-# with the first global route clean. The
-# overflow is printed, and the repair stage routes every net again and
-# must end with no violation.
-proc route_incremental {report} {
-    utl::teeStringBegin
-    global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report
-    set log [utl::teeStringEnd]
-    set total ""
-    foreach line [split $log "\n"] {
-        if {[regexp {^Total\s.*\s(\d+)\s*$} $line - value]} {
-            set total $value
-        }
-    }
-    if {$total eq ""} {
-        set total "not printed"
-    }
-    puts "route: incremental global route overflow $total"
-    return $total
-}
+# An incremental route that leaves overflow is followed by a global route of
+# every net (end_incremental_route in flow/checks.tcl): run 031 stopped on
+# the overflow of the incremental route after the repair had put 497 buffers
+# in (GRT-0116), and run 034 on the congested guides that it left (DRT-0352).
 if {$overflow == 0 && $repair_on_global} {
     set_dont_use $dont_use
     repair_design
     global_route -start_incremental
     detailed_placement
-    route_incremental $out/congestion_repair_design.rpt
+    end_incremental_route route $out/congestion_repair_design.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -skip_last_gasp
     repair_timing -hold -hold_margin 0.03
     global_route -start_incremental
     detailed_placement
-    route_incremental $out/congestion_repair_timing.rpt
+    end_incremental_route route $out/congestion_repair_timing.rpt
     estimate_parasitics -global_routing
     report_corners "route: repaired on the global routes"
     check_placement -verbose
+
+    # Give the wide clock nets their rule again, in case a global route of
+    # every net took it off
+    set restored 0
+    foreach name [lsort -unique $wide_nets] {
+        if {[[$block findNet $name] getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr clock_double -net $name
+            incr restored
+        }
+    }
+    puts "route: clock_double given back to $restored nets after repair"
 }
 
 # Stop on overflow unless this is a trial
