@@ -147,5 +147,25 @@ proc end_incremental_route {stage report} {
     if {$total > 100} {
         error "the global route after repair overflows by $total"
     }
+
+    # Save the guides unmarked, since the detailed router refuses every
+    # guide that a congested route marks (DRT-0352, run 035) even with
+    # -allow_congestion. It then clears the few crowded edges itself, and
+    # the repair stage must still end with no violation.
+    set unmarked 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                set jumper [$guide isJumper]
+                set term [$guide isConnectedToTerm]
+                set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+                $copy setIsJumper $jumper
+                $copy setIsConnectedToTerm $term
+                odb::dbGuide_destroy $guide
+                incr unmarked
+            }
+        }
+    }
+    puts "$stage: $unmarked guides of the congested route saved unmarked"
     return $total
 }
