@@ -351,10 +351,15 @@ adjustments of ``flow/config.tcl``, and stops on any overflow. Timing is
 then repaired on the global routes, before any wire is drawn:
 ``repair_design`` buffers the nets that the routes made long, and
 ``repair_timing`` repairs setup and then hold with a margin of 0.03 ns, each
-followed by legalization and an incremental global route. The incremental
-routes keep their result when a few edges overflow and print the overflow,
-since the detailed router clears such edges and the repair stage routes
-every net again (run 031 stopped on GRT-0116 at the first of them). On the first
+followed by legalization and an incremental global route. An incremental
+route that leaves overflow is followed by a global route of every net with
+its congestion passes, and the stage stops if that route still overflows
+by more than 100 (``end_incremental_route`` in ``flow/checks.tcl``). The
+guides of such a route are saved unmarked, because the detailed router
+refuses every guide that a congested route marks (DRT-0352), even one made
+with ``-allow_congestion``. The few crowded edges are then left to the
+detailed router, and the repair stage must still end with no violation.
+Runs 031, 034 and 035 stopped at these three points in turn. On the first
 routable placement with scan chains this took the slow-corner setup slack
 from -9.86 ns to -0.31 ns (run 022), because a few long nets driven by
 small gates had passed placement with their estimated length.
