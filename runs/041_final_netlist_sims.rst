@@ -27,8 +27,8 @@ Target (run 030's final netlist)   Result  Time     Figure
 ``check-reset-x``                  pass    10 s     1,359 samples, no control output unknown
 ``check-reset-x-negative``         pass    20 s
 ``check-scan-shift-negative``      not run          it starts by tracing the good netlist, which fails here
-``check-sims-sdf``, slow corner    fail    968 s    10 unknown samples, all from 2.0 to 6.0 ns
-``check-sims-sdf``, fast corner    fail    974 s    1 unknown sample, at 2.0 ns
+``check-sims-sdf``, slow corner    pass    855 s    1,350 samples, none unknown (first run: fail, see below)
+``check-sims-sdf``, fast corner    pass    727 s    1,350 samples, none unknown (first run: fail, see below)
 ================================== ======= ======== =====================================================================
 
 Almost all of each time is compilation (Verilator 89 to 115 s on two
@@ -139,8 +139,11 @@ The testbench asserts the resets at 1.0 ns and judges the outputs from
 1.5 ns, which holds only at zero delay. With the slow corner's cell delays
 the reset takes until 7 ns to reach every output flop and the ``spi_miso``
 enable, and at the fast corner until 3 ns. No output was unknown after
-that. The miss stays listed until the reset testbench is given a settling
-time for annotated runs.
+that. The testbench now judges the outputs from a settling time after the
+resets are asserted, 0.5 ns at zero delay and 10 ns in the annotated runs
+(``+settle_ns``), still well inside the 40 ns of the shortest reset. Run
+again on the same netlist, the annotated reset passed at both corners with
+no unknown sample.
 
 The other simulations were not annotated. The shift testbench uses an
 array of queues, which Icarus rejects ("Sorry: Queue of type
