@@ -122,10 +122,10 @@ corner, unless another run is named.
 | DRC, the kit's deck with density | no marker | pass | runs/030 |
 | LVS | clean | clean | runs/030 |
 | Antennas | none | none | runs/030 |
-| Power at the workload | reported | 53.2 mW | runs/030 |
+| Power at the workload | reported | 53.2 mW over the whole run; 110.65 mW in the peak window with the new bench (pads 71.4 mW) | runs/030; runs/040 |
 | Static IR drop at the workload | at most 1.6% | pass | runs/030 |
-| Static IR drop at 1.25 x power, each rail | under 2% | VDD 0.262%, VSS 0.261% of 1.08 V, at 1.25 times the whole workload's average | `check-ir` on runs/030's IR; runs/040 |
-| Electromigration at 1.25 x workload | under 42% of the LEF's DC limit | pass | `check-em` on runs/030's currents |
+| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.285%, VSS 0.313% of 1.08 V, at 1.25 times the peak window's 39.2 mW of core power | `check-ir` on runs/030's layout, power and IR run with the peak window; runs/040 |
+| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 30.3% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.4% | `check-em` on runs/030's layout, peak window; runs/040 |
 | TM2.bR | no marker | 0 | `check-tm2`, runs/030 GDS |
 | Clock trunk at twice minimum width | every segment | 6 nets with 0.20 um Metal2 pin pieces at the clock pads and test clock muxes | `check-route-layers`, runs/030 |
 | Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers`, runs/030 |
@@ -177,8 +177,9 @@ Figures are from runs/030 unless stated.
   and the test clock muxes. The cache channel's east mouth is the place
   that every routing stop of runs 026 to 035 named.
 - Record: `runs/signoff.csv` holds run 025's figures.
-- Power: sign-off's power is now averaged over the workload's peak window,
-  which is not yet the figure in this table or in `runs/signoff.csv`.
+- Power: sign-off's power is now averaged over the workload's peak window
+  (110.65 mW on run 030's layout, runs/040); `runs/signoff.csv` still
+  holds the whole-run figure of run 025.
 - Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
   control 90, 92 and 95 (not equivalent; no specified behaviour tells them
   apart). The memory BIST's compare has fault cases only on netlists.
