@@ -148,10 +148,16 @@ proc end_incremental_route {stage report} {
         error "the global route after repair overflows by $total"
     }
 
-    # Save the guides unmarked, since the detailed router refuses every
-    # guide that a congested route marks (DRT-0352, run 035) even with
-    # -allow_congestion. It then clears the few crowded edges itself, and
-    # the repair stage must still end with no violation.
+    unmark_congested_guides $stage
+    return $total
+}
+
+# Save every guide that a congested route marked unmarked again. The
+# detailed router refuses every marked guide (DRT-0352, runs 034 and 035),
+# even one of a route made with -allow_congestion, and antenna repair's own
+# rerouting marks them too. The router then clears the few crowded edges
+# itself, and the repair stage must still end with no violation.
+proc unmark_congested_guides {stage} {
     set unmarked 0
     foreach net [[ord::get_db_block] getNets] {
         foreach guide [$net getGuides] {
@@ -166,6 +172,6 @@ proc end_incremental_route {stage report} {
             }
         }
     }
-    puts "$stage: $unmarked guides of the congested route saved unmarked"
-    return $total
+    puts "$stage: $unmarked congested guides saved unmarked"
+    return $unmarked
 }

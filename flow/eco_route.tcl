@@ -84,6 +84,7 @@ proc route_in_detail {drc_report} {
     global signal_layers
     set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
     set top_metal_obstructions [block_top_metals]
+    unmark_congested_guides eco
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     unblock_top_metals $top_metal_obstructions
     set_routing_layers -signal $signal_layers -clock $signal_layers

@@ -228,6 +228,7 @@ guide_clock_trunk
 # global routes keep every other net below TopMetal1.
 set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
 set top_metal_obstructions [block_top_metals]
+unmark_congested_guides route
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $droute_iterations -verbose 1
 unblock_top_metals $top_metal_obstructions
 set_routing_layers -signal $signal_layers -clock $signal_layers
