@@ -355,11 +355,13 @@ followed by legalization and an incremental global route. An incremental
 route that leaves overflow is followed by a global route of every net with
 its congestion passes, and the stage stops if that route still overflows
 by more than 100 (``end_incremental_route`` in ``flow/checks.tcl``). The
-guides of such a route are saved unmarked, because the detailed router
-refuses every guide that a congested route marks (DRT-0352), even one made
-with ``-allow_congestion``. The few crowded edges are then left to the
-detailed router, and the repair stage must still end with no violation.
-Runs 031, 034 and 035 stopped at these three points in turn. On the first
+detailed router refuses every guide that a congested route marks
+(DRT-0352), even one made with ``-allow_congestion``, and antenna repair's
+own rerouting marks them again, so every marked guide is saved unmarked
+right before each detailed route (``unmark_congested_guides``). The few
+crowded edges are then left to the detailed router, and the repair stage
+must still end with no violation. Runs 031, 034 and 035 stopped at these
+points in turn. On the first
 routable placement with scan chains this took the slow-corner setup slack
 from -9.86 ns to -0.31 ns (run 022), because a few long nets driven by
 small gates had passed placement with their estimated length.

@@ -24,5 +24,22 @@ leaves the crowded edges to the detailed router.
 
 The build was then continued by hand in the same folder from its
 clock-tree database with the scripts of f67c00a (routing, repair, finish
-and views, eight threads). That continuation is not a run of record: its
-stages did not all come from one commit through ``make``.
+and views, eight threads). Its routing stage saved no marked guide after
+either global route of every net, and still stopped at the detailed
+router::
+
+    route: every net routed globally again, overflow 11
+    route: 0 guides of the congested route saved unmarked
+    route: incremental global route overflow 15
+    route: every net routed globally again, overflow 9
+    route: 0 guides of the congested route saved unmarked
+    route: repaired on the global routes: slow corner setup WNS -1.012 ns, TNS -77.0 ns, hold WNS -0.061 ns, TNS -0.1 ns
+    [ERROR DRT-0352] Input route guides are congested.
+
+The only global routing between that check and the detailed router is
+antenna repair's own rerouting of the nets that it gives diodes, which
+marks their guides again on a design that still overflows. The marked
+guides are now unmarked right before each detailed route (e2359fd), and
+the continuation was started again with those scripts. Neither
+continuation is a run of record, since their stages did not all come
+from one commit through ``make``.
