@@ -147,9 +147,9 @@ corner, unless another run is named.
 Figures are from runs/030 unless stated.
 
 - No run of record: runs 031 to 035 stopped in the routing stage at the
-  cache channel's east mouth (runs/031 to runs/035). The last fix, guides
-  saved unmarked after an overflowing global route (f67c00a), has not yet
-  been through a clean `make signoff`.
+  cache channel's east mouth (runs/031 to runs/035). The last fix, marked
+  guides saved unmarked right before each detailed route (e2359fd), has
+  not yet been through a clean `make signoff`.
 - Scan flops left off the chains: two flops that placement had upsized were
   not stitched on the run 030 layout, which failed structure, equivalence,
   the RTL match, constrained endpoints and half of the gate simulation
