@@ -25,8 +25,9 @@ stay open in `signoff/pending` with their figures.
 Five later runs of `make signoff` from clean checkouts (runs/031 to 035)
 stopped in the routing stage, each at the cache channel's east mouth,
 where the middle corridor meets the channel beside `u_desc_ram`: first on
-the incremental global route after repair, then on a first global route
-that overflowed once the pattern muxes moved to the east pads, and twice
+the incremental global route after repair, then twice on a first global
+route that overflowed (with buffers beside the SRAM pins, then with the
+pattern muxes' data nets once the muxes moved to the east pads), and twice
 on the detailed router's refusal of congested guides. The flow now eases
 the horizontal layers' derating and saves the guides of an overflowing
 route unmarked, but no run of record has completed, so `runs/signoff.csv`
