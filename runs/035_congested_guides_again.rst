@@ -40,6 +40,11 @@ The only global routing between that check and the detailed router is
 antenna repair's own rerouting of the nets that it gives diodes, which
 marks their guides again on a design that still overflows. The marked
 guides are now unmarked right before each detailed route (e2359fd), and
-the continuation was started again with those scripts. Neither
-continuation is a run of record, since their stages did not all come
-from one commit through ``make``.
+the continuation was started again with those scripts. Right before the
+detailed route it unmarked 37,978 guides, and the router started::
+
+    route: 37978 congested guides saved unmarked
+    [INFO DRT-0194] Start detail routing.
+
+Neither continuation is a run of record, since their stages did not all
+come from one commit through ``make``.
