@@ -46,5 +46,38 @@ detailed route it unmarked 37,978 guides, and the router started::
     route: 37978 congested guides saved unmarked
     [INFO DRT-0194] Start detail routing.
 
+The routing stage then finished::
+
+    route: 0 violations after detailed route
+    route: 17 nets break the antenna rules
+    route: 0 signal nets on TopMetal1 or TopMetal2 besides the trunk
+    route: extracted: slow corner setup WNS -0.719 ns, TNS -43.9 ns, hold WNS -0.432 ns, TNS -7.0 ns
+    route: extracted: fast corner setup WNS 2.859 ns, TNS 0.0 ns, hold WNS -0.105 ns, TNS -1.0 ns
+
+So the detailed router cleared the crowded edges of the mouth. The routed
+database was timed once more, one corner a session as sign-off does, with
+the stage's own per-corner SPEF:
+
+================================================ ============== ============== ==============
+Figure                                           Run 030,       This routed    This routed
+                                                 sign-off       database, slow database, fast
+================================================ ============== ============== ==============
+Pattern window, setup side (worst pin)           -1.690 ns      +0.385 ns      +0.713 ns
+Pattern window, hold side (worst pin)            -0.410 ns      +0.498 ns      +1.046 ns
+Clock pins over 150 ps at typical                138            115 (flow's    n/a
+                                                                count, nominal
+                                                                SPEF)
+Worst clock-pin slew at typical                  1,384 ps       540 ps         n/a
+================================================ ============== ============== ==============
+
+The pattern port now keeps its window at both corners on the routed wires.
+The clock-pin slews that remain over 150 ps are on the small trees below
+the cache tags' and the fill FIFO's entry clock gates
+(``clkbuf_1_*__f_u_core.u_cache_tags.gen_entry[*].entry_clk``), whose
+routed leaf wires are far longer than the clock-tree stage estimated (at
+most 0.145 ns at the slow corner there). The repair stage was started on
+this database and had not finished when the session ended; finish, views
+and sign-off were not run on it.
+
 Neither continuation is a run of record, since their stages did not all
 come from one commit through ``make``.

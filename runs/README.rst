@@ -46,6 +46,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 033_channel_mouth_overflow  groute    -7.497   -1099.1  -0.918    14       n/a    n/a           1b18d9e
 034_congested_guides        route     -0.993   -65.3    +0.031    10       n/a    n/a           11075ce
 035_congested_guides_again  route     n/a      n/a      n/a       15       n/a    n/a           5a8d155
+035 continued by hand       route     -0.719   -43.9    -0.432    9        n/a    n/a           e2359fd stages
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -113,10 +113,10 @@ corner, unless another run is named.
 | Recovery, `func` | not negative | met | runs/030 |
 | Hold, `func` | not negative | -0.007 ns at one endpoint (slow) | runs/030 |
 | Setup, recovery and hold, `shift` | not negative | setup and recovery met, hold -0.007 ns at one endpoint | runs/030 |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | misses by 1.69 ns (slow), 0.77 ns (typical), 0.13 ns (fast); hold side by 0.41 ns (slow). With the muxes at the pads and `pat_clk` centred, +0.320 ns setup side and +0.523 ns hold side (slow), +0.704 and +1.074 ns (fast), estimated at the clock-tree stage | runs/030; runs/032 |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | misses by 1.69 ns (slow), 0.77 ns (typical), 0.13 ns (fast); hold side by 0.41 ns (slow). With the muxes at the pads and `pat_clk` centred, on the routed wires of the routing stage: +0.385 ns setup side and +0.498 ns hold side (slow), +0.713 and +1.046 ns (fast) | runs/030; routing stage of runs/035 continued by hand |
 | Port budgets in the SDC | specification's, from the pad edge | pass | runs/030 (sdc) |
 | Slew, capacitance, fanout | Liberty and SDC | 46 slew, 20 capacitance and 1 fanout miss (slow) | runs/030 |
-| Clock-pin slew, typical | at most 150 ps | 1,384 ps at the pattern port's low half, 138 pins; worst register or SRAM clock pin 0.145 ns at the slow corner, estimated at the clock-tree stage with the new trees | runs/030; runs/032 |
+| Clock-pin slew, typical | at most 150 ps | 1,384 ps at the pattern port's low half, 138 pins; with the new trees 540 ps and 115 pins (flow's count on the routing stage's nominal SPEF), all below the cache tags' and fill FIFO's entry clock gates | runs/030; routing stage of runs/035 continued by hand |
 | Clock skew, `clk_core` | at most 0.35 ns (project target) | 0.791 ns routed (1.363 in run 028); 0.300 ns estimated at the clock-tree stage | `check-clocks` on runs/030; runs/029 |
 | Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.707 ns and 4.201 ns | `check-clocks` on runs/030 |
 | Routing: opens, shorts, rules | none | none | runs/030 |
@@ -148,9 +148,12 @@ corner, unless another run is named.
 Figures are from runs/030 unless stated.
 
 - No run of record: runs 031 to 035 stopped in the routing stage at the
-  cache channel's east mouth (runs/031 to runs/035). The last fix, marked
-  guides saved unmarked right before each detailed route (e2359fd), has
-  not yet been through a clean `make signoff`.
+  cache channel's east mouth (runs/031 to runs/035). With the last fix,
+  marked guides saved unmarked right before each detailed route
+  (e2359fd), run 035's build continued by hand routed with no router
+  violation and 17 antenna nets (slow setup -0.719 ns and hold -0.432 ns
+  extracted, before the repair stage), but that fix has not yet been
+  through a clean `make signoff`.
 - Scan flops left off the chains: two flops that placement had upsized were
   not stitched on the run 030 layout, which failed structure, equivalence,
   the RTL match, constrained endpoints and half of the gate simulation
@@ -160,8 +163,10 @@ Figures are from runs/030 unless stated.
   0.77 ns (typical) and 0.13 ns (fast), and on the hold side by 0.41 ns,
   because its 18 output muxes sat about 1 mm from the east pads. The muxes
   now move to the pads after global placement and a delay cell centres
-  `pat_clk` (runs/031, 032), but that layout has not been routed. One hold
-  endpoint misses by 7 ps in `func` and in `shift`.
+  `pat_clk`, and on the routed wires of run 035's continuation the window
+  holds with 0.385 ns (setup side) and 0.498 ns (hold side) to spare at
+  the slow corner; sign-off has not run on it. One hold endpoint misses by
+  7 ps in `func` and in `shift`.
 - Electrical: 46 slew misses (cache banks 2 and 3, `A_DIN[56]`, 2.44 ns
   against 0.595 ns), 20 capacitance misses (`u_desc_ram` `A_DOUT[3]`,
   289.8 fF against 64 fF) and one fanout miss (`u_low_clock`, 17 loads),
@@ -170,7 +175,9 @@ Figures are from runs/030 unless stated.
   buffers.
 - Clocks: clock-pin slew 1,384 ps at typical on the pattern port's low-half
   flops and 138 pins over 150 ps in all; the new trees give 0.145 ns at
-  the slow corner with estimated wires (runs/032). Routed skew is 0.791 ns
+  the slow corner with estimated wires (runs/032), and 540 ps on 115 pins
+  at typical once routed (runs/035), on the long leaf wires below the
+  cache tags' and fill FIFO's entry clock gates. Routed skew is 0.791 ns
   on `clk_core` (against 0.35 ns) and 1.707 ns on `clk_link` (against
   0.60 ns), with insertion 3.219 ns and 4.201 ns (against 3.0 ns).
 - Layout: utilization of the final layout 59.3% against the floorplan
