@@ -73,10 +73,9 @@ nothing, an illegal macro, an unconnected supply or a broken scan rule), the
 floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
 negative case, and `signoff run --early` on the scan-stitched database.
-`.ci/run` calls it on a clean clone; it took 1,236 s on commit 8e49a82,
-over the 20 minutes that CI aims at, most of it in the mutants (481 s),
-coverage (193 s) and bench (160 s) checks, with a full run sharing the
-machine.
+`.ci/run` calls it on a clean clone; it took 1,290 s on commit 2308b7e,
+over the 20 minutes that CI aims at, most of it in the mutants (502 s),
+coverage (222 s) and bench checks, with a full run sharing the machine.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS and the
 hand-off views (`make views`: Liberty and SPEF at three corners, LEF, SDC
@@ -191,7 +190,7 @@ Figures are from runs/030 unless stated.
 - Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
   control 90, 92 and 95 (not equivalent; no specified behaviour tells them
   apart). The memory BIST's compare has fault cases only on netlists.
-- CI takes 1,236 s against its 20-minute aim.
+- CI takes 1,290 s against its 20-minute aim.
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
   specification and the interface documents.
