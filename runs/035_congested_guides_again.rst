@@ -76,8 +76,15 @@ the cache tags' and the fill FIFO's entry clock gates
 (``clkbuf_1_*__f_u_core.u_cache_tags.gen_entry[*].entry_clk``), whose
 routed leaf wires are far longer than the clock-tree stage estimated (at
 most 0.145 ns at the slow corner there). The repair stage was started on
-this database and had not finished when the session ended; finish, views
-and sign-off were not run on it.
+this database. Its timing repair, on the stage's own extraction, gave::
+
+    eco: 154 slew and 115 capacitance violations
+    eco: incremental global route overflow 0
+    eco: repaired, func mode: slow corner setup WNS -0.145 ns, TNS -0.1 ns, hold WNS 0.038 ns, TNS 0.0 ns
+    eco: repaired, shift mode: slow corner setup WNS 1.981 ns, TNS 0.0 ns, hold WNS 0.038 ns, TNS 0.0 ns
+
+Its detailed route had not finished when the session ended, and finish,
+views and sign-off were not run on it.
 
 Neither continuation is a run of record, since their stages did not all
 come from one commit through ``make``.
