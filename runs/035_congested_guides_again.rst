@@ -83,7 +83,8 @@ this database. Its timing repair, on the stage's own extraction, gave::
     eco: repaired, func mode: slow corner setup WNS -0.145 ns, TNS -0.1 ns, hold WNS 0.038 ns, TNS 0.0 ns
     eco: repaired, shift mode: slow corner setup WNS 1.981 ns, TNS 0.0 ns, hold WNS 0.038 ns, TNS 0.0 ns
 
-Its detailed route had not finished when the session ended, and finish,
+Its detailed route ended with no violation and 25 antenna nets, and its
+first round of antenna repair was running when the session ended. Finish,
 views and sign-off were not run on it.
 
 Neither continuation is a run of record, since their stages did not all
