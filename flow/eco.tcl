@@ -141,6 +141,58 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered input pads buffered, [llength $pad_nets] pad nets kept out of hold repair"
 
+# Give the clock pins that the routed wires leave slow a buffer beside
+# them. Leaf wires of the gated trees in crowded channels came out several
+# times their estimated length (run 035: up to 540 ps of clock-pin slew at
+# typical on buf_16 leaves), which the clock tree stage cannot see. Each
+# group of slow pins on a net gets one buffer at its centre, and hold
+# repair below takes up the skew that this adds.
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+if {$mode eq "func"} {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        dict set clock_pins [sta::sta_to_db_pin $pin] 1
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
+            dict set clock_pins [$inst findITerm A_CLK] 1
+        } elseif {[string match *lgcp* [$master getName]]} {
+            dict set clock_pins [$inst findITerm CLK] 1
+        }
+    }
+    set clock_pin_slew_limit 0.15
+    set slow_pins {}
+    set worst 0.0
+    dict for {iterm flag} $clock_pins {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $clock_pin_slew_limit} {
+            dict lappend slow_pins [[$iterm getNet] getName] $iterm
+        }
+    }
+    set edge_buffers 0
+    dict for {name pins} $slow_pins {
+        foreach group [sink_groups $pins] {
+            set x_sum 0
+            set y_sum 0
+            foreach sink $group {
+                lassign [[$sink getInst] getLocation] x y
+                incr x_sum $x
+                incr y_sum $y
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap sink $group {sta_pin $sink}] \
+                -location [list [expr {$x_sum / double([llength $group]) / $dbu}] [expr {$y_sum / double([llength $group]) / $dbu}]] \
+                -buffer_name clock_edge_eco_ -net_name clock_edge_eco_net_
+            incr edge_buffers
+        }
+    }
+    puts [format "eco: clock-pin slew worst %.3f ns at the slow corner, %d pins on %d nets over %.2f ns, %d buffers added" \
+        $worst [tcl::mathop::+ 0 {*}[lmap {name pins} $slow_pins {llength $pins}]] [dict size $slow_pins] $clock_pin_slew_limit $edge_buffers]
+}
+
 if {$mode eq "func"} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.5 -skip_last_gasp
@@ -185,6 +237,7 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
 end_incremental_route eco $out/congestion_$mode.rpt
 report_corners "eco: repaired, $mode mode"
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
 
 if {$mode eq "func"} {
     write_db $out/${design}_func.odb
