@@ -214,30 +214,110 @@ global_connect
 # and route those nets again globally. The other nets keep their wires,
 # since a second route of the whole design detoured different nets, and a
 # 240 um net of a repaired path came back 2 mm long (-3.5 ns).
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-        incr changed
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+proc route_changed_nets {before stage report} {
+    set block [ord::get_db_block]
+    set touched {}
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+            incr changed
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "eco: $changed cells new, resized, moved or reconnected in $stage, [dict size $touched] nets to route again"
+    end_incremental_route eco $report
+    report_corners "eco: repaired, $stage"
+    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
 }
-puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
-end_incremental_route eco $out/congestion_$mode.rpt
-report_corners "eco: repaired, $mode mode"
-puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
+route_changed_nets $before "$mode mode" $out/congestion_$mode.rpt
+
+# Repair func mode once more on the new global routes. Nets rerouted around
+# the crowded channels came back longer than the first repair had
+# estimated them (run 035: 94 slew and 51 capacitance misses in the flow's
+# count, 25 of each on the output pads' board load, and -0.146 ns
+# of setup left after one round).
+if {$mode eq "func"} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [instance_state $inst]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+
+    # Drive the nets that still break a slew or capacitance limit from a
+    # sg13g2_buf_16 beside their driver. Their routed wires run several
+    # times their Steiner length around the crowded channels, and
+    # repair_design sizes from the Steiner length (run 035: a sg13g2_xor2_1
+    # on a 168 um net at 3.75 ns, hold delay cells on SRAM data pins).
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::teeStringEnd]
+    set weak_nets {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $pad_nets} {
+            continue
+        }
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $clock_pins $iterm] || [[$iterm getInst] isPad]} {
+                set clocked 1
+            }
+        }
+        if {!$clocked} {
+            dict set weak_nets [$net getName] $net
+        }
+    }
+    set swapped 0
+    set inserted 0
+    dict for {name net} $weak_nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                replace_cell [get_cells -of_objects [sta_pin $iterm]] sg13g2_buf_16
+                incr swapped
+            } else {
+                lassign [$driver getLocation] x y
+                insert_buffer -net [get_nets -of_objects [sta_pin $iterm]] -buffer_cell sg13g2_buf_16 \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name strong_driver_ -net_name strong_driver_net_
+                incr inserted
+            }
+        }
+    }
+    puts "eco: [dict size $weak_nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_16, $inserted sg13g2_buf_16 added"
+
+    repair_timing -setup -setup_margin 0.5 -skip_last_gasp
+    foreach name $pad_nets {
+        set_dont_touch [get_nets $name]
+    }
+    repair_timing -hold -hold_margin 0.03
+    foreach name $pad_nets {
+        unset_dont_touch [get_nets $name]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    route_changed_nets $before "func mode, second round" $out/congestion_func_again.rpt
+}
 
 if {$mode eq "func"} {
     write_db $out/${design}_func.odb
