@@ -175,26 +175,3 @@ proc unmark_congested_guides {stage} {
     puts "$stage: $unmarked congested guides saved unmarked"
     return $unmarked
 }
-
-# Split clock sinks into groups of at most 8 that each span at most 60 um,
-# halving a set across its longer side
-proc sink_groups {sinks} {
-    set block [ord::get_db_block]
-    set span [expr {round(60 * [$block getDefUnits])}]
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lassign [[$sink getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= 8 && max($width, $height) <= $span || [llength $sinks] == 1} {
-        return [list $sinks]
-    }
-    set keyed [lmap sink $sinks x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $sink}]
-    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}

@@ -783,6 +783,28 @@ proc pad_input {iterm room} {
     return $added
 }
 
+# Split sinks into groups of at most 8 that each span at most 60 um,
+# halving a set across its longer side
+set sink_group_span [expr {round(60 * $dbu)}]
+proc sink_groups {sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 8 && max($width, $height) <= $::sink_group_span || [llength $sinks] == 1} {
+        return [list $sinks]
+    }
+    set keyed [lmap sink $sinks x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $sink}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
 # Put buffers between a net and those of its sinks that are early, for a
 # delay of about the room of the latest of them, one chain amid each group
 # of nearby sinks. One chain for all the early sinks of a net stood at the

@@ -141,58 +141,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered input pads buffered, [llength $pad_nets] pad nets kept out of hold repair"
 
-# Give the clock pins that the routed wires leave slow a buffer beside
-# them. Leaf wires of the gated trees in crowded channels came out several
-# times their estimated length (run 035: up to 540 ps of clock-pin slew at
-# typical on buf_16 leaves), which the clock tree stage cannot see. Each
-# group of slow pins on a net gets one buffer at its centre, and hold
-# repair below takes up the skew that this adds.
-proc sta_pin {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-if {$mode eq "func"} {
-    set clock_pins {}
-    foreach pin [all_registers -clock_pins] {
-        dict set clock_pins [sta::sta_to_db_pin $pin] 1
-    }
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
-            dict set clock_pins [$inst findITerm A_CLK] 1
-        } elseif {[string match *lgcp* [$master getName]]} {
-            dict set clock_pins [$inst findITerm CLK] 1
-        }
-    }
-    set clock_pin_slew_limit 0.15
-    set slow_pins {}
-    set worst 0.0
-    dict for {iterm flag} $clock_pins {
-        set slew [get_property [sta_pin $iterm] slew_max]
-        set worst [expr {max($worst, $slew)}]
-        if {$slew > $clock_pin_slew_limit} {
-            dict lappend slow_pins [[$iterm getNet] getName] $iterm
-        }
-    }
-    set edge_buffers 0
-    dict for {name pins} $slow_pins {
-        foreach group [sink_groups $pins] {
-            set x_sum 0
-            set y_sum 0
-            foreach sink $group {
-                lassign [[$sink getInst] getLocation] x y
-                incr x_sum $x
-                incr y_sum $y
-            }
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap sink $group {sta_pin $sink}] \
-                -location [list [expr {$x_sum / double([llength $group]) / $dbu}] [expr {$y_sum / double([llength $group]) / $dbu}]] \
-                -buffer_name clock_edge_eco_ -net_name clock_edge_eco_net_
-            incr edge_buffers
-        }
-    }
-    puts [format "eco: clock-pin slew worst %.3f ns at the slow corner, %d pins on %d nets over %.2f ns, %d buffers added" \
-        $worst [tcl::mathop::+ 0 {*}[lmap {name pins} $slow_pins {llength $pins}]] [dict size $slow_pins] $clock_pin_slew_limit $edge_buffers]
-}
-
 if {$mode eq "func"} {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.5 -skip_last_gasp
@@ -214,110 +162,29 @@ global_connect
 # and route those nets again globally. The other nets keep their wires,
 # since a second route of the whole design detoured different nets, and a
 # 240 um net of a repaired path came back 2 mm long (-3.5 ns).
-proc route_changed_nets {before stage report} {
-    set block [ord::get_db_block]
-    set touched {}
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
-            incr changed
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
             }
         }
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: $changed cells new, resized, moved or reconnected in $stage, [dict size $touched] nets to route again"
-    end_incremental_route eco $report
-    report_corners "eco: repaired, $stage"
-    puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after repair"
 }
-route_changed_nets $before "$mode mode" $out/congestion_$mode.rpt
-
-# Repair func mode once more on the new global routes. Nets rerouted around
-# the crowded channels came back longer than the first repair had
-# estimated them (run 035: 94 slew and 51 capacitance misses in the flow's
-# count, 25 of each on the output pads' board load, and -0.146 ns
-# of setup left after one round).
-if {$mode eq "func"} {
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [instance_state $inst]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
-    global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20
-
-    # Drive the nets that still break a slew or capacitance limit from a
-    # sg13g2_buf_16 beside their driver. Their routed wires run several
-    # times their Steiner length around the crowded channels, and
-    # repair_design sizes from the Steiner length (run 035: a sg13g2_xor2_1
-    # on a 168 um net at 3.75 ns, hold delay cells on SRAM data pins).
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [utl::teeStringEnd]
-    set weak_nets {}
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
-            continue
-        }
-        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $name]]]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getName] in $pad_nets} {
-            continue
-        }
-        set clocked 0
-        foreach iterm [$net getITerms] {
-            if {[dict exists $clock_pins $iterm] || [[$iterm getInst] isPad]} {
-                set clocked 1
-            }
-        }
-        if {!$clocked} {
-            dict set weak_nets [$net getName] $net
-        }
-    }
-    set swapped 0
-    set inserted 0
-    dict for {name net} $weak_nets {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set driver [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-                replace_cell [get_cells -of_objects [sta_pin $iterm]] sg13g2_buf_16
-                incr swapped
-            } else {
-                lassign [$driver getLocation] x y
-                insert_buffer -net [get_nets -of_objects [sta_pin $iterm]] -buffer_cell sg13g2_buf_16 \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name strong_driver_ -net_name strong_driver_net_
-                incr inserted
-            }
-        }
-    }
-    puts "eco: [dict size $weak_nets] nets over a slew or capacitance limit, $swapped buffers made sg13g2_buf_16, $inserted sg13g2_buf_16 added"
-
-    repair_timing -setup -setup_margin 0.5 -skip_last_gasp
-    foreach name $pad_nets {
-        set_dont_touch [get_nets $name]
-    }
-    repair_timing -hold -hold_margin 0.03
-    foreach name $pad_nets {
-        unset_dont_touch [get_nets $name]
-    }
-    detailed_placement
-    check_placement -verbose
-    global_connect
-    route_changed_nets $before "func mode, second round" $out/congestion_func_again.rpt
 }
+puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dict size $touched] nets to route again"
+end_incremental_route eco $out/congestion_$mode.rpt
+report_corners "eco: repaired, $mode mode"
 
 if {$mode eq "func"} {
     write_db $out/${design}_func.odb
