@@ -1,11 +1,9 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of the last full sign-off run,
-written by ``signoff run --record`` (run 025) and compared by its ``record``
-check; runs 028 and 030 moved several of them past their tolerance, and
-the file is to be written again by the next full run of record (``make
-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of one commit). Each row is one run that decided something. Its record is the file named in
+``runs/signoff.csv`` holds the main figures of the run of record, run
+036, written by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of 5e051a4 and compared by sign-off's ``record`` check. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -47,6 +45,8 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 034_congested_guides        route     -0.993   -65.3    +0.031    10       n/a    n/a           11075ce
 035_congested_guides_again  route     n/a      n/a      n/a       15       n/a    n/a           5a8d155
 035 continued by hand       route     -0.719   -43.9    -0.432    9        n/a    n/a           e2359fd stages
+036_run_of_record           signoff   -0.246   n/a      -0.109    0        0      856,390 um2   5e051a4
+038_clock_pin_buffers       signoff   -0.599   n/a      -0.966    0        n/a    n/a           4e38e86
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
