@@ -34,8 +34,9 @@ every supply pad. The core grid and the pad straps are sized for
 electromigration at 187.5 mW, which is 1.25 times the first power estimate
 of 150 mW. At 1.08 V that is 173.6 mA on each core rail, or 34.7 mA a core
 pad when all five pads of the rail carry their share (Foothill-ATS physical
-design, Power grid). Sign-off's power check gave 53.2 mW at the workload on
-run 030's layout, at the typical corner.
+design, Power grid). Sign-off's power check gave 110.63 mW in the
+workload's peak window on run 036's layout, at the typical corner, of which
+71.3 mW is in the pads.
 
 Power-up and reset
 ~~~~~~~~~~~~~~~~~~
@@ -133,10 +134,10 @@ half is stable from 2 ns after one ``pat_clk`` edge to 2 ns before the next.
 At 50% duty that is 6 ns of each 10 ns half period, and your receiver must
 sample inside it. ``pat_data`` is 0 while ``pat_valid`` is low.
 
-On run 030's layout the pattern port does not meet its window. Sign-off
-timing put the data up to 1.69 ns outside it at the slow corner, 0.77 ns at
-typical and 0.13 ns at fast, and 0.41 ns outside it on the hold side at the
-slow corner. The README's targets table carries the latest figures.
+On run 036's layout the pattern port meets its window at every corner.
+Sign-off timing left 0.464 ns to spare on the setup side and 0.551 ns on
+the hold side at the slow corner, and 0.763 ns and 1.084 ns at the fast
+corner.
 
 SPI is sampled and launched on the rising edge of ``spi_sclk``, and
 ``spi_miso`` is launched a full period ahead of your sample. Note that a
@@ -267,7 +268,7 @@ every other output ``sg13g2_IOPadOut16mA``. No output is tri-stated.
 
 Every core VDD pad stands beside a VSS pad, and every IOVDD pad beside an
 IOVSS pad. The pad numbers below are those of the pad order, read from run
-030's layout.
+036's layout.
 
 ===== ===================== ================ ==========================================================
 Side  Core pairs            IO pair          Place
@@ -308,7 +309,7 @@ on TopMetal2 along its south edge. The pads that face it are signal pads
 the supply pads of both sides stand in their halves away from it. The
 project does not specify how the sensor is supplied or wired out of the
 keep-out. ``make check-floorplan-final`` found no instance, row, supply
-shape or signal wire in the keep-out on run 030's final layout, and found it
+shape or signal wire in the keep-out on run 036's final layout, and found it
 blocked on every routing and cut layer.
 
 Hand-off views
@@ -324,7 +325,7 @@ pad-order`` writes the pad order from the final layout.
 Known limits
 ------------
 
-As of run 030 the design is not signed off, and the README lists each open
+As of run 036 the design is not signed off, and the README lists each open
 target with its figure. These limits of the function hold by design:
 
 - The chip must be the only device on its SPI bus, because ``spi_miso`` is
@@ -343,5 +344,4 @@ target with its figure. These limits of the function hold by design:
   taken, and their FIFOs can fill.
 - Scan does not test the stuck-at-1 faults of the flops' reset pins unless
   a pattern pulses a reset in a capture cycle. The scan enable is not timed
-  as a switching signal in any mode, and no capture cycle was simulated on
-  run 030's netlist.
+  as a switching signal in any mode.

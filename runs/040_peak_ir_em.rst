@@ -188,3 +188,13 @@ Not checked
 - The drop is static. No dynamic or vectored drop was computed.
 - The bench's port figures come from an RTL run of the bench, not from the
   final netlist. The monitor prints them and does not fail on them.
+
+On the run of record
+--------------------
+
+Run 036's ``make signoff`` ran both checks on its own layout and power
+run: IR drop at 1.25 times 39.30 mW of core power VDD 0.335% and VSS
+0.283% of 1.08 V; EM worst 34.6% (Metal1 rail) against 42%, pad junctions
+at most 3.4%, beside the keep-out at most 0.8%, so the worst item's current
+can grow 1.21 times more before it reaches the bar. The maps in
+``doc/images`` are from that run.

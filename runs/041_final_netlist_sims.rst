@@ -163,3 +163,16 @@ Weaknesses
   flops are never compared.
 - The annotated reset run has no wire and no SRAM delays, and Icarus checks
   no setup or hold time, so it cannot show a timing fault.
+
+On the run of record
+--------------------
+
+Run 036's ``make signoff`` ran ``check-scan-shift`` (6,303 flops on four
+chains of 1,575 to 1,576), ``check-scan-capture`` (23,164 bits of four
+patterns, 0 mismatches, 2,048 masked as unknown behind the SRAM outputs),
+``check-bist-netlist`` and ``check-reset-x`` on its final netlist, and
+every one passed. ``make check-sims-sdf`` then ran on the same build: the
+reset run with the slow and fast cell delays passed at both corners (1,048
+s at the fast one), with 6,431 timing checks of the SDF that Icarus does
+not support. The two unstitched flops of run 030 are on their chains in
+this netlist.

@@ -55,9 +55,10 @@ derate, because ``write_timing_model`` leaves the derates out. You must apply
 your own.
 
 On run 030's layout the stage took 94 s with two threads (``make views
-BUILD=/var/cache/ats_h10_views/build/ats_chip THREADS=2 -o
-/var/cache/ats_h10_views/build/ats_chip/final/ats_chip.odb``, where the
-``final`` folder held links to run 030's final database and GDS).
+BUILD=SCRATCH/build/ats_chip THREADS=2 -o
+SCRATCH/build/ats_chip/final/ats_chip.odb``, where SCRATCH is a scratch
+folder whose ``final`` folder held links to run 030's final database and
+GDS).
 
 What the check does
 -------------------
@@ -95,9 +96,9 @@ adds it again, so every clock-to-out arc is 0.054 ns late at the slow corner
 Results on run 030's layout
 ---------------------------
 
-``make check-views BUILD=/var/cache/ats_h10_views/build/ats_chip
-VIEWS_SIGNOFF=/var/cache/ats_run030/repo/build/signoff/ats_chip
-VIEWS_OUT=/var/cache/ats_h10_views/check`` took 59 s and failed on one
+``make check-views BUILD=SCRATCH/build/ats_chip
+VIEWS_SIGNOFF=RUN030/build/signoff/ats_chip VIEWS_OUT=SCRATCH/check``,
+with RUN030 the clone of run 030, took 59 s and failed on one
 item, which is sign-off's own verdict::
 
     views: PASS  69 of 69 netlist ports are LEF pins of ats_chip with the same direction
@@ -150,3 +151,12 @@ Open items
 * Timing models exist for ``func`` only. Hold arcs, the LEF's obstructions,
   the LEF size against the database's die and the GDS content against the
   LEF were not checked. The SDC views were written but not read back.
+
+On the run of record
+--------------------
+
+Run 036's ``make signoff`` built the views from its final database and ran
+``check-views``: the abstract, the netlist link and the flat timing pass,
+and the model arcs agree with flat timing within 0.054 ns (slow), 0.035 ns
+(typical) and 0.026 ns (fast). Sign-off's equivalence passed on that
+netlist.

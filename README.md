@@ -11,27 +11,21 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 030 (routed, repaired and filled
+The picture is the final database of run 036 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-The design is **not signed off**. The last full run of the sign-off
-command (runs/030) was on a layout built from commit f12da2f's scripts,
-continued by hand from the clock-tree database of 16974fc after the routing
-stage had stopped there. Routing, antennas, LVS, the power grid, IR drop,
-the parasitics, crossings, coverage and mutants pass on it, and timing at
-the pattern port, slew and capacitance into the SRAMs and clock-pin slew
-stay open in `signoff/pending` with their figures.
-
-Five later runs of `make signoff` from clean checkouts (runs/031 to 035)
-stopped in the routing stage, each at the cache channel's east mouth,
-where the middle corridor meets the channel beside `u_desc_ram`: first on
-the incremental global route after repair, then twice on a first global
-route that overflowed (with buffers beside the SRAM pins, then with the
-pattern muxes' data nets once the muxes moved to the east pads), and twice
-on the detailed router's refusal of congested guides. The flow now eases
-the horizontal layers' derating and saves the guides of an overflowing
-route unmarked, but no run of record has completed, so `runs/signoff.csv`
-still holds run 025's figures. The open items are listed below.
+The design is **not signed off**. Run 036 is the run of record: one `make
+signoff` on a clean checkout of commit 5e051a4, from an empty build folder
+to the GDS, the hand-off views, the sign-off command in every mode and
+corner, and the project's own checks. Sign-off passed 26 checks, among them
+routing, antennas, DRC, LVS, the power grid, IR drop, equivalence,
+crossings, the bench on RTL and netlists, coverage and mutants, and left
+three open with their figures in `signoff/pending`: one setup endpoint and
+one hold endpoint (slack), clock-pin slew (clocks), and slew and
+capacitance on detoured nets (electrical). Three of the project's own
+checks miss: clock skew, the trunk's width at the clock pads, and
+utilization of the final layout. The release run on the same build
+(`--release`) gave SIGNOFF FAIL on the same items.
 
 ## Documents
 
@@ -73,9 +67,9 @@ nothing, an illegal macro, an unconnected supply or a broken scan rule), the
 floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
 negative case, and `signoff run --early` on the scan-stitched database.
-`.ci/run` calls it on a clean clone; it took 1,290 s on commit 2308b7e,
-over the 20 minutes that CI aims at, most of it in the mutants (502 s),
-coverage (222 s) and bench checks, with a full run sharing the machine.
+`.ci/run` calls it on a clean clone; it took 1,540 s on commit 4e38e86
+with two full runs sharing the machine, over the 20 minutes that CI aims
+at, most of it in the mutants, coverage and bench checks.
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS and the
 hand-off views (`make views`: Liberty and SPEF at three corners, LEF, SDC
@@ -91,106 +85,113 @@ gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Sign-off figures
-are from the full sign-off run of runs/030 on its layout, in every mode and
-corner, unless another run is named.
+Figures come from run 036 (`runs/036_run_of_record.rst`), the run of
+record on commit 5e051a4: sign-off in every mode and corner, and the own
+checks on its final layout and netlist, unless another run is named.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
 | Logic cells at the first synthesis | nearest 31,000 by `RULE_SLOTS` (8 to 24) | 31,286 at 14 slots | runs/001 |
-| Standard cells synthesized | at most 62,000 x 1.5 | 34,424 | runs/030 (size) |
-| Vectors per link cycle, workload | at least 1.0 | 1.0 | runs/030 (bench) |
-| Peak condition held by the workload | random vectors, fill writing, every site failing, a measurement every third link cycle | 16.07 of 32 bits change per vector, fill pause at most 1 link cycle, 1,778 fails on each site in 1,778 cycles, one measurement in 3.00 cycles (RTL) | runs/040 |
-| Re-targeting, core cycles | at most 11 | 10 | runs/030 (bench) |
-| Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 160 ns worst of 40 picks | `check-retarget`, netlist of runs/030 |
-| Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | runs/030 (goals) |
+| Standard cells synthesized | at most 62,000 x 1.5 | 34,493 | size |
+| Vectors per link cycle, workload | at least 1.0 | 1.0 | bench |
+| Peak condition held by the workload | random vectors, fill writing, every site failing, a measurement every third link cycle | 16.07 of 32 bits change per vector, fill pause at most 1 link cycle, every site failing each cycle, one measurement in 3.00 cycles (RTL) | runs/040 |
+| Re-targeting, core cycles | at most 11 | 10 | bench |
+| Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 160 ns worst of 40 picks | `check-retarget` |
+| Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
-| Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI on 95732ee |
-| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.3% on the final layout against the check's 55% | `check-floorplan-final` on runs/030 |
-| Global route overflow | 0 | 0 | runs/030 |
-| Setup, slow corner, `func` | not negative | core met; pattern port -1.69 ns | runs/030 |
-| Recovery, `func` | not negative | met | runs/030 |
-| Hold, `func` | not negative | -0.007 ns at one endpoint (slow) | runs/030 |
-| Setup, recovery and hold, `shift` | not negative | setup and recovery met, hold -0.007 ns at one endpoint | runs/030 |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | misses by 1.69 ns (slow), 0.77 ns (typical), 0.13 ns (fast); hold side by 0.41 ns (slow). With the muxes at the pads and `pat_clk` centred, on the routed wires of the routing stage: +0.385 ns setup side and +0.498 ns hold side (slow), +0.713 and +1.046 ns (fast) | runs/030; routing stage of runs/035 continued by hand |
-| Port budgets in the SDC | specification's, from the pad edge | pass | runs/030 (sdc) |
-| Slew, capacitance, fanout | Liberty and SDC | 46 slew, 20 capacitance and 1 fanout miss (slow) | runs/030 |
-| Clock-pin slew, typical | at most 150 ps | 1,384 ps at the pattern port's low half, 138 pins; with the new trees 540 ps and 115 pins (flow's count on the routing stage's nominal SPEF), all below the cache tags' and fill FIFO's entry clock gates | runs/030; routing stage of runs/035 continued by hand |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | 0.791 ns routed (1.363 in run 028); 0.300 ns estimated at the clock-tree stage | `check-clocks` on runs/030; runs/029 |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.707 ns and 4.201 ns | `check-clocks` on runs/030 |
-| Routing: opens, shorts, rules | none | none | runs/030 |
-| DRC, the kit's deck with density | no marker | pass | runs/030 |
-| LVS | clean | clean | runs/030 |
-| Antennas | none | none | runs/030 |
-| Power at the workload | reported | 53.2 mW over the whole run; 110.65 mW in the peak window with the new bench (pads 71.4 mW) | runs/030; runs/040 |
-| Static IR drop at the workload | at most 1.6% | pass | runs/030 |
-| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.285%, VSS 0.313% of 1.08 V, at 1.25 times the peak window's 39.2 mW of core power | `check-ir` on runs/030's layout, power and IR run with the peak window; runs/040 |
-| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 30.3% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.4% | `check-em` on runs/030's layout, peak window; runs/040 |
-| TM2.bR | no marker | 0 | `check-tm2`, runs/030 GDS |
-| Clock trunk at twice minimum width | every segment | 6 nets with 0.20 um Metal2 pin pieces at the clock pads and test clock muxes | `check-route-layers`, runs/030 |
-| Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers`, runs/030 |
-| Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops (scan stage of 95732ee); the run 030 layout left 2 flops off, so `check-scan-shift` fails there | chain trace in CI; runs/030 |
-| Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in bank 1 and in `u_param_hi_ram` | `check-bist-netlist`, runs/030 |
-| Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,108 bits of 4 patterns, 0 mismatches, 2,096 masked behind SRAM outputs and the 2 unstitched flops | `check-scan-capture`, netlist of runs/030; runs/041 |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay) | `check-sims-sdf`, netlist of runs/030; runs/041 |
-| No unknown control output after reset | four-state | pass | `check-reset-x`, runs/030 |
-| Crossings | every crossing listed with its scheme | 14 of 14 | runs/030 |
-| Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | link and ports pass; 23 arcs a corner within 0.054 ns; netlist equals the one that equivalence read, which failed there | `check-views` on runs/030's layout; runs/042 |
-| Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` on runs/030's layout |
-| Line and branch coverage | 90% each | pass | runs/030 |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | runs/030 |
-| Gate simulation, synthesized and final netlists | every run passes | 12 of 24: the final netlist's runs fail on the two unstitched scan flops | runs/030 |
-| Equivalence and RTL match of the final netlist | proved | fail: 2 of 6,311 registers differ from the synthesized netlist (the same two flops), 2,498 from the RTL | runs/030 |
+| Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
+| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.0% on the final layout against the check's 55% | `check-floorplan-final` |
+| Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
+| Setup, slow corner, `func` and `bist` | not negative | -0.246 ns at one endpoint (`u_fill_ctrl.send[1]`) | slack |
+| Recovery, every mode | not negative | met | slack |
+| Hold, every mode and corner | not negative | -0.109 ns (slow), -0.058 ns (typical), -0.023 ns (fast) at one endpoint (`u_desc_ram` `A_BIST_ADDR[0]`) | slack |
+| Setup and recovery, `shift` | not negative | met (+1.215 ns, slow) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.464 / +0.636 / +0.763 ns, hold side +0.551 / +0.871 / +1.084 ns (slow / typical / fast) | slack |
+| Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
+| Slew, capacitance, fanout | Liberty and SDC | 120 slew and 31 capacitance misses (slow), fanout met | electrical |
+| Clock-pin slew, typical | at most 150 ps | 461 ps, 112 of 6,311 pins; 180.6 ps on 1 pin with buffers beside the pins, which broke hold | clocks; runs/038 |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.195 ns, insertion 3.621 ns (best 0.791 ns in run 030) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.473 ns and 4.016 ns | `check-clocks` |
+| Routing: opens, shorts, rules | none | none | routing |
+| DRC, the kit's deck with density | no marker | pass | drc |
+| LVS | clean | clean | lvs |
+| Antennas | none | none | antenna |
+| Equivalence and RTL match of the final netlist | proved | pass | equiv, rtl |
+| Power at the workload's peak window | reported | 110.63 mW (pads 71.3 mW) | power |
+| Static IR drop at the workload | at most 1.6% | 0.24% | ir |
+| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.335%, VSS 0.283% of 1.08 V, at 1.25 times 39.30 mW of core power | `check-ir` |
+| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.6% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
+| TM2.bR | no marker | 0 | `check-tm2` |
+| Clock trunk at twice minimum width | every segment | 6 nets with 0.20 um pieces at the clock pads and test clock muxes | `check-route-layers` |
+| Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers` |
+| Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
+| Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
+| Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
+| No unknown control output after reset | four-state | pass | `check-reset-x` |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
+| Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
+| Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
+| Line and branch coverage | 90% each | 99.35% and 97.82% | coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | mutants |
+| Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
+
+## Release 1.0
+
+Release 1.0 is commit 5e051a4 with the layout of run 036. `make signoff`
+on a clean checkout gave `SIGNOFF FAIL` (26 passed; failed: record, only on
+its own pending row, which `--record` had made stale; open: slack, clocks,
+electrical), and `signoff run signoff/ats_chip.toml --release` on the same
+build gave `SIGNOFF FAIL` (26 passed; failed: slack, clocks, electrical,
+record). **The release is not signed off.** What it delivers:
+
+- GDS with seal ring and fill, the LEF abstract, Liberty and SPEF at the
+  slow, typical and fast corners, the final netlist with and without
+  supply pins and the SDC of each mode (`make views`), used once by
+  `check-views`.
+- The pad order (`doc/pad_order.rst`) and the integration notes
+  (`doc/integration.rst`).
+- EM and IR at 1.25 times the peak power, and the scan, BIST and reset
+  simulations on the final netlist, all passing (table above).
+
+What stays open, with its figure, is in the next section and in
+`signoff/pending`.
 
 ## Open
 
-Figures are from runs/030 unless stated.
+Figures are from run 036 unless stated.
 
-- No run of record: runs 031 to 035 stopped in the routing stage at the
-  cache channel's east mouth (runs/031 to runs/035). With the last fix,
-  marked guides saved unmarked right before each detailed route
-  (e2359fd), run 035's build continued by hand routed with no router
-  violation and 17 antenna nets (slow setup -0.719 ns and hold -0.432 ns
-  extracted, before the repair stage), but that fix has not yet been
-  through a clean `make signoff`.
-- Scan flops left off the chains: two flops that placement had upsized were
-  not stitched on the run 030 layout, which failed structure, equivalence,
-  the RTL match, constrained endpoints and half of the gate simulation
-  there. The scan stage now stitches every drive strength (the chain trace
-  in CI passes), but no full run has been made since.
-- Timing: the pattern port misses its 2 ns window by 1.69 ns (slow),
-  0.77 ns (typical) and 0.13 ns (fast), and on the hold side by 0.41 ns,
-  because its 18 output muxes sat about 1 mm from the east pads. The muxes
-  now move to the pads after global placement and a delay cell centres
-  `pat_clk`, and on the routed wires of run 035's continuation the window
-  holds with 0.385 ns (setup side) and 0.498 ns (hold side) to spare at
-  the slow corner; sign-off has not run on it. One hold endpoint misses by
-  7 ps in `func` and in `shift`.
-- Electrical: 46 slew misses (cache banks 2 and 3, `A_DIN[56]`, 2.44 ns
-  against 0.595 ns), 20 capacitance misses (`u_desc_ram` `A_DOUT[3]`,
-  289.8 fF against 64 fF) and one fanout miss (`u_low_clock`, 17 loads),
-  at the slow corner. Buffers beside the SRAM pins overflowed the global
-  route (runs/032) and were taken out; `u_low_clock` now has its own three
-  buffers.
-- Clocks: clock-pin slew 1,384 ps at typical on the pattern port's low-half
-  flops and 138 pins over 150 ps in all; the new trees give 0.145 ns at
-  the slow corner with estimated wires (runs/032), and 540 ps on 115 pins
-  at typical once routed (runs/035), on the long leaf wires below the
-  cache tags' and fill FIFO's entry clock gates. Routed skew is 0.791 ns
-  on `clk_core` (against 0.35 ns) and 1.707 ns on `clk_link` (against
-  0.60 ns), with insertion 3.219 ns and 4.201 ns (against 3.0 ns).
-- Layout: utilization of the final layout 59.3% against the floorplan
-  check's 55%; six wide clock nets keep narrow pin pieces at the clock pads
-  and the test clock muxes. The cache channel's east mouth is the place
-  that every routing stop of runs 026 to 035 named.
-- Record: `runs/signoff.csv` holds run 025's figures.
-- Power: sign-off's power is now averaged over the workload's peak window
-  (110.65 mW on run 030's layout, runs/040); `runs/signoff.csv` still
-  holds the whole-run figure of run 025.
+- Timing: one setup endpoint misses by 0.246 ns at the slow corner in
+  `func` and `bist` (`u_fill_ctrl.send[1]`, behind a `sg13g2_nand4_1` on a
+  103 fF net), and one hold endpoint by 0.109 ns (slow) at the BIST address
+  pin `A_BIST_ADDR[0]` of `u_desc_ram`, in every mode. Both appear in the
+  repair stage's final detailed route, which routes every net again after
+  the repairs. No repair runs after it.
+- Electrical: 120 slew misses (worst 3.454 ns against 2.507 ns at a
+  `sg13g2_nand3_1` input below `spi_rdata[24]`; SRAM `A_DIN` and
+  `A_BIST_CLK` up to 0.571 ns against 0.476 ns at typical) and 31
+  capacitance misses (438.5 fF against 300 fF), at the slow corner. These
+  nets run five to six times their Steiner length around the cache
+  channels, and `repair_design` sizes from the Steiner length. A second
+  repair round with strong drivers took the count to 93 in run 038 but is
+  not in the flow (runs/038).
+- Clocks: clock-pin slew 461 ps at typical on 112 pins below the cache
+  tags' and fill FIFO's entry clock gates, whose routed leaf wires run far
+  past their estimate. Buffers beside those pins took it to 180.6 ps on
+  one pin in run 038, but the repair that followed timed the new nets on
+  estimates and left 143 hold misses, so they were taken out again.
+  Routed skew is 1.195 ns on `clk_core` (against 0.35 ns; best 0.791 ns in
+  run 030 after three attempts) and 1.473 ns on `clk_link` (against
+  0.60 ns), with insertion 3.621 ns and 4.016 ns (against 3.0 ns).
+- Layout: utilization of the final layout 59.0% against the floorplan
+  check's 55%; six clock nets keep 0.20 um pieces at the clock pads and
+  the test clock muxes. The cache channel's east mouth still overflows
+  after the routing stage's repair (9 edges) and is cleared only by the
+  detailed router.
 - Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
   control 90, 92 and 95 (not equivalent; no specified behaviour tells them
   apart). The memory BIST's compare has fault cases only on netlists.
-- CI takes 1,290 s against its 20-minute aim.
+- CI takes longer than its 20-minute aim (see the test command).
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
   specification and the interface documents.
