@@ -121,6 +121,30 @@ build: the reset run with the layout's cell delays passed at the slow and
 fast corners, and the pad order table (87 pads) was written again with
 the same pads and places.
 
+Clock pins over 150 ps
+----------------------
+
+Read again on the final database with sign-off's typical SPEF (an own
+OpenSTA session, not part of the flow), the clock pins over 150 ps hang on
+30 leaf nets, every one driven by a ``sg13g2_buf_16`` of the tree stage:
+
+======================================================= ===== ========== ==========
+Leaf nets (driver's output net)                         Nets  Half       Worst slew
+                                                              perimeter  (typical)
+======================================================= ===== ========== ==========
+``clknet_*_u_core.u_cache_tags.gen_entry[N].entry_clk`` 13    250-758 um 462 ps
+``clknet_*_u_core.u_link_rx.u_fill_fifo.gen_entry[N]``  10    408-652 um 238 ps
+``clknet_4_*_u_core.u_param.state[7]_..._GATE_GCLK``    6     227-410 um 232 ps
+``clknet_leaf_7_u_core.clk_link_root``                  1     515 um     156 ps
+======================================================= ===== ========== ==========
+
+Beside these, ``clknet_1_0_0_clock_gate_tap_0_out`` reaches three clock
+gates (``sg13g2_slgcp_1``) over 817 um at 519 ps; sign-off's 6,311 pins are
+the registers and SRAMs and leave the gates out. Each leaf drives 5 to 14
+pins spread over several hundred micrometres, and the routed wires run
+well past the half perimeter (the gate net above read about 1.9 kohm and
+343 fF in the routing stage's extraction of run 035).
+
 Causes of what is open
 ----------------------
 

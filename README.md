@@ -22,10 +22,14 @@ routing, antennas, DRC, LVS, the power grid, IR drop, equivalence,
 crossings, the bench on RTL and netlists, coverage and mutants, and left
 three open with their figures in `signoff/pending`: one setup endpoint and
 one hold endpoint (slack), clock-pin slew (clocks), and slew and
-capacitance on detoured nets (electrical). Three of the project's own
+capacitance on detoured nets (electrical). It failed `record` only on
+that check's own pending row, which the run's `--record` made stale and
+which has since been removed. Three of the project's own
 checks miss: clock skew, the trunk's width at the clock pads, and
 utilization of the final layout. The release run on the same build
-(`--release`) gave SIGNOFF FAIL on the same items.
+(`--release`) gave SIGNOFF FAIL on the same items. Later commits change
+documents and records only, apart from two repair-stage changes that run
+038 tried and that were taken out again.
 
 ## Documents
 
