@@ -138,14 +138,31 @@ mutants:
 model:
 	model/murphi/run.sh
 
-# Each step runs after the one before it, and the first failure stops CI
+# The bench, coverage, mutants and the flow run side by side, each group
+# stopping at its first failure. The early check follows them, since it
+# shares the bench's sign-off folder, which a run empties first.
 ci:
-	@start=$$(date +%s); \
-	for target in bench coverage mutants place scan check-floorplan check-floorplan-negative floorplan-negative check-chains scan-negative early; do \
-		echo "make: ci step $$target"; \
-		$(MAKE) --no-print-directory $$target || exit 1; \
+	@start=$$(date +%s); mkdir -p build/ci; \
+	steps() { for target in "$$@"; do echo "make: ci step $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "make: ci step $$target failed"; exit 1; }; done; }; \
+	( steps bench ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
+	( steps coverage ) > build/ci/coverage.log 2>&1 & pid_coverage=$$!; \
+	( steps mutants ) > build/ci/mutants.log 2>&1 & pid_mutants=$$!; \
+	( steps place scan check-floorplan check-floorplan-negative floorplan-negative check-chains scan-negative ) \
+		> build/ci/flow.log 2>&1 & pid_flow=$$!; \
+	failed=""; \
+	for group in bench coverage mutants flow; do \
+		pid=pid_$$group; \
+		wait $${!pid} || failed="$$failed $$group"; \
+		echo "make: ci group $$group ended after $$(( $$(date +%s) - start )) s"; \
+		cat build/ci/$$group.log; \
 	done; \
-	echo "make: ci took $$(( $$(date +%s) - start )) s"
+	if [ -z "$$failed" ]; then \
+		echo "make: ci step early"; \
+		$(MAKE) --no-print-directory early || failed="$$failed early"; \
+	fi; \
+	echo "make: ci took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "make: ci failed:$$failed"; exit 1; fi
 
 # Full sign-off of the chip from a clean checkout: the flow to GDS and the
 # hand-off views, the sign-off command in every mode and corner, then the

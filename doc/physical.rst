@@ -386,9 +386,12 @@ picture with that change.
 Continuous integration
 ----------------------
 
-``make ci`` runs ``bench``, then the flow through ``place``, then
-``check-floorplan``, ``check-floorplan-negative`` and ``early``, in that
-order, and stops at the first failure. Global route is not part of it,
+``make ci`` runs four groups side by side: ``bench``, ``coverage``,
+``mutants``, and the flow through ``place`` and ``scan`` followed by the
+floorplan check, its negative cases, the chain trace and the scan stage's
+negative case. Each group stops at its first failure, and its log is
+printed when it ends. ``early`` runs once all four have passed, because it
+shares the bench's sign-off folder. Global route is not part of it,
 because a routable placement still takes several minutes to route and an
 unroutable one can take far longer.
 

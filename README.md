@@ -71,9 +71,11 @@ nothing, an illegal macro, an unconnected supply or a broken scan rule), the
 floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
 negative case, and `signoff run --early` on the scan-stitched database.
-`.ci/run` calls it on a clean clone; it took 1,540 s on commit 4e38e86
-with two full runs sharing the machine, over the 20 minutes that CI aims
-at, most of it in the mutants, coverage and bench checks.
+The bench, coverage, mutants and the flow run side by side as four groups,
+and the early check follows them. `.ci/run` calls it on a clean clone; it
+took 558 s with the groups side by side, against 1,508 s one step after
+another on the same machine (runs of this session's last commits, nothing
+else running).
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS and the
 hand-off views (`make views`: Liberty and SPEF at three corners, LEF, SDC
@@ -195,7 +197,6 @@ Figures are from run 036 unless stated.
 - Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
   control 90, 92 and 95 (not equivalent; no specified behaviour tells them
   apart). The memory BIST's compare has fault cases only on netlists.
-- CI takes longer than its 20-minute aim (see the test command).
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
   specification and the interface documents.
