@@ -74,7 +74,7 @@ negative case, and `signoff run --early` on the scan-stitched database.
 The bench, coverage, mutants and the flow run side by side as four groups,
 and the early check follows them. `.ci/run` calls it on a clean clone; it
 took 558 s with the groups side by side, against 1,508 s one step after
-another on the same machine (runs of this session's last commits, nothing
+another on the same machine (commits 2044f83 and 17f38bf, with nothing
 else running).
 
 `make signoff` rebuilds the chip from a clean checkout to the GDS and the
