@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through six more stages, each a
+The back end takes the placed database through seven more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -12,8 +12,9 @@ Target      Runs                  Reads                                Result
 ``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
 ``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
 ``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
-``finish``  ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``eco/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
+``fix``     ``flow/eco.tcl``      ``eco/ats_chip.odb``                 ``fix/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
+``finish``  ``flow/finish.tcl``   ``fix/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``   ``fix/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ===================== ==================================== ==================================================
 
@@ -444,6 +445,91 @@ database wherever it worked on a net that a pad drives, so the func session
 puts a ``sg13g2_buf_2`` on each input pad's core net beside the pad, and
 the nets on pad pins are kept out of hold repair. The incremental global
 route gives the resizer estimates for the nets that it changes.
+
+Repairs on the routed layout: the fix stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair stage's last detailed route draws every net again, so its own
+repairs no longer hold once it is done: in run 036 its extraction read
+-0.398 ns setup and -0.164 ns hold at the slow corner where its repairs
+had left -0.145 and +0.038 ns, and sign-off found 120 slew and 31
+capacitance misses and 112 slow clock pins. Two fix stages (``make fix1
+fix2``) repair that routed layout again, with the same scripts run with
+``ECO_STAGE=fix1`` or ``fix2``. Each reads the database and the per-corner
+SPEF of the stage before it, so every net that it does not change keeps
+its extracted wires, and:
+
+1. splits the clock leaves whose register or SRAM clock pins see a slow
+   edge (``flow/clock_leaves.tcl``, below);
+2. strengthens the drivers of detoured nets (``flow/drivers.tcl``, below);
+3. repairs slew and capacitance with a 20% margin, setup with a 0.15 ns
+   margin and hold with 0.06 ns in func mode, and hold in shift mode, as
+   the repair stage does, without buffering the input pads again;
+4. takes the wires off the nets of every new, resized, moved or
+   reconnected cell and routes those nets alone, globally and then in
+   detail, while every other net keeps its wires; the antenna rounds and
+   the pin access of the wide clock nets follow as in the repair stage.
+
+The wide clock nets and the trunk are routed again in each fix stage as
+well: read back into a new session, their wires came out of the detailed
+router open at the clock pads, muxes and taps, with Metal2 to TopMetal2
+pieces below the rule's width, and sign-off's routing check failed on
+seven open nets (first trial, runs/043). Routed again from their guides
+they pass.
+
+The detailed router reads the kept wires back here without DRT-1010 (a
+trial on run 036's repair database routed 20 nets, among them the SRAM
+address nets of ``u_desc_ram``, in 410 s at eight threads with no
+violation). The second stage repairs what the first stage's new routes
+left, on their extraction: the new nets are timed on estimates in the
+first stage, and a net that crosses an SRAM is routed round its end.
+
+Drivers of detoured nets
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same macros detour data nets: in run 036 a ``sg13g2_buf_1`` drove
+0.44 pF of scan-enable wire to eight pins on both sides of ``u_desc_ram``,
+and a ``sg13g2_xor2_1`` drove 0.29 pF up its side. ``repair_design``
+buffers such a net along its Steiner estimate, which the next route
+detours again, so on the first fix trial sign-off still found 109 slew and
+30 capacitance misses at the slow corner. ``strengthen_drivers`` reads the
+extracted wires before any repair and takes the driver of every net with
+a load pin over its slew limit or a driver over its capacitance limit, and
+of every load pin slower than 0.8 ns on a setup path within 0.3 ns of
+failing. A buffer or inverter below eight-fold is resized to
+``sg13g2_buf_8`` or ``sg13g2_inv_8``; any other driver (a gate, a
+register, an SRAM output) gets a ``sg13g2_buf_8`` beside its output pin,
+which then drives the whole net. Clock nets, the nets between ports and
+pads and nets driven by a pad are left alone and named in the log.
+
+Clock leaves
+^^^^^^^^^^^^
+
+The leaf nets of the trees below the cache tags' entry clock gates reach
+registers above and below ``u_desc_ram``. The macro blocks the vertical
+layers, so such a leaf is routed round its end, five to six times its half
+perimeter (1,706 um for a 320 um leaf in run 036), and its far pins saw up
+to 461 ps at the typical corner. ``split_clock_leaves`` takes every leaf
+with a register or SRAM clock pin over 0.16 ns at the slow corner (about
+130 ps typical; the slow corner read 1.2 to 1.3 times the typical on run
+036's clock pins) and parts its sinks in two by position:
+
+- Behind a ``sg13g2_buf_8`` or ``sg13g2_buf_16`` the far group gets a copy
+  of the leaf driver, placed amid it and fed from the driver's own input
+  net, and the driver moves amid the group that it keeps, so both groups
+  stay at one tree level.
+- Behind a weaker cell, a balancing delay cell of the tree stage, the far
+  group gets a ``sg13g2_buf_8`` of its own below the leaf driver. In the
+  first trial a copy on the input net of such a cell loaded a
+  ``sg13g2_buf_2`` with the crossing (0.30 pF, 0.95 ns slew), and an SRAM
+  clock then arrived 0.5 ns late (runs/043).
+- A leaf driven straight by a clock gate gets a ``sg13g2_buf_8`` amid its
+  sinks (``u_desc_ram``'s gated clock, 0.97 ns at its BIST clock pin).
+
+The tree's dummy loads stay with the driver, and clock-gate inputs are
+left out of the search, since sign-off's clock-pin check reads registers
+and SRAMs. Hold repair in the same session then takes up the skew that
+the split moves.
 
 Antenna repair on the routed wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-.PHONY: scan scan-negative cts route eco finish gds views clean-backend
+.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 finish gds views clean-backend
 
 # Scan chains stitched on the placement
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -45,19 +45,52 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
 		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed so the route is made again without antenna repair"; \
 		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
 
+# The last violations, repaired three times on the routed and extracted database:
+# clock leaves split where their pins see a slow edge, slew, capacitance,
+# setup and hold repaired in func mode and hold in shift mode, and only the
+# nets that these repairs touched routed again, with the antenna rounds
+# after them. Every other net keeps its wires. Each later stage repairs what
+# the one before it left with its new routes, on their extraction.
+fix1: $(BUILD)/fix1/$(DESIGN).odb
+
+$(BUILD)/fix1/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fix1/$(DESIGN).odb: $(BUILD)/fix1/inputs.sha256
+	$(call stage,fix1,ECO_STAGE=fix1 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix1 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& ECO_STAGE=fix1 $(OPENROAD) flow/eco_route.tcl)
+
+fix2: $(BUILD)/fix2/$(DESIGN).odb
+
+$(BUILD)/fix2/inputs.sha256: $(BUILD)/fix1/$(DESIGN).odb FORCE
+	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fix2/$(DESIGN).odb: $(BUILD)/fix2/inputs.sha256
+	$(call stage,fix2,ECO_STAGE=fix2 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix2 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& ECO_STAGE=fix2 $(OPENROAD) flow/eco_route.tcl)
+
+fix3: $(BUILD)/fix3/$(DESIGN).odb
+
+$(BUILD)/fix3/inputs.sha256: $(BUILD)/fix2/$(DESIGN).odb FORCE
+	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/fix3/$(DESIGN).odb: $(BUILD)/fix3/inputs.sha256
+	$(call stage,fix3,ECO_STAGE=fix3 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix3 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& ECO_STAGE=fix3 $(OPENROAD) flow/eco_route.tcl)
+
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/fix3/$(DESIGN).odb FORCE
 	$(call digest,$< flow/finish.tcl flow/metal_fill.py $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
@@ -76,4 +109,4 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 		&& for mode in shift bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views build/check_negative/scan
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/final $(BUILD)/views build/check_negative/scan

@@ -3,7 +3,16 @@
 source flow/config.tcl
 source flow/checks.tcl
 source flow/parasitics.tcl
-set out $build_dir/eco
+source flow/clock_leaves.tcl
+source flow/drivers.tcl
+
+# The same sessions serve the three fix stages (ECO_STAGE=fix1 to fix3), each
+# of which repairs the routed and extracted database of the stage before
+# it again and keeps every wire that no change touches
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set previous [dict get {eco route fix1 eco fix2 fix1 fix3 fix2} $stage]
+set fix [expr {$stage ne "eco"}]
+set out $build_dir/$stage
 file mkdir $out
 
 # Repair func mode first, then shift-mode hold in a second session
@@ -33,7 +42,7 @@ foreach corner {slow fast} {
 
 # Read the routed design, or the func-mode repair for the shift session
 if {$mode eq "func"} {
-    read_db $build_dir/route/$design.odb
+    read_db $build_dir/$previous/$design.odb
 } else {
     read_db $out/${design}_func.odb
 }
@@ -65,6 +74,8 @@ proc report_corners {stage} {
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+} elseif {$fix} {
+    read_corners $build_dir/$previous/$design
 } elseif {$mode eq "func"} {
     extract_corners $out/routed
 } else {
@@ -128,7 +139,7 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net isSpecial] || $net in $clock_pad_nets} {
             continue
         }
-        if {$mode eq "func" && [[$iterm getMTerm] getName] eq "p2c" && [$net getITermCount] > 1} {
+        if {!$fix && $mode eq "func" && [[$iterm getMTerm] getName] eq "p2c" && [$net getITermCount] > 1} {
             set box [$iterm getBBox]
             set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
             set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
@@ -141,14 +152,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $buffered input pads buffered, [llength $pad_nets] pad nets kept out of hold repair"
 
+# Each fix stage first splits the clock leaves whose pins see a slow edge:
+# 0.16 ns at the slow corner is about 130 ps at the typical corner, where
+# the specification's clock-pin limit of 150 ps applies (the slow corner
+# read 1.2 to 1.3 times the typical on run 036's clock pins). Its margins
+# are smaller, since the nets that it does not touch keep their extracted
+# wires.
+if {$fix && $mode eq "func"} {
+    split_clock_leaves 0.16 ${stage}_clkleaf
+    strengthen_drivers ${stage}_driver
+}
 if {$mode eq "func"} {
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.5 -skip_last_gasp
+    repair_timing -setup -setup_margin [expr {$fix ? 0.15 : 0.5}] -skip_last_gasp
 }
 foreach name $pad_nets {
     set_dont_touch [get_nets $name]
 }
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin [expr {$fix ? 0.06 : 0.03}]
 foreach name $pad_nets {
     unset_dont_touch [get_nets $name]
 }
@@ -189,6 +210,14 @@ report_corners "eco: repaired, $mode mode"
 if {$mode eq "func"} {
     write_db $out/${design}_func.odb
     puts "eco: wrote $out/${design}_func.odb"
+    exit 0
+}
+
+# The fix stages keep the wires of every untouched net for an incremental
+# detailed route
+if {$fix} {
+    write_db $out/${design}_guided.odb
+    puts "eco: wrote $out/${design}_guided.odb"
     exit 0
 }
 

@@ -4,7 +4,15 @@ source flow/config.tcl
 source flow/checks.tcl
 source flow/trunk.tcl
 source flow/parasitics.tcl
-set out $build_dir/eco
+
+# The fix stages (ECO_STAGE=fix1 to fix3) route only the nets that their
+# repairs touched, and every other net keeps its wires
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+if {$stage ni {eco fix1 fix2 fix3}} {
+    error "ECO_STAGE must be eco, fix1, fix2 or fix3, not $stage"
+}
+set fix [expr {$stage ne "eco"}]
+set out $build_dir/$stage
 
 # Load both corners
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -61,7 +69,9 @@ proc report_corners {stage} {
 # detailed route, for the case that repair_antennas stops the process, as
 # it did after an incremental route in one session and on a database read
 # back after detailed routing.
-if {![info exists ::env(ECO_ANTENNA)] || $::env(ECO_ANTENNA) ne "0"} {
+if {$fix} {
+    puts "eco: antenna repair on the global routes left out in a fix stage, whose untouched nets keep their wires"
+} elseif {![info exists ::env(ECO_ANTENNA)] || $::env(ECO_ANTENNA) ne "0"} {
     foreach name {clock_trunk_north clock_trunk_east_west} {
         set net [$block findNet $name]
         $net clearGuides
@@ -125,9 +135,38 @@ proc antenna_violators {report_file} {
     return $names
 }
 
+# In a fix stage the wide clock nets and the trunk are routed again as
+# well. Read back into a new session, their wires came out of the detailed
+# router open at the clock pads, muxes and taps, with short Metal2 to
+# TopMetal2 pieces below the rule's width (sign-off's routing check on the
+# first trial, runs/043).
+if {$fix} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" && [$net getName] ni {clock_trunk_north clock_trunk_east_west}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: wires taken off $cleared wide clock and trunk nets"
+}
+
 # Route in detail with the trunk's top-metal guides again, since the
-# global router replaced them
-guide_clock_trunk
+# global router replaced them. In a fix stage the trunk keeps its wires
+# and guides unless a repair took them off.
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets to route in detail"
+if {!$fix || [[$block findNet clock_trunk_north] getWire] eq "NULL" || [[$block findNet clock_trunk_east_west] getWire] eq "NULL"} {
+    guide_clock_trunk
+}
 set violations [route_in_detail $out/drc.rpt]
 puts "eco: $violations violations after detailed route"
 set antenna_violators [antenna_violators $out/antenna_routed.rpt]

@@ -1,0 +1,90 @@
+Run 043: fix stages on the routed layout
+========================================
+
+Run 036 left one setup endpoint (-0.246 ns), one hold endpoint (-0.109
+ns), 120 slew and 31 capacitance misses and 112 slow clock pins, and its
+record traced them to the repair stage's last detailed route, which draws
+every net again after the repairs. These trials repair that routed layout
+again and route only the nets that a repair touches (the fix stages,
+``make fix1 fix2 fix3``, described in the back-end guide).
+
+Every trial started from run 036's own databases up to the repair stage,
+copied into a build folder of its own (``/var/cache`` on this machine,
+not committed). The flow repeats those stages exactly at eight threads
+(runs/036), so a clean run of the committed flow starts its fix stages
+from the same repair database. Each trial ran at eight threads unless
+noted, and sign-off judged its database with ``signoff run
+signoff/ats_chip.toml --only ... -D stage=fixN`` in a folder of its own.
+These are trials, not a run of record: sign-off's full run and the own
+checks ran only where the section below says so.
+
+What was found
+--------------
+
+The slow clock pins and most slew misses have one cause. The cache tags'
+entry registers sit above and below ``u_desc_ram`` (y 748 to 867 um), and
+the macro blocks the vertical layers, so a net with pins on both sides is
+routed round the macro's end. One leaf below an entry clock gate, with a
+320 um half perimeter, was routed 1,706 um long, out to x = 2,210 um and
+back, and its far pins saw 444 ps at the slow corner. Data nets across the
+same macros do the same: ``fanout17061`` (a ``sg13g2_buf_1``) drove 0.44
+pF to eight scan-enable pins, a ``sg13g2_xor2_1`` 0.29 pF up the side of
+``u_desc_ram``. The repair stage's repairs are judged on estimates that do
+not see the detour, and its last full route moves every net again.
+
+A detailed route in a new session that keeps every other net's wires did
+not meet DRT-1010 here: 20 nets, among them ``u_desc_ram``'s address
+nets, were routed in 410 s with no violation.
+
+Trials
+------
+
+Sign-off figures, func mode, slow corner unless named; clock pins are
+over 150 ps at the typical corner.
+
+=========================== ============== ================= ================ ============ ========
+Database                    Setup          Hold              Clock pins       Slew / cap   Routing
+=========================== ============== ================= ================ ============ ========
+Run 036 (final)             -0.246 ns, 1   -0.109 ns, 1      461 ps, 112      120 / 31     pass
+First trial, one stage      not run        not run           332 ps, 3        109 / 26     7 opens
+v1 fix1                     -0.094 ns, 13  -0.017 ns fast, 1 307 ps, 10       109 / 30     pass
+v1 fix2                     -0.354 ns, 77  -0.014 ns fast, 1 179 ps, 2        111 / 22     pass
+v2 fix1                     -0.238 ns, 44  -0.018 ns fast, 5 406 ps, 8        15 / 11      not run
+v2 fix2                     +0.155 ns      -0.014 ns fast, 2 184 ps, 2        4 / 4        pass
+=========================== ============== ================= ================ ============ ========
+
+- First trial: one stage, every slow leaf split by a copy of its driver on
+  the driver's input net. Behind the tree's balancing delay cells
+  (``sg13g2_buf_2``) that loaded the cell with the crossing: 0.30 pF, a
+  0.95 ns slew and 0.72 ns of delay, and the clock of cache bank 0 arrived
+  0.5 ns late (flow extraction: hold -0.477 ns at its ``A_DIN[17]``, -0.411
+  ns on a fill FIFO entry). Sign-off's routing check found seven nets open,
+  every one a wide clock net or the trunk, read back into the new session:
+  ``core_spi_sclk``, ``u_core.clk_link_root``, ``clock_trunk_north``,
+  ``clock_trunk_east_west`` and three more, with Min_Area and Min_Width
+  pieces and two shorts at the ``clk_core`` pad pin.
+- v1: behind a weak feeder the far group gets a buffer below the leaf
+  driver instead; the wide clock nets and the trunk are routed again from
+  their guides in each stage; two stages. Routing passes; the clock pins
+  fall to 2, but setup grows worse in the second stage. The worst path
+  (``u_fill_ctrl.send[1]``, later ``desc_addr[3]``) has a ``sg13g2_nand4_1``
+  or ``sg13g2_nor4_1`` driving a detoured wire at a 1.9 ns or 1.1 ns slew
+  (1.56 ns and 0.97 ns of delay) ahead of the repair's wire buffers, and
+  the slew misses stay at about 110.
+- v2: drivers of nets over their limits on the extracted wires, and of
+  slow pins on near-critical setup paths, strengthened before the repairs
+  (``flow/drivers.tcl``). Slew misses 120 -> 4, capacitance 31 -> 4, setup
+  met with +0.155 ns. The first stage's own ``repair_design`` put new
+  ``sg13g2_buf_1`` fanout buffers on detoured nets (``fanout21023`` drove
+  0.27 pF at 1.69 ns), which the second stage then strengthened.
+- A variant that kept ``sg13g2_buf_1`` and ``sg13g2_buf_2`` out of the fix
+  stages' repairs read -1.230 ns setup (TNS -122.6 ns) on its first stage's
+  extraction and was stopped; it is not in the flow.
+
+The misses left after v2 fix2 are two SRAM data pins fed over a long wire
+by a strong driver (``u_cache_bank0`` ``A_DIN[38]`` 0.718 ns against
+0.595 ns, ``u_cache_bank2`` ``A_DIN[58]`` 0.627 ns), two new fanout
+buffers over 300 fF, two fill FIFO registers' clock pins (184 ps) and two
+fill FIFO scan-data hold endpoints at the fast corner (-0.014 ns). The
+committed flow therefore adds a buffer beside a slow load of a strong
+driver and a third stage.

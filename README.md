@@ -86,7 +86,7 @@ project's own checks: `check-floorplan-final`, `check-scan-shift`,
 `check-retarget` and `check-views`. It fails at the
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
-stage at a time: `make synth floorplan pdn place scan cts route eco finish
+stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2 finish
 gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
