@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through seven more stages, each a
+The back end takes the placed database through nine more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -12,9 +12,11 @@ Target      Runs                  Reads                                Result
 ``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
 ``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
 ``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
-``fix``     ``flow/eco.tcl``      ``eco/ats_chip.odb``                 ``fix/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
-``finish``  ``flow/finish.tcl``   ``fix/ats_chip.odb``                 ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``fix/ats_chip.odb``                 ``final/ats_chip.gds`` with seal ring and metal fill
+``fix1``    ``flow/eco.tcl``      ``eco/ats_chip.odb``                 ``fix1/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
+``fix2``    ``flow/eco.tcl``      ``fix1/ats_chip.odb``                ``fix2/ats_chip.odb`` and SPEF, the same again
+``fix3``    ``flow/eco.tcl``      ``fix2/ats_chip.odb``                ``fix3/ats_chip.odb`` and SPEF, the same again
+``finish``  ``flow/finish.tcl``   ``fix3/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``   ``fix3/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ===================== ==================================== ==================================================
 
@@ -453,9 +455,9 @@ The repair stage's last detailed route draws every net again, so its own
 repairs no longer hold once it is done: in run 036 its extraction read
 -0.398 ns setup and -0.164 ns hold at the slow corner where its repairs
 had left -0.145 and +0.038 ns, and sign-off found 120 slew and 31
-capacitance misses and 112 slow clock pins. Two fix stages (``make fix1
-fix2``) repair that routed layout again, with the same scripts run with
-``ECO_STAGE=fix1`` or ``fix2``. Each reads the database and the per-corner
+capacitance misses and 112 slow clock pins. Three fix stages (``make fix1
+fix2 fix3``) repair that routed layout again, with the same scripts run
+with ``ECO_STAGE=fix1``, ``fix2`` or ``fix3``. Each reads the database and the per-corner
 SPEF of the stage before it, so every net that it does not change keeps
 its extracted wires, and:
 
@@ -480,9 +482,12 @@ they pass.
 The detailed router reads the kept wires back here without DRT-1010 (a
 trial on run 036's repair database routed 20 nets, among them the SRAM
 address nets of ``u_desc_ram``, in 410 s at eight threads with no
-violation). The second stage repairs what the first stage's new routes
-left, on their extraction: the new nets are timed on estimates in the
-first stage, and a net that crosses an SRAM is routed round its end.
+violation). Each later stage repairs what the stage before it left, on the
+extraction of its new routes: the new nets are timed on estimates in the
+stage that makes them, and a net that crosses an SRAM is routed round its
+end. On run 036's repair database the first two stages met setup and left
+4 slew, 4 capacitance and 2 clock-pin misses and two hold endpoints at
+-0.014 ns at the fast corner (runs/043).
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -491,16 +496,20 @@ The same macros detour data nets: in run 036 a ``sg13g2_buf_1`` drove
 0.44 pF of scan-enable wire to eight pins on both sides of ``u_desc_ram``,
 and a ``sg13g2_xor2_1`` drove 0.29 pF up its side. ``repair_design``
 buffers such a net along its Steiner estimate, which the next route
-detours again, so on the first fix trial sign-off still found 109 slew and
-30 capacitance misses at the slow corner. ``strengthen_drivers`` reads the
+detours again, so on the first fix trials sign-off still found about 110
+slew and 22 to 30 capacitance misses at the slow corner. ``strengthen_drivers`` reads the
 extracted wires before any repair and takes the driver of every net with
 a load pin over its slew limit or a driver over its capacitance limit, and
 of every load pin slower than 0.8 ns on a setup path within 0.3 ns of
 failing. A buffer or inverter below eight-fold is resized to
 ``sg13g2_buf_8`` or ``sg13g2_inv_8``; any other driver (a gate, a
 register, an SRAM output) gets a ``sg13g2_buf_8`` beside its output pin,
-which then drives the whole net. Clock nets, the nets between ports and
-pads and nets driven by a pad are left alone and named in the log.
+which then drives the whole net. Where a driver is eight-fold already and
+a load pin is still slow, the wire's own resistance sets the edge (two
+SRAM data pins at 0.63 and 0.72 ns against 0.595 ns after two stages), so
+that load gets a ``sg13g2_buf_4`` beside it; antenna diodes are never
+buffered. Clock nets, the nets between ports and pads and nets driven by
+a pad are left alone and named in the log.
 
 Clock leaves
 ^^^^^^^^^^^^

@@ -58,32 +58,20 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 # nets that these repairs touched routed again, with the antenna rounds
 # after them. Every other net keeps its wires. Each later stage repairs what
 # the one before it left with its new routes, on their extraction.
-fix1: $(BUILD)/fix1/$(DESIGN).odb
+define fix_stage
+$(1): $$(BUILD)/$(1)/$$(DESIGN).odb
 
-$(BUILD)/fix1/inputs.sha256: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+$$(BUILD)/$(1)/inputs.sha256: $$(BUILD)/$(2)/$$(DESIGN).odb FORCE
+	$$(call digest,$$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $$(FLOW_COMMON) $$(CONSTRAINTS))
 
-$(BUILD)/fix1/$(DESIGN).odb: $(BUILD)/fix1/inputs.sha256
-	$(call stage,fix1,ECO_STAGE=fix1 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix1 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
-		&& ECO_STAGE=fix1 $(OPENROAD) flow/eco_route.tcl)
+$$(BUILD)/$(1)/$$(DESIGN).odb: $$(BUILD)/$(1)/inputs.sha256
+	$$(call stage,$(1),ECO_STAGE=$(1) ECO_MODE=func $$(OPENROAD) flow/eco.tcl && ECO_STAGE=$(1) ECO_MODE=shift $$(OPENROAD) flow/eco.tcl \
+		&& ECO_STAGE=$(1) $$(OPENROAD) flow/eco_route.tcl)
+endef
 
-fix2: $(BUILD)/fix2/$(DESIGN).odb
-
-$(BUILD)/fix2/inputs.sha256: $(BUILD)/fix1/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
-
-$(BUILD)/fix2/$(DESIGN).odb: $(BUILD)/fix2/inputs.sha256
-	$(call stage,fix2,ECO_STAGE=fix2 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix2 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
-		&& ECO_STAGE=fix2 $(OPENROAD) flow/eco_route.tcl)
-
-fix3: $(BUILD)/fix3/$(DESIGN).odb
-
-$(BUILD)/fix3/inputs.sha256: $(BUILD)/fix2/$(DESIGN).odb FORCE
-	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
-
-$(BUILD)/fix3/$(DESIGN).odb: $(BUILD)/fix3/inputs.sha256
-	$(call stage,fix3,ECO_STAGE=fix3 ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_STAGE=fix3 ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
-		&& ECO_STAGE=fix3 $(OPENROAD) flow/eco_route.tcl)
+$(eval $(call fix_stage,fix1,eco))
+$(eval $(call fix_stage,fix2,fix1))
+$(eval $(call fix_stage,fix3,fix2))
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

@@ -10,7 +10,9 @@
 # limit, on the extracted wires, gets the strength that the wire needs: a
 # buffer or inverter is resized to its eight-fold size, and any other
 # driver gets a sg13g2_buf_8 beside its output pin, which then drives the
-# net. Clock nets, the nets between ports and pads, and nets driven by a pad
+# net. A slow load of a driver that is eight-fold already gets a
+# sg13g2_buf_4 beside it. The load pins slower than 0.8 ns on setup paths
+# within 0.3 ns of failing are taken in the same way. Clock nets, the nets between ports and pads, and nets driven by a pad
 # are left to their own stages.
 
 # The pins named in the violator lists of report_check_types
@@ -92,9 +94,9 @@ proc strengthen_drivers {prefix} {
                 incr resized
             } elseif {[$iterm isInputSignal] && ![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
                 # A strong driver whose far load still sees a slow edge: the
-                # wire's own resistance sets it (a sg13g2_buf_8 gave 2.0 ns
-                # at three SRAM data pins in the first stage, runs/043), so
-                # the load gets a buffer beside it
+                # wire's own resistance sets it (two SRAM data pins at 0.63
+                # and 0.72 ns against 0.595 ns after two stages, runs/043),
+                # so the load gets a buffer beside it
                 set box [$iterm getBBox]
                 insert_buffer -net [get_full_name [sta::find_net [$net getName]]] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
                     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \

@@ -81,10 +81,70 @@ v2 fix2                     +0.155 ns      -0.014 ns fast, 2 184 ps, 2        4 
   stages' repairs read -1.230 ns setup (TNS -122.6 ns) on its first stage's
   extraction and was stopped; it is not in the flow.
 
-The misses left after v2 fix2 are two SRAM data pins fed over a long wire
+The misses left after v2 fix2 were two SRAM data pins fed over a long wire
 by a strong driver (``u_cache_bank0`` ``A_DIN[38]`` 0.718 ns against
 0.595 ns, ``u_cache_bank2`` ``A_DIN[58]`` 0.627 ns), two new fanout
 buffers over 300 fF, two fill FIFO registers' clock pins (184 ps) and two
 fill FIFO scan-data hold endpoints at the fast corner (-0.014 ns). The
 committed flow therefore adds a buffer beside a slow load of a strong
 driver and a third stage.
+
+The committed flow
+------------------
+
+The flow of this commit (three fix stages, far loads buffered) ran in a
+second build folder from run 036's repair database at eight threads,
+``make fix3``; its ``flow/drivers.tcl`` differed from the committed one in
+comments only, and ``flow/backend.mk`` writes the three stage rules
+through one macro since (``make -n fix3`` prints the same commands). Stage
+times: fix1 1,246 s, fix2 1,214 s, fix3 1,182 s, with other runs on the
+machine. The flow's own lines::
+
+    fix1: clock leaves: 33 leaf nets over 0.160 ns, 33 split
+    fix1: drivers: 27 drivers resized to eight-fold, 40 driven through a sg13g2_buf_8, 3 far loads buffered
+    fix1: eco: extracted: slow corner setup WNS -0.380 ns, TNS -13.7 ns, hold WNS 0.010 ns, TNS 0.0 ns
+    fix2: clock leaves: 6 leaf nets over 0.160 ns, 6 split
+    fix2: drivers: 12 drivers resized to eight-fold, 9 driven through a sg13g2_buf_8, 2 far loads buffered
+    fix2: eco: extracted: slow corner setup WNS 0.064 ns, TNS 0.0 ns, hold WNS 0.096 ns, TNS 0.0 ns
+    fix2: eco: extracted: fast corner setup WNS 2.858 ns, TNS 0.0 ns, hold WNS -0.034 ns, TNS -0.1 ns
+    fix3: clock leaves: 3 leaf nets over 0.160 ns, 3 split
+    fix3: drivers: 3 drivers resized to eight-fold, 0 driven through a sg13g2_buf_8, 0 far loads buffered
+    fix3: eco: extracted: slow corner setup WNS 0.259 ns, TNS 0.0 ns, hold WNS 0.093 ns, TNS 0.0 ns
+    fix3: eco: extracted: fast corner setup WNS 2.855 ns, TNS 0.0 ns, hold WNS 0.043 ns, TNS 0.0 ns
+
+Sign-off on ``fix3/ats_chip.odb`` (``--only
+slack,clocks,electrical,routing,antenna``)::
+
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   28 of 29 items passed
+            fail pending/*: nothing fails under the pending row ats_chip:electrical:*: remove the row
+    FAIL  slack        57 of 58 items passed
+            fail pending/*: nothing fails under the pending row ats_chip:slack:*: remove the row
+    PASS  routing      4 of 4 items passed
+    FAIL  clocks       21 of 22 items passed
+            fail pending/*: nothing fails under the pending row ats_chip:clocks:*: remove the row
+    figures: wire_length_um=4.3244e+06 period_ns=8.474 setup_slack_ns=0.30443 hold_slack_ns=0.067956
+
+Slack, clocks and electrical fail only on their own pending rows, which
+hold run 036's misses: every item under them passes. Worst figures:
+setup +0.304 ns (func, slow, ``u_desc_ram`` ``A_DOUT[10]`` to
+``desc_rdata[10]``), hold +0.158 ns slow and +0.068 ns fast (a fill FIFO
+scan-data pin), clock-pin slew 132.95 ps at typical with 0 of 6,311 pins
+over 150 ps, 0 slew and 0 capacitance misses at every corner, pattern
+output setup +0.51 ns and hold +0.584 ns (slow).
+
+=============================== ================== ===================
+Figure (sign-off)               Run 036            Committed fix stages
+=============================== ================== ===================
+Setup, func, slow               -0.246 ns, 1       +0.304 ns
+Hold, worst                     -0.109 ns, 1       +0.068 ns (fast)
+Clock-pin slew, typical         461 ps, 112 pins   132.95 ps, 0 pins
+Slew misses, slow               120                0
+Capacitance misses, slow        31                 0
+Routing, antenna                pass               pass
+=============================== ================== ===================
+
+These are figures of a development build, not of a run of record: the
+stages before the fix stages were copied from run 036, and sign-off's
+other checks and the own checks did not run on this database. The pending
+rows stay until a run of record confirms them gone.

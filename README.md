@@ -27,9 +27,17 @@ that check's own pending row, which the run's `--record` made stale and
 which has since been removed. Three of the project's own
 checks miss: clock skew, the trunk's width at the clock pads, and
 utilization of the final layout. The release run on the same build
-(`--release`) gave SIGNOFF FAIL on the same items. Later commits change
-documents and records only, apart from two repair-stage changes that run
-038 tried and that were taken out again.
+(`--release`) gave SIGNOFF FAIL on the same items.
+
+Since run 036 the flow has three fix stages after the repair stage
+(`make fix1 fix2 fix3`, runs/043): they repair the routed layout again on
+its extraction and route only the nets that a repair touches, split the
+clock leaves that detour round the SRAMs and strengthen the drivers of
+detoured nets. On run 036's own repair database, in a development build,
+sign-off then found every item under slack, clocks and electrical
+passing: setup +0.304 ns, hold +0.068 ns, clock-pin slew 132.95 ps at
+typical, no slew or capacitance miss. No run of record has been made with
+them yet, so the figures below are still run 036's.
 
 ## Documents
 
@@ -86,8 +94,8 @@ project's own checks: `check-floorplan-final`, `check-scan-shift`,
 `check-retarget` and `check-views`. It fails at the
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
-stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2 finish
-gds views`, each rerun only when the content of an input changes.
+stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
+fix3 finish gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
@@ -167,12 +175,18 @@ What stays open, with its figure, is in the next section and in
 
 Figures are from run 036 unless stated.
 
+- Run of record with the fix stages: not made. The committed flow's fix
+  stages gave, on run 036's repair database in a development build,
+  slack, clocks and electrical with every item passing (runs/043); the
+  rows for them in `signoff/pending` keep run 036's figures until a
+  `make signoff` on a clean checkout confirms them gone. The items below
+  are run 036's.
 - Timing: one setup endpoint misses by 0.246 ns at the slow corner in
   `func` and `bist` (`u_fill_ctrl.send[1]`, behind a `sg13g2_nand4_1` on a
   103 fF net), and one hold endpoint by 0.109 ns (slow) at the BIST address
   pin `A_BIST_ADDR[0]` of `u_desc_ram`, in every mode. Both appear in the
   repair stage's final detailed route, which routes every net again after
-  the repairs. No repair runs after it.
+  the repairs. In run 036 no repair ran after it.
 - Electrical: 120 slew misses (worst 3.454 ns against 2.507 ns at a
   `sg13g2_nand3_1` input below `spi_rdata[24]`; SRAM `A_DIN` and
   `A_BIST_CLK` up to 0.571 ns against 0.476 ns at typical) and 31
