@@ -148,3 +148,44 @@ These are figures of a development build, not of a run of record: the
 stages before the fix stages were copied from run 036, and sign-off's
 other checks and the own checks did not run on this database. The pending
 rows stay until a run of record confirms them gone.
+
+Full sign-off on a mixed build
+------------------------------
+
+A first build of three stages ran before the far-load buffers and the
+third stage were committed: its fix1 and fix2 are v2's, and its fix3 ran
+the committed scripts at six threads (flow extraction after fix3: setup
++0.103 ns, hold +0.109 ns slow and +0.040 ns fast). ``make signoff
+THREADS=6 SIGNOFF_FLAGS="-j 6"`` then made the finish stage, the views
+and sign-off in full on it::
+
+    SIGNOFF FAIL ats_chip (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Slack, clocks and electrical failed only on their stale pending rows
+(every item under them passed). ``record`` failed on the two figures that
+moved from run 036's: setup slack +0.340 ns (recorded -0.2455) and hold
+slack +0.066 ns (recorded -0.109). Every other check passed, among them
+routing, antenna, DRC, LVS, grid, IR, power (110.68 mW), equivalence,
+RTL, gate simulations 24 of 24, crossings, bench, coverage and mutants.
+The own checks on the same build:
+
+========================== ======================================================== ======
+Check                      Figure                                                   Result
+========================== ======================================================== ======
+``check-floorplan-final``  utilization 59.3% (866,416 um2 of cells) against 55%     MISS
+``check-scan-shift``       6,303 scan flops on 4 chains of 1,575 to 1,576           pass
+``check-scan-capture``     23,164 bits compared, 2,048 masked, 0 mismatches         pass
+``check-bist-netlist``     pass                                                     pass
+``check-reset-x``          1,359 samples, no control output unknown                 pass
+``check-em``               32.0% worst (VDD Metal1) against 42%                     pass
+``check-ir``               VDD 0.335%, VSS 0.282% of 1.08 V at 1.25 times 39.40 mW  pass
+``check-tm2``              0 markers                                                pass
+``check-route-layers``     5 clock nets with 0.20 um pieces at the clock pads and   MISS
+                           test clock muxes
+``check-clocks``           clk_core skew 1.074 ns, insertion 3.501 ns; clk_link     MISS
+                           skew 1.411 ns, insertion 3.948 ns (slow, func)
+``check-retarget``         not finished when this record was written                --
+``check-views``            not finished when this record was written                --
+========================== ======================================================== ======
+
+This build is not the committed flow and not a run of record.
