@@ -184,7 +184,7 @@ Check                      Figure                                               
                            test clock muxes
 ``check-clocks``           clk_core skew 1.074 ns, insertion 3.501 ns; clk_link     MISS
                            skew 1.411 ns, insertion 3.948 ns (slow, func)
-``check-retarget``         not finished when this record was written                --
+``check-retarget``         160 ns worst of 40 picks against 201.7 ns                pass
 ``check-views``            not finished when this record was written                --
 ========================== ======================================================== ======
 
