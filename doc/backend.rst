@@ -601,16 +601,40 @@ of Metal2 or Metal3 only 0.20 um wide, which the router offers no option to
 widen. After the antenna rounds the stage lays a segment at the rule's
 width over each such piece (``widen_pin_access`` in
 ``flow/eco_route.tcl``), wherever the wider metal keeps the layer's spacing
-for its width from other nets, from the other wide nets' pieces at full
-width, from the supply grid and from pads and SRAMs. Pieces on Metal1,
-where the cells' pins lie, stay as drawn, and so does every piece that
-touches a narrow piece of its own net, because a partly widened pin access
-left notches that broke the spacing rule. The log names each piece that
-stays narrow.
+from other nets, the supply grid, pads and SRAMs, and the pieces of other
+nets already widened:
+
+- The spacing comes from the LEF's spacing table for the wider of the two
+  widths and the length over which the two shapes face each other, so a
+  wide piece that faces a neighbour over less than 1 um keeps 0.21 um, not
+  0.24 um.
+- Pads and SRAMs count by the obstructions and pins of their views, and
+  the grid's vias by the metal of each of their layers. Their outlines
+  alone kept the accesses to the clock pads narrow, and a via array's
+  outline on every layer kept one at a Metal2 rail narrow.
+- The wide piece ends where the narrow one ends wherever that is at least
+  the width's difference long, and it may lie over the narrow piece or to
+  either side of it, as long as it covers it. Two wide nets on neighbouring
+  pins of one test clock mux then both fit.
+- Pieces on Metal1, where the cells' pins lie, stay as drawn, and so does
+  every piece that touches a narrow piece of its own net, because a partly
+  widened pin access left notches that broke the spacing rule. The pieces
+  are tested in turn, and again with those held narrow, until none more
+  is held. The log names each piece that stays narrow.
+
+The input pad's core pin is 0.29 um wide on Metal2, inside the pad's
+Metal2 obstruction, and 0.5 um wide on Metal3, whose obstruction ends 2 um
+short of the pad's edge. A wide Metal2 access there shorts into the
+obstruction in sign-off's routing check (five shorts at the ``clk_core``
+and ``spi_sclk`` pads in one trial), so every detailed route of the repair
+and fix stages runs with Metal2 blocked 1 um around those pins
+(``block_pad_pin_metal2`` in ``flow/trunk.tcl``), and the router reaches
+them on Metal3.
 
 The first two rows below are for the route session's database of the
-table above, the last for run 028's repaired database. Sign-off's routing
-check holds the wide nets to the LEF's spacing, not to the rule's double
+table above, the third for run 028's repaired database, and the last for
+run 036's third fix stage routed again (runs/045). Sign-off's routing check
+holds the wide nets to the LEF's spacing, not to the rule's double
 spacing.
 
 =========================================== ================== ======================== ==============
@@ -619,16 +643,14 @@ Pin access                                  Pieces widened     ``check-route-lay
 As routed                                   0 of 41            11 nets miss             pass
 Widened with the spacing test               19 of 41           6 nets miss              pass
 Every piece widened (run 028's database)    33 of 33           pass                     18 violations
+Pad pins on Metal3, facing length, sides    36 of 40           pass                     pass
 =========================================== ================== ======================== ==============
 
 Without the spacing test the wide metal made 7 shorts into the clock pads'
-Metal2 and 11 spacing violations at the test clock muxes. The pieces that
-stay narrow are of two kinds. At the pads of ``clk_core``, ``clk_link`` and
-``spi_sclk`` the piece lies inside the pad, whose own Metal2 leaves no room.
-At the ``clk_link`` and SPI test clock muxes two wide nets reach
-neighbouring inputs of one ``sg13g2_mux2``, together with the mux output
-and a net of the next buffer level. These six nets stay open as misses of
-``check-route-layers``.
+Metal2 and 11 spacing violations at the test clock muxes. With the present
+test the four pieces left narrow are on ``clock_mux_tap_0_out``, two of
+them on Metal1; that net is routed wide, but it is not among the pad nets
+and top two tree levels that ``check-route-layers`` judges.
 
 Extraction and corners
 ~~~~~~~~~~~~~~~~~~~~~~

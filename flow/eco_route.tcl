@@ -94,9 +94,10 @@ proc route_in_detail {drc_report} {
     global signal_layers
     set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
     set top_metal_obstructions [block_top_metals]
+    set pad_pin_obstructions [block_pad_pin_metal2]
     unmark_congested_guides eco
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-    unblock_top_metals $top_metal_obstructions
+    unblock_top_metals [concat $top_metal_obstructions $pad_pin_obstructions]
     set_routing_layers -signal $signal_layers -clock $signal_layers
     set violations 0
     if {[file exists $drc_report]} {
@@ -283,6 +284,29 @@ proc in_tiles {tiles tile x0 y0 x1 y1} {
     return 0
 }
 
+# Tell whether two boxes on one layer, one of them of the given width,
+# stand closer than the layer's spacing table allows for their widths and
+# the length over which they face each other. Boxes apart in both
+# directions are held to the spacing at no facing length in each.
+proc too_close {layer width rect other} {
+    lassign $rect ax0 ay0 ax1 ay1
+    lassign $other bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    set width [expr {max($width, min($bx1 - $bx0, $by1 - $by0))}]
+    if {$gap_x < 0 && $gap_y < 0} {
+        return 1
+    } elseif {$gap_x < 0} {
+        set facing [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        return [expr {$gap_y < [$layer getSpacing $width $facing]}]
+    } elseif {$gap_y < 0} {
+        set facing [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        return [expr {$gap_x < [$layer getSpacing $width $facing]}]
+    }
+    set spacing [$layer getSpacing $width 0]
+    return [expr {$gap_x < $spacing && $gap_y < $spacing}]
+}
+
 # The detailed router draws its pin access and the tapered ends of a net
 # under a non-default rule at the layer's default width (0.20 um on Metal2
 # and Metal3). Lay a segment at the rule's width over each such piece of
@@ -307,11 +331,26 @@ proc widen_pin_access {} {
             if {$kind ne "segment" || $layer_rule eq "NULL" || $width >= [$layer_rule getWidth]} {
                 continue
             }
+            # The wider piece ends where the narrow one ends, where it is
+            # long enough, and may also lie to either side of it, as long
+            # as it covers it: a pin access beside another wide net's then
+            # keeps its spacing
             set half [expr {[$layer_rule getWidth] / 2}]
-            set length [expr {abs($x1 - $x0) + abs($y1 - $y0) + 2 * $half}]
-            set spacing [$layer getSpacing [$layer_rule getWidth] $length]
+            set side [expr {([$layer_rule getWidth] - $width) / 2}]
+            if {$x0 == $x1 && abs($y1 - $y0) >= 2 * $side} {
+                lassign [list [expr {min($y0, $y1) + $side}] [expr {max($y0, $y1) - $side}]] y0 y1
+            } elseif {$y0 == $y1 && abs($x1 - $x0) >= 2 * $side} {
+                lassign [list [expr {min($x0, $x1) + $side}] [expr {max($x0, $x1) - $side}]] x0 x1
+            }
             set wide [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
-            lappend candidates [list $net $layer $layer_rule $x0 $y0 $x1 $y1 $wide $spacing]
+            set offsets [list {0 0}]
+            if {$x0 == $x1} {
+                lappend offsets [list $side 0] [list [expr {-$side}] 0]
+            }
+            if {$y0 == $y1} {
+                lappend offsets [list 0 $side] [list 0 [expr {-$side}]]
+            }
+            lappend candidates [list $net $layer $layer_rule $x0 $y0 $x1 $y1 $wide {} $offsets]
         }
     }
 
@@ -332,10 +371,25 @@ proc widen_pin_access {} {
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
-                set layer_name [expr {[$box isVia] ? "" : [[$box getTechLayer] getName]}]
-                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                if {[in_tiles $tiles $tile {*}$rect]} {
-                    lappend obstacles [list $net $layer_name {*}$rect]
+                if {![in_tiles $tiles $tile [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    continue
+                }
+                if {![$box isVia]} {
+                    lappend obstacles [list $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    continue
+                }
+                # A via of the grid by the metal of each of its layers
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                lassign [$box getViaXY] vx vy
+                foreach via_box [$via getBoxes] {
+                    set via_layer [$via_box getTechLayer]
+                    if {$via_layer ne "NULL" && [$via_layer getType] eq "ROUTING"} {
+                        lappend obstacles [list $net [$via_layer getName] [expr {$vx + [$via_box xMin]}] [expr {$vy + [$via_box yMin]}] \
+                            [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+                    }
                 }
             }
         }
@@ -347,69 +401,121 @@ proc widen_pin_access {} {
             }
         }
     }
+    # Pads and SRAMs by the metal of their views, the obstructions and the
+    # pins, each pin owned by the net on it. Their outlines alone kept the
+    # Metal3 access to each clock pad's pin narrow.
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            if {[in_tiles $tiles $tile {*}$rect]} {
-                lappend obstacles [list $inst "" {*}$rect]
-            }
+        set master [$inst getMaster]
+        if {!([$master isPad] || [$master isBlock])} {
+            continue
         }
-    }
-
-    # Test each piece against that metal and against the other wide nets'
-    # pieces at full width. Metal1 stays as drawn, since the cells' own pins
-    # lie there.
-    set blocked {}
-    foreach candidate $candidates {
-        lassign $candidate net layer - - - - - wide spacing
-        lassign $wide wx0 wy0 wx1 wy1
-        set clear [expr {[$layer getName] ne "Metal1"}]
-        foreach obstacle [concat $obstacles [lmap other $candidates {
-                list [lindex $other 0] [[lindex $other 1] getName] {*}[lindex $other 7]}]] {
-            if {!$clear} {
-                break
-            }
-            lassign $obstacle owner layer_name ox0 oy0 ox1 oy1
-            if {$owner eq $net || ($layer_name ne "" && $layer_name ne [$layer getName])} {
-                continue
-            }
-            if {$wx0 - $spacing < $ox1 && $ox0 < $wx1 + $spacing && $wy0 - $spacing < $oy1 && $oy0 < $wy1 + $spacing} {
-                set clear 0
-            }
+        set box [$inst getBBox]
+        if {![in_tiles $tiles $tile [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            continue
         }
-        lappend blocked [expr {!$clear}]
-    }
-
-    # Keep a piece narrow too where it touches a narrow piece of its own
-    # net, because a partly widened pin access left notches that broke the
-    # spacing rule
-    set changed 1
-    while {$changed} {
-        set changed 0
-        for {set i 0} {$i < [llength $candidates]} {incr i} {
-            if {[lindex $blocked $i]} {
-                continue
-            }
-            lassign [lindex $candidates $i] net - - - - - - wide
-            lassign $wide wx0 wy0 wx1 wy1
-            for {set j 0} {$j < [llength $candidates]} {incr j} {
-                lassign [lindex $candidates $j] other - - - - - - other_wide
-                lassign $other_wide ox0 oy0 ox1 oy1
-                if {[lindex $blocked $j] && $other eq $net && $wx0 <= $ox1 && $ox0 <= $wx1 && $wy0 <= $oy1 && $oy0 <= $wy1} {
-                    lset blocked $i 1
-                    set changed 1
-                    break
+        set shapes {}
+        foreach obstruction [$master getObstructions] {
+            lappend shapes $inst $obstruction
+        }
+        foreach iterm [$inst getITerms] {
+            set owner [expr {[$iterm getNet] eq "NULL" ? $inst : [$iterm getNet]}]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    lappend shapes $owner $shape
                 }
             }
+        }
+        foreach {owner shape} $shapes {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+                continue
+            }
+            set rect [instance_box $inst $shape]
+            if {[in_tiles $tiles $tile {*}$rect]} {
+                lappend obstacles [list $owner [$layer getName] {*}$rect]
+            }
+        }
+    }
+
+    # Test the pieces in turn against that metal, which holds the other
+    # wide nets' pieces as drawn, and against the pieces of other nets
+    # already taken at full width. Metal1 stays as drawn, since the cells'
+    # own pins lie there. A piece that touches a narrow piece of its own net
+    # stays narrow too, because a partly widened pin access left notches
+    # that broke the spacing rule; the pieces are then tested again with
+    # those held narrow, until no more are held.
+    set held {}
+    while {1} {
+        set blocked {}
+        set chosen {}
+        set taken {}
+        foreach candidate $candidates {
+            lassign $candidate net layer layer_rule - - - - wide - offsets
+            set rule_width [$layer_rule getWidth]
+            set clear 0
+            set offset {0 0}
+            if {[$layer getName] ne "Metal1" && [llength $blocked] ni $held} {
+                foreach offset $offsets {
+                    lassign $offset dx dy
+                    lassign $wide wx0 wy0 wx1 wy1
+                    set wx0 [expr {$wx0 + $dx}]
+                    set wx1 [expr {$wx1 + $dx}]
+                    set wy0 [expr {$wy0 + $dy}]
+                    set wy1 [expr {$wy1 + $dy}]
+                    set clear 1
+                    foreach obstacle [concat $obstacles $taken] {
+                        lassign $obstacle owner layer_name ox0 oy0 ox1 oy1
+                        if {$owner eq $net || ($layer_name ne "" && $layer_name ne [$layer getName])} {
+                            continue
+                        }
+                        if {[too_close $layer $rule_width [list $wx0 $wy0 $wx1 $wy1] [list $ox0 $oy0 $ox1 $oy1]]} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        lappend taken [list $net [$layer getName] $wx0 $wy0 $wx1 $wy1]
+                        break
+                    }
+                }
+            }
+            lappend blocked [expr {!$clear}]
+            lappend chosen $offset
+        }
+        set more 0
+        set changed 1
+        while {$changed} {
+            set changed 0
+            for {set i 0} {$i < [llength $candidates]} {incr i} {
+                if {[lindex $blocked $i]} {
+                    continue
+                }
+                lassign [lindex $candidates $i] net - - - - - - wide
+                lassign $wide wx0 wy0 wx1 wy1
+                for {set j 0} {$j < [llength $candidates]} {incr j} {
+                    lassign [lindex $candidates $j] other - - - - - - other_wide
+                    lassign $other_wide ox0 oy0 ox1 oy1
+                    if {[lindex $blocked $j] && $other eq $net && $wx0 <= $ox1 && $ox0 <= $wx1 && $wy0 <= $oy1 && $oy0 <= $wy1} {
+                        lset blocked $i 1
+                        lappend held $i
+                        set changed 1
+                        set more 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$more} {
+            break
         }
     }
 
     # Widen the pieces with room
     set widened 0
     set narrow {}
-    foreach candidate $candidates is_blocked $blocked {
+    foreach candidate $candidates is_blocked $blocked offset $chosen {
         lassign $candidate net layer layer_rule x0 y0 x1 y1
+        lassign $offset dx dy
         if {$is_blocked} {
             lappend narrow [format "%s on %s at (%.2f, %.2f)" [$net getName] [$layer getName] \
                 [expr {$x0 / double([$block getDefUnits])}] [expr {$y0 / double([$block getDefUnits])}]]
@@ -418,8 +524,8 @@ proc widen_pin_access {} {
         set encoder [odb::new_dbWireEncoder]
         $encoder append [$net getWire]
         $encoder newPath $layer ROUTED $layer_rule
-        $encoder addPoint $x0 $y0
-        $encoder addPoint $x1 $y1
+        $encoder addPoint [expr {$x0 + $dx}] [expr {$y0 + $dy}]
+        $encoder addPoint [expr {$x1 + $dx}] [expr {$y1 + $dy}]
         $encoder end
         odb::delete_dbWireEncoder $encoder
         incr widened

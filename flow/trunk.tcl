@@ -129,3 +129,64 @@ proc unblock_top_metals {obstructions} {
         odb::dbObstruction_destroy $obstruction
     }
 }
+
+# A box of a master's view placed with its instance, as {x0 y0 x1 y1}
+proc instance_box {inst shape} {
+    set transform [$inst getTransform]
+    set corners {}
+    foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        set point [odb::new_Point $x $y]
+        $transform apply $point
+        lappend corners [$point getX] [$point getY]
+    }
+    lassign $corners ax ay bx by
+    return [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
+}
+
+# Block Metal2 over the core-side pins of the pads on wide clock nets, so
+# that the detailed router reaches each of them on Metal3. In the kit's
+# input pad the pin is 0.29 um wide on Metal2 inside the pad's Metal2
+# obstruction, which leaves no room to widen a Metal2 access, and 0.5 um
+# wide on Metal3, whose obstruction ends 2 um short of the pad's edge.
+# A pin without a Metal3 shape is left as it is. The obstructions are
+# taken off again after routing.
+proc block_pad_pin_metal2 {} {
+    set block [ord::get_db_block]
+    set metal2 [[ord::get_db_tech] findLayer Metal2]
+    set margin [expr {round(1.0 * [$block getDefUnits])}]
+    set obstructions {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isPad]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+                continue
+            }
+            set shapes {}
+            set layers {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[$shape getTechLayer] ne "NULL"} {
+                        lappend layers [[$shape getTechLayer] getName]
+                        lappend shapes $shape
+                    }
+                }
+            }
+            if {"Metal3" ni $layers} {
+                continue
+            }
+            foreach shape $shapes {
+                if {[[$shape getTechLayer] getName] ne "Metal2"} {
+                    continue
+                }
+                lassign [instance_box $inst $shape] x0 y0 x1 y1
+                lappend obstructions [odb::dbObstruction_create $block $metal2 \
+                    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+            }
+        }
+    }
+    puts "trunk: [llength $obstructions] obstructions keep the wide clock nets off their pads' Metal2 pins"
+    return $obstructions
+}
