@@ -633,7 +633,7 @@ them on Metal3.
 
 The first two rows below are for the route session's database of the
 table above, the third for run 028's repaired database, and the last for
-run 036's third fix stage routed again (runs/045). Sign-off's routing check
+the third fix stage of run 043's build routed again (runs/045). Sign-off's routing check
 holds the wide nets to the LEF's spacing, not to the rule's double
 spacing.
 

@@ -2,8 +2,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the main figures of the run of record, run
-036, written by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of 5e051a4 and compared by sign-off's ``record`` check. Each row is one run that decided something. Its record is the file named in
+044, written by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of 8e408eb and compared by sign-off's ``record`` check. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -48,6 +48,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 036_run_of_record           signoff   -0.246   n/a      -0.109    0        0      856,390 um2   5e051a4
 038_clock_pin_buffers       signoff   -0.599   n/a      -0.966    0        n/a    n/a           4e38e86
 043_fix_stages              fix3      +0.304   n/a      +0.068    0        0      n/a           fix stages on run 036's repair database
+044_run_of_record           signoff   +0.304   n/a      +0.068    0        0      866,781 um2   8e408eb
 045_trunk_pin_access        fix3      +0.259   0.0      +0.043    0        0      n/a           widening step, run 043's build, flow figures
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec

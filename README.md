@@ -11,33 +11,34 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 036 (routed, repaired and filled
+The picture is the final database of run 044 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-The design is **not signed off**. Run 036 is the run of record: one `make
-signoff` on a clean checkout of commit 5e051a4, from an empty build folder
-to the GDS, the hand-off views, the sign-off command in every mode and
-corner, and the project's own checks. Sign-off passed 26 checks, among them
-routing, antennas, DRC, LVS, the power grid, IR drop, equivalence,
-crossings, the bench on RTL and netlists, coverage and mutants, and left
-three open with their figures in `signoff/pending`: one setup endpoint and
-one hold endpoint (slack), clock-pin slew (clocks), and slew and
-capacitance on detoured nets (electrical). It failed `record` only on
-that check's own pending row, which the run's `--record` made stale and
-which has since been removed. Three of the project's own
-checks miss: clock skew, the trunk's width at the clock pads, and
-utilization of the final layout. The release run on the same build
-(`--release`) gave SIGNOFF FAIL on the same items.
+**Sign-off passes.** Run 044 is the run of record: one `make signoff` on a
+clean checkout of commit 8e408eb, from an empty build folder to the GDS,
+the hand-off views, the sign-off command in every mode and corner, and the
+project's own checks. The sign-off command gave `SIGNOFF PASS` with 29
+checks passed, among them slack, clocks, electrical, routing, antennas,
+DRC, LVS, the power grid, IR drop, equivalence, crossings, the bench on RTL
+and netlists, coverage and mutants (runs/044). Three of the project's own
+checks still miss, so `make signoff` fails at its end and their rows stay
+in `signoff/pending`: clock skew and insertion delay (`check-clocks`), the
+trunk's width at the clock pads and a test clock mux
+(`check-route-layers`), and utilization of the final layout
+(`check-floorplan-final`).
 
-Since run 036 the flow has three fix stages after the repair stage
-(`make fix1 fix2 fix3`, runs/043): they repair the routed layout again on
-its extraction and route only the nets that a repair touches, split the
-clock leaves that detour round the SRAMs and strengthen the drivers of
-detoured nets. On run 036's own repair database, in a development build,
-sign-off then found every item under slack, clocks and electrical
-passing: setup +0.304 ns, hold +0.068 ns, clock-pin slew 132.95 ps at
-typical, no slew or capacitance miss. No run of record has been made with
-them yet, so the figures below are still run 036's.
+The fix stages after the repair stage (`make fix1 fix2 fix3`, runs/043)
+closed what run 036 left open: they repair the routed layout again on its
+extraction, route only the nets that a repair touches, split the clock
+leaves that detour round the SRAMs and strengthen the drivers of detoured
+nets. Against run 036, setup went from -0.246 ns to +0.304 ns, hold from
+-0.109 ns to +0.068 ns, clock-pin slew from 461 ps on 112 pins to
+132.95 ps on none, and slew and capacitance misses from 120 and 31 to 0.
+
+Since run 044 the widening of the wide clock nets' pin access has changed
+(runs/045): on run 043's build it took `check-route-layers` from five nets
+missing to passing, with sign-off's routing, antenna and DRC checks
+passing. No run of record has it yet.
 
 ## Documents
 
@@ -99,8 +100,8 @@ fix3 finish gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
-Figures come from run 036 (`runs/036_run_of_record.rst`), the run of
-record on commit 5e051a4: sign-off in every mode and corner, and the own
+Figures come from run 044 (`runs/044_run_of_record.rst`), the run of
+record on commit 8e408eb: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -114,35 +115,35 @@ checks on its final layout and netlist, unless another run is named.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.0% on the final layout against the check's 55% | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.4% on the final layout against the check's 55% | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | -0.246 ns at one endpoint (`u_fill_ctrl.send[1]`) | slack |
-| Recovery, every mode | not negative | met | slack |
-| Hold, every mode and corner | not negative | -0.109 ns (slow), -0.058 ns (typical), -0.023 ns (fast) at one endpoint (`u_desc_ram` `A_BIST_ADDR[0]`) | slack |
-| Setup and recovery, `shift` | not negative | met (+1.215 ns, slow) | slack |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.464 / +0.636 / +0.763 ns, hold side +0.551 / +0.871 / +1.084 ns (slow / typical / fast) | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.304 ns | slack |
+| Recovery, every mode | not negative | met (+1.955 ns, slow, `func`) | slack |
+| Hold, every mode and corner | not negative | +0.158 ns (slow), +0.107 ns (typical), +0.068 ns (fast) | slack |
+| Setup and recovery, `shift` | not negative | met (+1.335 ns, slow) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.510 / +0.651 / +0.770 ns, hold side +0.584 / +0.883 / +1.089 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
-| Slew, capacitance, fanout | Liberty and SDC | 120 slew and 31 capacitance misses (slow), fanout met | electrical |
-| Clock-pin slew, typical | at most 150 ps | 461 ps, 112 of 6,311 pins; 180.6 ps on 1 pin with buffers beside the pins, which broke hold | clocks; runs/038 |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.195 ns, insertion 3.621 ns (best 0.791 ns in run 030) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.473 ns and 4.016 ns | `check-clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met in every mode and corner | electrical |
+| Clock-pin slew, typical | at most 150 ps | 132.95 ps, 0 of 6,311 pins over | clocks |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.164 ns, insertion 3.590 ns (best 0.791 ns in run 030) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.446 ns and 3.999 ns; `pat_clk` insertion 3.359 ns | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
 | Antennas | none | none | antenna |
 | Equivalence and RTL match of the final netlist | proved | pass | equiv, rtl |
-| Power at the workload's peak window | reported | 110.63 mW (pads 71.3 mW) | power |
+| Power at the workload's peak window | reported | 110.73 mW (pads 71.3 mW) | power |
 | Static IR drop at the workload | at most 1.6% | 0.24% | ir |
-| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.335%, VSS 0.283% of 1.08 V, at 1.25 times 39.30 mW of core power | `check-ir` |
-| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.6% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
+| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.336%, VSS 0.283% of 1.08 V, at 1.25 times 39.40 mW of core power | `check-ir` |
+| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 32.0% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
-| Clock trunk at twice minimum width | every segment | 6 nets with 0.20 um pieces at the clock pads and test clock muxes | `check-route-layers` |
+| Clock trunk at twice minimum width | every segment | 5 nets with 0.20 um pieces at the clock pads and test clock muxes; pass on run 043's build with the widening of runs/045, not yet in a run of record | `check-route-layers` |
 | Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers` |
 | Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners on run 036's layout (cell delays only; Icarus takes no SRAM or wire delay and checks no timing); not run on run 044's | `check-sims-sdf` |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
@@ -150,14 +151,16 @@ checks on its final layout and netlist, unless another run is named.
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | mutants |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5e051a4 with the layout of run 036. `make signoff`
-on a clean checkout gave `SIGNOFF FAIL` (26 passed; failed: record, only on
-its own pending row, which `--record` had made stale; open: slack, clocks,
-electrical), and `signoff run signoff/ats_chip.toml --release` on the same
-build gave `SIGNOFF FAIL` (26 passed; failed: slack, clocks, electrical,
-record). **The release is not signed off.** What it delivers:
+Release 1.1 is commit 8e408eb with the layout of run 044. `make signoff`
+on a clean checkout gave `SIGNOFF PASS` (29 passed; `record` not
+applicable, since `--record` wrote `runs/signoff.csv`), and `signoff run
+signoff/ats_chip.toml --release` on the same build gave `SIGNOFF PASS` (30
+passed, `record` included). **The release is signed off by the sign-off
+command.** Three of the project's own targets are not met (next section):
+clock skew and insertion delay, the trunk's width at the clock pads, and
+utilization of the final layout. What it delivers:
 
 - GDS with seal ring and fill, the LEF abstract, Liberty and SPEF at the
   slow, typical and fast corners, the final netlist with and without
@@ -168,46 +171,34 @@ record). **The release is not signed off.** What it delivers:
 - EM and IR at 1.25 times the peak power, and the scan, BIST and reset
   simulations on the final netlist, all passing (table above).
 
-What stays open, with its figure, is in the next section and in
-`signoff/pending`.
+The build folder is not committed: `make signoff` on a clean checkout of
+8e408eb rebuilds it, and the flow repeats exactly at eight threads
+(runs/044). Commits after 8e408eb change the flow (runs/045) and are not
+in the release. Release 1.0 (commit 5e051a4, run 036) gave `SIGNOFF FAIL`
+and was not signed off.
 
 ## Open
 
-Figures are from run 036 unless stated.
+Figures are from run 044 unless stated.
 
-- Run of record with the fix stages: not made. The committed flow's fix
-  stages gave, on run 036's repair database in a development build,
-  slack, clocks and electrical with every item passing (runs/043); the
-  rows for them in `signoff/pending` keep run 036's figures until a
-  `make signoff` on a clean checkout confirms them gone. The items below
-  are run 036's.
-- Timing: one setup endpoint misses by 0.246 ns at the slow corner in
-  `func` and `bist` (`u_fill_ctrl.send[1]`, behind a `sg13g2_nand4_1` on a
-  103 fF net), and one hold endpoint by 0.109 ns (slow) at the BIST address
-  pin `A_BIST_ADDR[0]` of `u_desc_ram`, in every mode. Both appear in the
-  repair stage's final detailed route, which routes every net again after
-  the repairs. In run 036 no repair ran after it.
-- Electrical: 120 slew misses (worst 3.454 ns against 2.507 ns at a
-  `sg13g2_nand3_1` input below `spi_rdata[24]`; SRAM `A_DIN` and
-  `A_BIST_CLK` up to 0.571 ns against 0.476 ns at typical) and 31
-  capacitance misses (438.5 fF against 300 fF), at the slow corner. These
-  nets run five to six times their Steiner length around the cache
-  channels, and `repair_design` sizes from the Steiner length. A second
-  repair round with strong drivers took the count to 93 in run 038 but is
-  not in the flow (runs/038).
-- Clocks: clock-pin slew 461 ps at typical on 112 pins below the cache
-  tags' and fill FIFO's entry clock gates, whose routed leaf wires run far
-  past their estimate. Buffers beside those pins took it to 180.6 ps on
-  one pin in run 038, but the repair that followed timed the new nets on
-  estimates and left 143 hold misses, so they were taken out again.
-  Routed skew is 1.195 ns on `clk_core` (against 0.35 ns; best 0.791 ns in
-  run 030 after three attempts) and 1.473 ns on `clk_link` (against
-  0.60 ns), with insertion 3.621 ns and 4.016 ns (against 3.0 ns).
-- Layout: utilization of the final layout 59.0% against the floorplan
-  check's 55%; six clock nets keep 0.20 um pieces at the clock pads and
-  the test clock muxes. The cache channel's east mouth still overflows
-  after the routing stage's repair (9 edges) and is cleared only by the
-  detailed router.
+- Clocks (`check-clocks`): routed skew is 1.164 ns on `clk_core`
+  (against 0.35 ns; best 0.791 ns in run 030 after three attempts) and
+  1.446 ns on `clk_link` (against 0.60 ns), with insertion 3.590 ns and
+  3.999 ns and `pat_clk` insertion 3.359 ns (against 3.0 ns), at the slow
+  corner. The gated subtrees and the SRAM clock pins are not balanced with
+  the trunk's taps once routed; the fix stages split slow leaves for slew
+  and do not balance the tree. Sign-off's own clock checks (clock-pin slew,
+  port skew) pass.
+- Trunk width (`check-route-layers`): five clock nets keep 0.20 um pieces
+  at the `clk_core` and `spi_sclk` pads, the `clk_link` test clock mux and
+  the SPI clock's first tree net. The widening of runs/045, committed after
+  run 044, passed the check on run 043's build with sign-off's routing,
+  antenna and DRC checks passing; it needs a run of record.
+- Utilization of the final layout 59.4% against the floorplan check's 55%
+  (`check-floorplan-final`): the trees, repairs and fix stages take the
+  core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
+- The cache channel's east mouth still overflows after the routing
+  stage's repair (9 edges) and is cleared only by the detailed router.
 - Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
   control 90, 92 and 95 (not equivalent; no specified behaviour tells them
   apart). The memory BIST's compare has fault cases only on netlists.
