@@ -24,7 +24,9 @@ Sign-off signs the layout off: every check passed, and ``record`` had
 nothing to compare because ``--record`` wrote ``runs/signoff.csv`` anew.
 ``make signoff`` still fails, on three of the project's own checks, whose
 rows stay in ``signoff/pending`` (below). ``make pad-order`` ran
-afterwards on the same build and wrote the same 87 pads and places.
+afterwards on the same build and wrote the same 87 pads and places, and
+``make check-sims-sdf`` (2,329 s) passed the reset run with the layout's
+cell delays at the slow and fast corners.
 
 ``signoff run signoff/ats_chip.toml --release --out build/signoff/release``
 then ran on the same build, beside the project's own checks, for release
