@@ -4,7 +4,7 @@ SHELL := /bin/bash
 DESIGN ?= ats_chip
 BUILD ?= build/$(DESIGN)
 
-.PHONY: pad-order pad-order-negative
+.PHONY: pad-order pad-order-negative area-classes
 
 PAD_ORDER_ODB ?= $(BUILD)/final/$(DESIGN).odb
 PAD_ORDER_LAYOUT ?= $(PAD_ORDER_ODB)
@@ -35,3 +35,11 @@ pad-order-negative:
 	else \
 		echo "make: the pad order gave status $$status on the missing and unnamed pad, see $(HANDOFF_OUT)/pad_order_missing.log"; exit 1; \
 	fi
+
+# Standard-cell area by class and by the stage that added it. Name the
+# layout for the table, for example AREA_LAYOUT="run 046's final layout".
+AREA_LAYOUT ?= $(BUILD)/final/$(DESIGN).odb
+area-classes:
+	@mkdir -p $(HANDOFF_OUT)
+	set -o pipefail; AREA_OUT=$(HANDOFF_OUT)/area_classes.rst AREA_LAYOUT="$(AREA_LAYOUT)" \
+		$(OPENROAD_HANDOFF) scripts/area_classes.tcl 2>&1 | tee $(HANDOFF_OUT)/area_classes.log
