@@ -14,7 +14,7 @@ set out [setting AREA_OUT build/handoff/area_classes.rst]
 set layout [setting AREA_LAYOUT "the final layout"]
 set classes {scan clock hold repair diode tie other}
 array set class_title {
-    scan   "Scan (lockup latches, chain buffers)"
+    scan   "Scan (enable buffers, lockup latches)"
     clock  "Clock tree buffers and inverters"
     hold   "Hold delay cells and buffers"
     repair "Repair buffers"
