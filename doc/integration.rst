@@ -322,6 +322,15 @@ the parasitics and the GDS with its seal ring and fill. The files are
 listed in Clock trees, routing and finishing (Hand-off views). ``make
 pad-order`` writes the pad order from the final layout.
 
+The timing models are written under the ``func`` constraints, which drive
+every input from a 16 mA pad driver (the tester's) and load every output
+with 10 pF. Their arcs are single values that already hold that driver's
+edge at the pins, so give your board tool no second driver on the inputs.
+Written with no driver, the fast model of run 044 differs by up to
+0.196 ns (0.087 ns on average over its 158 values), and the minimum
+clock-tree arcs of ``clk_core`` read 0.023 ns less rising and 0.191 ns less
+falling.
+
 Known limits
 ------------
 
