@@ -793,6 +793,7 @@ module ats_tb;
         note($sformatf("retarget: worst port-to-port latency %0d link cycles (%0.1f ns), bound %0.1f ns",
                        u_tester.worst_pick_cycles, u_tester.worst_pick_cycles * LINK_PERIOD_NS, PORT_BOUND_NS));
         retarget_uncached();
+        fill_end_at_lookup();
     endtask
 
     // Pick a burst that is still filling, and hold RETARGET.last to the latency seen at the ports
@@ -847,6 +848,96 @@ module ats_tb;
         end
         if (low != 255) begin
             error("retarget/uncached_count: the last step did not reach the saturated count");
+        end
+        clear_retarget();
+    endtask
+
+    // Jump to a target whose held return ends in the link cycles around its tag lookup, one link cycle later at
+    // each step and at four clk_link phases. Hit or miss, the target must stream its own lines and be requested
+    // once (Pattern cache protocol, rules 11 to 13). Both targets are freed at every step, so each is filled into
+    // the lowest free block, which the other one held, and a line read before its write would show the other's
+    // vectors. A streams 32 vectors, so that the request reaches the tester before A's last result, and results
+    // come back 20 link cycles late, so that the release can lead the capture.
+    task automatic fill_end_at_lookup();
+        localparam int BURST_A = 8'h2A;
+        localparam int BURST_E = 8'h2B;
+        localparam int BURST_P0 = 8'h2C;
+        localparam int BURST_P1 = 8'h2D;
+        localparam int STEPS = 16;
+        logic [63:0] data;
+        logic [15:0] errors_before;
+        int target;
+        int requests;
+        int timed;
+        int timed_picks;
+        int untimed_picks;
+        string what;
+        program_desc(BURST_A, make_desc(15, BURST_E, 0, 1, 0));
+        program_desc(BURST_E, make_desc(0, BURST_E, 0, 0, 1));
+        program_desc(BURST_P0, make_desc(0, BURST_P0, 0, 0, 1));
+        program_desc(BURST_P1, make_desc(0, BURST_P1, 0, 0, 1));
+        program_slot(0, make_slot(BURST_A, ACTION_JUMP, BURST_P0));
+
+        // Cache A and E first, so that only the target's return is held in the steps
+        clear_expectations();
+        expect_burst(BURST_A);
+        expect_burst(BURST_P0);
+        run_device_test(BURST_A, 0, 4'hF, 100000.0, "retarget/fill_end_at_lookup: first fill");
+        reg_read(REG_COUNTERS, data);
+        errors_before = data[31:16];
+        timed_picks = 0;
+        untimed_picks = 0;
+        for (int step = 0; step < STEPS; step++) begin
+            target = step % 2 == 0 ? BURST_P1 : BURST_P0;
+            what = $sformatf("retarget/fill_end_at_lookup: return released %0d link cycles after the capture, phase step %0d",
+                             step - 14, step % 4);
+            note(what);
+
+            // Free both targets, so that this step's target is filled into the block that the other one held
+            program_desc(BURST_P0, make_desc(0, BURST_P0, 0, 0, 1));
+            wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+            program_desc(BURST_P1, make_desc(0, BURST_P1, 0, 0, 1));
+            wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+            program_slot(0, make_slot(BURST_A, ACTION_JUMP, target));
+            requests = u_tester.fill_requests[target];
+            timed = u_tester.picks_checked;
+            clear_expectations();
+            expect_burst(BURST_A);
+            expect_burst(target);
+
+            // Hold the prefetch of the target and release it relative to the capture of A's last result
+            u_tester.fill_hold = 1;
+            u_tester.release_after_pick = 1;
+            u_tester.release_offset = step - 14;
+            u_tester.result_latency = 20;
+            u_tester.phase_steps = 4;
+            u_tester.phase_index = step % 4;
+            start_test(BURST_A, 0);
+            finish_spi_test(BURST_A, what);
+            u_tester.fill_hold = 0;
+            u_tester.release_after_pick = 0;
+            u_tester.phase_steps = 0;
+            u_tester.result_latency = 6;
+            if (u_tester.fill_requests[target] != requests + 1) begin
+                error($sformatf("%s: the target was requested %0d times, expected once", what,
+                                u_tester.fill_requests[target] - requests));
+            end
+            if (u_tester.picks_checked != timed) begin
+                timed_picks++;
+            end else begin
+                untimed_picks++;
+            end
+        end
+
+        // Check that no return was discarded, and that the sweep reached both sides of the lookup
+        reg_read(REG_COUNTERS, data);
+        if (data[31:16] != errors_before) begin
+            error($sformatf("retarget/fill_end_at_lookup: fill_errors rose by %0d", data[31:16] - errors_before));
+        end
+        note($sformatf("retarget/fill_end_at_lookup: %0d picks timed as hits, %0d not", timed_picks,
+                       untimed_picks));
+        if (timed_picks == 0 || untimed_picks == 0) begin
+            error("retarget/fill_end_at_lookup: the sweep did not reach both sides of the lookup");
         end
         clear_retarget();
     endtask
