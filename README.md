@@ -199,9 +199,12 @@ Figures are from run 044 unless stated.
   core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
 - The cache channel's east mouth still overflows after the routing
   stage's repair (9 edges) and is cleared only by the detailed router.
-- Mutant survivors: all 10 (equivalent at the ports, argued in runs/029),
-  control 90, 92 and 95 (not equivalent; no specified behaviour tells them
-  apart). The memory BIST's compare has fault cases only on netlists.
+- Mutant survivors (runs/047): all 10 and control 92 are equivalent where
+  they stand, proved with SBY on the fill FIFO with its reset synchronizers
+  and on the fill controller with the stream engine's write grant, where the
+  check's own proof stays undecided. Control 90 and 95 are not equivalent,
+  but no specified behaviour tells them apart. The memory BIST's compare
+  has fault cases only on netlists.
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
   specification and the interface documents.
