@@ -197,3 +197,4 @@ include scripts/metal.mk
 include scripts/handoff.mk
 include scripts/views.mk
 include scripts/power.mk
+include scripts/proofs.mk

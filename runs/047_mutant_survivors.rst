@@ -120,7 +120,7 @@ Figures
 -------
 
 ============================ ========================= =========================
-Mutants check                Before (commit 47ff737)   After (commit 3a7b338)
+Mutants check                Before (commit 47ff737)   After (commit c7b0972)
 ============================ ========================= =========================
 All (bar 85%)                96.7%, 29 of 30           96.7%, 29 of 30
 Control (bar 70%)            85%, 17 of 20, 2 more     85%, 17 of 20, 2 more
@@ -129,8 +129,10 @@ Survivors                    10, 90, 92, 95            10, 90, 92, 95
 Time at four threads         610 s                     576 s
 ============================ ========================= =========================
 
-The after figures are from the same command on commit 3a7b338, which adds
-the new case, with its report in ``build/signoff/mutants``. The draw is the
+The after figures are from the same command on the commit that adds the
+new case (c7b0972; the check ran on a twin commit with the same RTL,
+bench and sign-off configuration), with its report in
+``build/signoff/mutants``. The draw is the
 same, since the RTL did not change. On that commit the bench (``--only
 lock,design,bench``) passed 17 of 17 items, its twelve runs taking 17.6 s
 together, and coverage passed with 99.35% of lines and 97.82% of branches,
@@ -140,9 +142,16 @@ them.
 Not done
 --------
 
-The level monitor, the faulty copies and the SBY runs were made in
-scratch folders under ``build/`` and are not part of the repository. Mutant
-95 stays open until the specification gives the SPI write a latency or the
-freeze another visible effect, and mutant 90 until a specified output
-depends on the fill FIFO's level. Mutants 10 and 92 stay survivors of the
-check, since its proof does not reach them.
+The two proofs are committed in ``tests/proofs`` and run with ``make
+proofs`` (outside CI): the target patches copies of the RTL into the
+mutants, proves each miter with abc pdr and then sees its twin without the
+environment's constraint fail, and fails on anything else. ``make proofs
+-j2`` on 3795453 with these files gave ``mutant92 PASS`` (582 s),
+``mutant92_free FAIL``, ``mutant10 PASS`` (1,389 s) and ``mutant10_raw
+FAIL``, as it should. The level
+monitor and the faulty copies were made in scratch folders and are not
+part of the repository. Mutant 95 stays open until the specification
+gives the SPI write a latency or the freeze another visible effect, and
+mutant 90 until a specified output depends on the fill FIFO's level.
+Mutants 10 and 92 stay survivors of the check, since its proof does not
+reach them.

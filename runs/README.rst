@@ -50,7 +50,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 043_fix_stages              fix3      +0.304   n/a      +0.068    0        0      n/a           fix stages on run 036's repair database
 044_run_of_record           signoff   +0.304   n/a      +0.068    0        0      866,781 um2   8e408eb
 045_trunk_pin_access        fix3      +0.259   0.0      +0.043    0        0      n/a           widening step, run 043's build, flow figures
-047_mutant_survivors        mutants   n/a      n/a      n/a       n/a      n/a    n/a           3a7b338
+047_mutant_survivors        mutants   n/a      n/a      n/a       n/a      n/a    n/a           c7b0972
 048_clock_buffer_area       cts       -0.000   0.0      -0.010    n/a      n/a    801,526 um2   trial on run 044's scan database
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec

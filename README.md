@@ -67,6 +67,8 @@ carries none of them:
   its Python module, tclsh with tcllib, and the IHP SG13G2 kit under
   `$PDK_ROOT`.
 - rumur from Debian's packages, for `make model` only (outside CI).
+- SymbiYosys with abc and z3, for `make proofs` only (outside CI): the
+  equivalence proofs of two mutant survivors (runs/047).
 
 ## Test command
 
