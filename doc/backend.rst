@@ -15,8 +15,9 @@ Target      Runs                  Reads                                Result
 ``fix1``    ``flow/eco.tcl``      ``eco/ats_chip.odb``                 ``fix1/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
 ``fix2``    ``flow/eco.tcl``      ``fix1/ats_chip.odb``                ``fix2/ats_chip.odb`` and SPEF, the same again
 ``fix3``    ``flow/eco.tcl``      ``fix2/ats_chip.odb``                ``fix3/ats_chip.odb`` and SPEF, the same again
-``finish``  ``flow/finish.tcl``   ``fix3/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``fix3/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
+``fix4``    ``flow/eco.tcl``      ``fix3/ats_chip.odb``                ``fix4/ats_chip.odb`` and SPEF, the same again
+``finish``  ``flow/finish.tcl``   ``fix4/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``   ``fix4/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ===================== ==================================== ==================================================
 
@@ -455,9 +456,9 @@ The repair stage's last detailed route draws every net again, so its own
 repairs no longer hold once it is done: in run 036 its extraction read
 -0.398 ns setup and -0.164 ns hold at the slow corner where its repairs
 had left -0.145 and +0.038 ns, and sign-off found 120 slew and 31
-capacitance misses and 112 slow clock pins. Three fix stages (``make fix1
-fix2 fix3``) repair that routed layout again, with the same scripts run
-with ``ECO_STAGE=fix1``, ``fix2`` or ``fix3``. Each reads the database and the per-corner
+capacitance misses and 112 slow clock pins. Four fix stages (``make fix1
+fix2 fix3 fix4``) repair that routed layout again, with the same scripts run
+with ``ECO_STAGE=fix1`` to ``fix4``. Each reads the database and the per-corner
 SPEF of the stage before it, so every net that it does not change keeps
 its extracted wires, and:
 
@@ -487,7 +488,10 @@ extraction of its new routes: the new nets are timed on estimates in the
 stage that makes them, and a net that crosses an SRAM is routed round its
 end. On run 036's repair database the first two stages met setup and left
 4 slew, 4 capacitance and 2 clock-pin misses and two hold endpoints at
--0.014 ns at the fast corner (runs/043).
+-0.014 ns at the fast corner (runs/043). No stage measures the routes of
+its own last detailed route, so the fourth stage is there for what the
+third one moves: in run 046 three slow pins on one net and two slow clock
+pins went to sign-off after the third stage (runs/046, runs/049).
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -534,6 +538,11 @@ with a register or SRAM clock pin over 0.16 ns at the slow corner (about
   clock then arrived 0.5 ns late (runs/043).
 - A leaf driven straight by a clock gate gets a ``sg13g2_buf_8`` amid its
   sinks (``u_desc_ram``'s gated clock, 0.97 ns at its BIST clock pin).
+- A leaf whose sinks lie more than 120 um from its driver gets a
+  ``sg13g2_buf_8`` amid all of them instead of a split. In run 046 the
+  fill FIFO's entry 11 leaf had its driver about 300 um from its sinks,
+  and each stage's split left two sinks on the long wire (183.65 ps at
+  typical at sign-off, runs/049).
 
 The tree's dummy loads stay with the driver, and clock-gate inputs are
 left out of the search, since sign-off's clock-pin check reads registers

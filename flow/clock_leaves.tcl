@@ -105,6 +105,9 @@ proc place_centred {inst x y} {
 # than the limit (ns, largest slew over the loaded corners). Only leaves
 # driven by a buffer are split; the others are named in the log. New cells
 # and nets take the prefix. Returns the number of leaves split.
+# Sinks whose centre lies farther than this from their leaf driver (um)
+set far_leaf_reach 120.0
+
 proc split_clock_leaves {limit prefix} {
     set block [ord::get_db_block]
     set slow_nets {}
@@ -198,8 +201,32 @@ proc split_clock_leaves {limit prefix} {
             continue
         }
 
-        # The driver keeps the group nearer to it
+        # A leaf driver far from all its sinks keeps a long wire whichever
+        # group it keeps, and splitting then peels one sink a stage off the
+        # leaf (runs/046: the fill FIFO's entry 11 leaf, 290 um from its
+        # driver, kept 170 ps at typical after two splits). Such sinks get a
+        # buffer amid them instead.
         set box [$driver getBBox]
+        lassign [terminals_centre $sinks] cx cy
+        set reach [expr {(abs($cx - [$box xCenter]) + abs($cy - [$box yCenter])) / double($dbu)}]
+        if {$reach > $::far_leaf_reach} {
+            set pins [lmap iterm $sinks {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+            set made [insert_buffer -net [get_full_name [sta::find_net $name]] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+                -location [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]] \
+                -buffer_name ${prefix}_$split -net_name ${prefix}_net_$split]
+            set buffer [sta::sta_to_db_inst $made]
+            set leaf [[lindex $sinks 0] getNet]
+            if {[[$buffer findITerm X] getNet] ne $leaf || [[$buffer findITerm A] getNet] ne $net} {
+                error "clock leaves: insert_buffer did not put [$buffer getName] between $name and its sinks"
+            }
+            $leaf setSigType CLOCK
+            puts [format "clock leaves: %s (%.3f ns, sinks %.0f um from the driver) buffered amid its %d sinks by %s" $name $slew \
+                $reach [llength $sinks] [$buffer getName]]
+            incr split
+            continue
+        }
+
+        # The driver keeps the group nearer to it
         set distances {}
         foreach group $groups {
             lassign [terminals_centre $group] cx cy

@@ -6,11 +6,11 @@ source flow/parasitics.tcl
 source flow/clock_leaves.tcl
 source flow/drivers.tcl
 
-# The same sessions serve the three fix stages (ECO_STAGE=fix1 to fix3), each
+# The same sessions serve the four fix stages (ECO_STAGE=fix1 to fix4), each
 # of which repairs the routed and extracted database of the stage before
 # it again and keeps every wire that no change touches
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-set previous [dict get {eco route fix1 eco fix2 fix1 fix3 fix2} $stage]
+set previous [dict get {eco route fix1 eco fix2 fix1 fix3 fix2 fix4 fix3} $stage]
 set fix [expr {$stage ne "eco"}]
 set out $build_dir/$stage
 file mkdir $out
