@@ -1,9 +1,11 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of the run of record, run
-044, written by ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout of 8e408eb and compared by sign-off's ``record`` check. Each row is one run that decided something. Its record is the file named in
+``runs/signoff.csv`` holds the main figures of run 044, the last run of
+record that sign-off signed off, written by ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of 8e408eb and compared by
+sign-off's ``record`` check. The later run of record, run 046, failed
+sign-off, and the file that its ``--record`` wrote was not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -50,8 +52,10 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 043_fix_stages              fix3      +0.304   n/a      +0.068    0        0      n/a           fix stages on run 036's repair database
 044_run_of_record           signoff   +0.304   n/a      +0.068    0        0      866,781 um2   8e408eb
 045_trunk_pin_access        fix3      +0.259   0.0      +0.043    0        0      n/a           widening step, run 043's build, flow figures
+046_run_of_record           signoff   +0.215   n/a      +0.023    0        0      866,374 um2   47ff737
 047_mutant_survivors        mutants   n/a      n/a      n/a       n/a      n/a    n/a           c7b0972
 048_clock_buffer_area       cts       -0.000   0.0      -0.010    n/a      n/a    801,526 um2   trial on run 044's scan database
+049_fourth_fix_stage        fix4      +0.182   0.0      +0.050    0        n/a    n/a           fix4 on run 046's build, by hand, flow figures
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

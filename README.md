@@ -11,34 +11,38 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 044 (routed, repaired and filled
+The picture is the final database of run 046 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-**Sign-off passes.** Run 044 is the run of record: one `make signoff` on a
-clean checkout of commit 8e408eb, from an empty build folder to the GDS,
-the hand-off views, the sign-off command in every mode and corner, and the
-project's own checks. The sign-off command gave `SIGNOFF PASS` with 29
-checks passed, among them slack, clocks, electrical, routing, antennas,
-DRC, LVS, the power grid, IR drop, equivalence, crossings, the bench on RTL
-and netlists, coverage and mutants (runs/044). Three of the project's own
-checks still miss, so `make signoff` fails at its end and their rows stay
-in `signoff/pending`: clock skew and insertion delay (`check-clocks`), the
-trunk's width at the clock pads and a test clock mux
-(`check-route-layers`), and utilization of the final layout
-(`check-floorplan-final`).
+**Run 044 is the last layout that sign-off signs off** (`SIGNOFF PASS`,
+29 passed, commit 8e408eb), and release 1.1 is made from it. Run 046 is
+the latest run of record: one `make signoff` on a clean checkout of commit
+47ff737, from an empty build folder to the GDS, the hand-off views, the
+sign-off command in every mode and corner, and the project's own checks
+(runs/046). It adds the wide pin access of the clock pads (runs/045), and
+the trunk's width now passes `check-route-layers`. The sign-off command
+gave `SIGNOFF FAIL` with 27 checks passed. It failed `electrical` on three
+slow-corner pins of one net, 2.556 ns against 2.507 ns, and `clocks` on
+two clock pins at 183.65 ps against 150 ps. Slack, routing, antennas, DRC,
+LVS, the power grid, IR drop, equivalence, crossings, the bench on RTL and
+netlists, coverage and mutants passed. Two own checks still miss: clock
+skew and insertion delay (`check-clocks`) and utilization of the final
+layout (`check-floorplan-final`).
 
-The fix stages after the repair stage (`make fix1 fix2 fix3`, runs/043)
-closed what run 036 left open: they repair the routed layout again on its
-extraction, route only the nets that a repair touches, split the clock
-leaves that detour round the SRAMs and strengthen the drivers of detoured
-nets. Against run 036, setup went from -0.246 ns to +0.304 ns, hold from
--0.109 ns to +0.068 ns, clock-pin slew from 461 ps on 112 pins to
-132.95 ps on none, and slew and capacitance misses from 120 and 31 to 0.
+Both sign-off misses were left by the third fix stage, whose last detailed
+route nothing measured, and by a clock leaf whose driver stood 300 um from
+its sinks. A fourth fix stage and a buffer amid such sinks (runs/049),
+committed after run 046, passed slack, clocks, electrical and antennas on
+run 046's build continued by hand. No run of
+record has them yet, so `signoff/pending` lists `clocks` and `electrical`
+with run 046's figures.
 
-Since run 044 the widening of the wide clock nets' pin access has changed
-(runs/045): on run 043's build it took `check-route-layers` from five nets
-missing to passing, with sign-off's routing, antenna and DRC checks
-passing. No run of record has it yet.
+The fix stages after the repair stage (`make fix1 fix2 fix3 fix4`,
+runs/043) repair the routed layout again on its extraction, route only the
+nets that a repair touches, split or buffer the clock leaves that detour
+round the SRAMs and strengthen the drivers of detoured nets. Against run
+036, setup went from -0.246 ns to +0.215 ns and hold from -0.109 ns to
++0.023 ns (run 046).
 
 ## Documents
 
@@ -98,12 +102,12 @@ project's own checks: `check-floorplan-final`, `check-scan-shift`,
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
 stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
-fix3 finish gds views`, each rerun only when the content of an input changes.
+fix3 fix4 finish gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
-Figures come from run 044 (`runs/044_run_of_record.rst`), the run of
-record on commit 8e408eb: sign-off in every mode and corner, and the own
+Figures come from run 046 (`runs/046_run_of_record.rst`), the run of
+record on commit 47ff737: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -117,35 +121,35 @@ checks on its final layout and netlist, unless another run is named.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.4% on the final layout against the check's 55% | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.3% on the final layout against the check's 55% (area by class in runs/048) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.304 ns | slack |
-| Recovery, every mode | not negative | met (+1.955 ns, slow, `func`) | slack |
-| Hold, every mode and corner | not negative | +0.158 ns (slow), +0.107 ns (typical), +0.068 ns (fast) | slack |
-| Setup and recovery, `shift` | not negative | met (+1.335 ns, slow) | slack |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.510 / +0.651 / +0.770 ns, hold side +0.584 / +0.883 / +1.089 ns (slow / typical / fast) | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.215 ns | slack |
+| Recovery, every mode | not negative | met (+1.988 ns, slow, `func`) | slack |
+| Hold, every mode and corner | not negative | +0.146 ns (slow), +0.070 ns (typical), +0.023 ns (fast) | slack |
+| Setup and recovery, `shift` | not negative | met (outputs +1.305 ns, slow) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.770 ns, hold side +0.582 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
-| Slew, capacitance, fanout | Liberty and SDC | met in every mode and corner | electrical |
-| Clock-pin slew, typical | at most 150 ps | 132.95 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.164 ns, insertion 3.590 ns (best 0.791 ns in run 030) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.446 ns and 3.999 ns; `pat_clk` insertion 3.359 ns | `check-clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | **missed**: 3 pins of one net over the slow slew limit (2.556 ns against 2.507 ns) in every mode; capacitance and fanout met; pass on run 046's build with the fourth fix stage (runs/049) | electrical |
+| Clock-pin slew, typical | at most 150 ps | **missed**: 183.65 ps, 2 of 6,311 pins over; pass on run 046's build with the fourth fix stage (runs/049) | clocks |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.225 ns, insertion 3.651 ns (best 0.791 ns in run 030) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.429 ns and 3.966 ns; `pat_clk` insertion 3.349 ns | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
 | Antennas | none | none | antenna |
 | Equivalence and RTL match of the final netlist | proved | pass | equiv, rtl |
-| Power at the workload's peak window | reported | 110.73 mW (pads 71.3 mW) | power |
+| Power at the workload's peak window | reported | 110.7 mW | power |
 | Static IR drop at the workload | at most 1.6% | 0.24% | ir |
 | Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.336%, VSS 0.283% of 1.08 V, at 1.25 times 39.40 mW of core power | `check-ir` |
 | Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 32.0% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
-| Clock trunk at twice minimum width | every segment | 5 nets with 0.20 um pieces at the clock pads and test clock muxes; pass on run 043's build with the widening of runs/045, not yet in a run of record | `check-route-layers` |
+| Clock trunk at twice minimum width | every segment | pass | `check-route-layers` |
 | Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers` |
 | Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners on run 044's layout (cell delays only; Icarus takes no SRAM or wire delay and checks no timing); not run on run 046's | `check-sims-sdf` after the run |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
@@ -160,9 +164,9 @@ on a clean checkout gave `SIGNOFF PASS` (29 passed; `record` not
 applicable, since `--record` wrote `runs/signoff.csv`), and `signoff run
 signoff/ats_chip.toml --release` on the same build gave `SIGNOFF PASS` (30
 passed, `record` included). **The release is signed off by the sign-off
-command.** Three of the project's own targets are not met (next section):
-clock skew and insertion delay, the trunk's width at the clock pads, and
-utilization of the final layout. What it delivers:
+command.** Three of the project's own targets are not met on its layout:
+clock skew and insertion delay, the trunk's width at the clock pads (met
+since run 046) and utilization of the final layout. What it delivers:
 
 - GDS with seal ring and fill, the LEF abstract, Liberty and SPEF at the
   slow, typical and fast corners, the final netlist with and without
@@ -175,30 +179,33 @@ utilization of the final layout. What it delivers:
 
 The build folder is not committed: `make signoff` on a clean checkout of
 8e408eb rebuilds it, and the flow repeats exactly at eight threads
-(runs/044). Commits after 8e408eb change the flow (runs/045) and are not
-in the release. Release 1.0 (commit 5e051a4, run 036) gave `SIGNOFF FAIL`
+(runs/044). Commits after 8e408eb change the flow (runs/045, runs/049)
+and are not in the release. Release 1.0 (commit 5e051a4, run 036) gave `SIGNOFF FAIL`
 and was not signed off.
 
 ## Open
 
-Figures are from run 044 unless stated.
+Figures are from run 046 unless stated.
 
-- Clocks (`check-clocks`): routed skew is 1.164 ns on `clk_core`
+- Sign-off's `electrical` and `clocks` (pending rows): three slow-corner
+  pins on `u_core.u_fill_ctrl.beat_data[14]` at 2.556 ns against 2.507 ns,
+  and two clock pins of the fill FIFO's entry 11 at 183.65 ps against
+  150 ps. The fourth fix stage and the buffer amid far leaf sinks of
+  runs/049 passed both on run 046's build continued by hand; they need a
+  run of record.
+- Clocks (`check-clocks`): routed skew is 1.225 ns on `clk_core`
   (against 0.35 ns; best 0.791 ns in run 030 after three attempts) and
-  1.446 ns on `clk_link` (against 0.60 ns), with insertion 3.590 ns and
-  3.999 ns and `pat_clk` insertion 3.359 ns (against 3.0 ns), at the slow
+  1.429 ns on `clk_link` (against 0.60 ns), with insertion 3.651 ns and
+  3.966 ns and `pat_clk` insertion 3.349 ns (against 3.0 ns), at the slow
   corner. The gated subtrees and the SRAM clock pins are not balanced with
-  the trunk's taps once routed; the fix stages split slow leaves for slew
-  and do not balance the tree. Sign-off's own clock checks (clock-pin slew,
-  port skew) pass.
-- Trunk width (`check-route-layers`): five clock nets keep 0.20 um pieces
-  at the `clk_core` and `spi_sclk` pads, the `clk_link` test clock mux and
-  the SPI clock's first tree net. The widening of runs/045, committed after
-  run 044, passed the check on run 043's build with sign-off's routing,
-  antenna and DRC checks passing; it needs a run of record.
-- Utilization of the final layout 59.4% against the floorplan check's 55%
+  the trunk's taps once routed, and the fix stages split or buffer slow
+  leaves for slew without balancing the tree. Sign-off's port skew passes.
+- Utilization of the final layout 59.3% against the floorplan check's 55%
   (`check-floorplan-final`): the trees, repairs and fix stages take the
   core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
+  Reaching 55% needs about 135,000 um2 less, more than the clock trees
+  (86,104 um2) and hold cells (32,392 um2) hold together; smaller clock
+  buffers gave 0.79 points at the clock-tree stage (runs/048).
 - The cache channel's east mouth still overflows after the routing
   stage's repair (9 edges) and is cleared only by the detailed router.
 - Mutant survivors (runs/047): all 10 and control 92 are equivalent where
