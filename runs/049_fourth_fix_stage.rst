@@ -46,9 +46,22 @@ Sign-off on the result::
     PASS  electrical   28 of 28 items passed, 143 s
     PASS  slack        57 of 57 items passed, 144 s
     PASS  clocks       21 of 21 items passed, 234 s
+    PASS  routing      4 of 4 items passed, 604 s
+    PASS  lvs          24 of 24 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 3240 s
+    SIGNOFF PARTIAL ats_chip (not signed off): 7 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, ...
 
-Routing, DRC and LVS on the same layout had not finished when this record
-was written.
+=============================== ===================== =====================
+Figure (sign-off)               Run 046               Run 046 with fix4
+=============================== ===================== =====================
+func setup, slow                +0.215 ns             +0.229 ns
+Hold, slow / typical / fast     +0.146 / +0.070 /     +0.161 / +0.138 /
+                                +0.023 ns             +0.072 ns
+Pattern window, slow            +0.511 / +0.582 ns    +0.511 / +0.582 ns
+Slew misses, slow               3 pins                0
+Clock-pin slew, typical         183.65 ps, 2 pins     127.72 ps, 0 pins
+Routing, antenna, DRC, LVS      pass                  pass
+=============================== ===================== =====================
 
 The stage took 1,184 s and the finish 478 s, beside other work.
 

@@ -55,7 +55,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 046_run_of_record           signoff   +0.215   n/a      +0.023    0        0      866,374 um2   47ff737
 047_mutant_survivors        mutants   n/a      n/a      n/a       n/a      n/a    n/a           c7b0972
 048_clock_buffer_area       cts       -0.000   0.0      -0.010    n/a      n/a    801,526 um2   trial on run 044's scan database
-049_fourth_fix_stage        fix4      +0.182   0.0      +0.050    0        n/a    n/a           fix4 on run 046's build, by hand, flow figures
+049_fourth_fix_stage        signoff   +0.229   n/a      +0.072    0        0      n/a           fix4 on run 046's build, by hand, partial sign-off
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -32,8 +32,9 @@ layout (`check-floorplan-final`).
 Both sign-off misses were left by the third fix stage, whose last detailed
 route nothing measured, and by a clock leaf whose driver stood 300 um from
 its sinks. A fourth fix stage and a buffer amid such sinks (runs/049),
-committed after run 046, passed slack, clocks, electrical and antennas on
-run 046's build continued by hand. No run of
+committed after run 046, passed slack, clocks, electrical, routing,
+antennas, DRC and LVS on run 046's build continued by hand (setup
++0.229 ns, hold +0.072 ns, clock pins 127.72 ps). No run of
 record has them yet, so `signoff/pending` lists `clocks` and `electrical`
 with run 046's figures.
 
