@@ -15,11 +15,21 @@
 # within 0.3 ns of failing are taken in the same way. Clock nets, the nets between ports and pads, and nets driven by a pad
 # are left to their own stages.
 
-# The pins named in the violator lists of report_check_types
+# The pins named in the violator lists of report_check_types, with the
+# design's slew limit lowered to a share of the kit's (2.5074 ns at the slow
+# corner) while the list is read, so that a net near its limit is taken
+# too. The stage's own detailed route can lengthen a net that it routes
+# again: in run 050 the fourth stage's route took a net from 0.171 to
+# 0.197 pF and its load pins from 2.27 ns, under the limit, to 2.59 ns, over
+# it, after the stage had read them. The SDC sets no design slew limit, so
+# the kit's limits are given back with a limit above any of them.
+set ::drivers_slew_share 0.8
 proc violating_pins {} {
+    set_max_transition [expr {2.5074 * $::drivers_slew_share}] [current_design]
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -digits 3
     set text [sta::redirect_string_end]
+    set_max_transition 1000.0 [current_design]
     set pins {}
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
@@ -57,7 +67,7 @@ proc strengthen_drivers {prefix} {
     set done {}
     set violating [violating_pins]
     set slow [slow_path_pins]
-    puts "drivers: [llength $violating] pins over their slew or capacitance limit, [llength $slow] slow pins on near-critical setup paths"
+    puts "drivers: [llength $violating] pins over their capacitance limit or [expr {round(100 * $::drivers_slew_share)}]% of their slew limit, [llength $slow] slow pins on near-critical setup paths"
     foreach name [concat $violating $slow] {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} {
