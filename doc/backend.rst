@@ -491,7 +491,9 @@ end. On run 036's repair database the first two stages met setup and left
 -0.014 ns at the fast corner (runs/043). No stage measures the routes of
 its own last detailed route, so the fourth stage is there for what the
 third one moves: in run 046 three slow pins on one net and two slow clock
-pins went to sign-off after the third stage (runs/046, runs/049).
+pins went to sign-off after the third stage (runs/046, runs/049). The
+fourth stage's own route is not measured either, and in run 050 it left
+three slow pins (runs/050); the drivers' slew margin below is the answer.
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -503,9 +505,13 @@ buffers such a net along its Steiner estimate, which the next route
 detours again, so on the first fix trials sign-off still found about 110
 slew and 22 to 30 capacitance misses at the slow corner. ``strengthen_drivers`` reads the
 extracted wires before any repair and takes the driver of every net with
-a load pin over its slew limit or a driver over its capacitance limit, and
-of every load pin slower than 0.8 ns on a setup path within 0.3 ns of
-failing. A buffer or inverter below eight-fold is resized to
+a load pin over 80% of its slew limit (the design's limit is lowered to
+80% of the kit's 2.5074 ns while the list is read, and raised above every
+limit again after it) or a driver over its capacitance limit, and of every
+load pin slower than 0.8 ns on a setup path within 0.3 ns of failing. The
+margin is there for the stage's own last route: in run 050 a net read
+2.27 ns, under its limit, when the fourth stage took its list, and 2.59 ns
+once that stage had routed (runs/050, runs/051). A buffer or inverter below eight-fold is resized to
 ``sg13g2_buf_8`` or ``sg13g2_inv_8``; any other driver (a gate, a
 register, an SRAM output) gets a ``sg13g2_buf_8`` beside its output pin,
 which then drives the whole net. Where a driver is eight-fold already and
@@ -542,7 +548,10 @@ with a register or SRAM clock pin over 0.16 ns at the slow corner (about
   ``sg13g2_buf_8`` amid all of them instead of a split. In run 046 the
   fill FIFO's entry 11 leaf had its driver about 300 um from its sinks,
   and each stage's split left two sinks on the long wire (183.65 ps at
-  typical at sign-off, runs/049).
+  typical at sign-off, runs/049). In run 050 the four stages buffered 30
+  leaves this way and sign-off's clock pins passed at 120.02 ps; each such
+  leaf has one stage more than its neighbours, and the ``clk_core`` skew
+  of ``check-clocks`` rose from 1.225 to 1.331 ns (runs/050).
 
 The tree's dummy loads stay with the driver, and clock-gate inputs are
 left out of the search, since sign-off's clock-pin check reads registers

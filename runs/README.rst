@@ -4,8 +4,8 @@ Runs
 ``runs/signoff.csv`` holds the main figures of run 044, the last run of
 record that sign-off signed off, written by ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of 8e408eb and compared by
-sign-off's ``record`` check. The later run of record, run 046, failed
-sign-off, and the file that its ``--record`` wrote was not taken. Each row is one run that decided something. Its record is the file named in
+sign-off's ``record`` check. The later runs of record, runs 046 and 050,
+failed sign-off, and the files that their ``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -56,6 +56,8 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 047_mutant_survivors        mutants   n/a      n/a      n/a       n/a      n/a    n/a           c7b0972
 048_clock_buffer_area       cts       -0.000   0.0      -0.010    n/a      n/a    801,526 um2   trial on run 044's scan database
 049_fourth_fix_stage        signoff   +0.229   n/a      +0.072    0        0      n/a           fix4 on run 046's build, by hand, partial sign-off
+050_run_of_record           signoff   +0.202   n/a      +0.047    0        0      866,594 um2   f52eb01
+051_drivers_slew_margin     signoff   +0.202   n/a      +0.066    0        0      n/a           fix4 on run 050's build, by hand, partial sign-off
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec
