@@ -78,4 +78,6 @@ DRC, LVS, routing, antenna      pass                  pass
 
 Only these checks ran; the own checks, the views, the bench on the final
 netlist, power and IR were not run on this layout, and no run of record
-has the change yet.
+has the change yet. In a run of record the margin acts in all four fix
+stages, so those stages will not repeat run 050's; here only the fourth
+ran with it.
