@@ -122,6 +122,8 @@ diodes 6,799).
 Against runs 028 and 046
 ------------------------
 
+Three figures in a cell are at the slow, typical and fast corners.
+
 =============================== ================== ===================== =====================
 Figure (sign-off unless named)  Run 028            Run 046, 47ff737      Run 050, f52eb01
 =============================== ================== ===================== =====================
@@ -132,7 +134,7 @@ func recovery, slow             -0.210 ns          +1.988 ns             +1.969 
 Hold, slow / typical / fast     +0.028 ns (fast)   +0.146 / +0.070 /     +0.199 / +0.136 /
                                                    +0.023 ns             +0.047 ns
 Pattern window, setup side      -2.65 / -1.02 /    +0.511 / +0.652 /     +0.511 / +0.652 /
-(slow / typical / fast)         -0.20 ns           +0.770 ns             +0.769 ns
+                                -0.20 ns           +0.770 ns             +0.769 ns
 Pattern window, hold side       n/a                +0.582 / +0.883 /     +0.582 / +0.883 /
                                                    +1.088 ns             +1.088 ns
 shift outputs, slow             -22.8 ns           +1.305 ns             +1.442 ns
