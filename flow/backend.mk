@@ -1,6 +1,6 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 finish gds views clean-backend
+.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 finish gds views clean-backend
 
 # Scan chains stitched on the placement
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -52,8 +52,9 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed so the route is made again without antenna repair"; \
 		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
 
-# The last violations, repaired four times on the routed and extracted database:
-# clock leaves split where their pins see a slow edge, slew, capacitance,
+# The last violations, repaired five times on the routed and extracted database:
+# clock leaves split where their pins see a slow edge (not in the fifth
+# stage, which keeps the clock tree as it is), slew, capacitance,
 # setup and hold repaired in func mode and hold in shift mode, and only the
 # nets that these repairs touched routed again, with the antenna rounds
 # after them. Every other net keeps its wires. Each later stage repairs what
@@ -73,13 +74,14 @@ $(eval $(call fix_stage,fix1,eco))
 $(eval $(call fix_stage,fix2,fix1))
 $(eval $(call fix_stage,fix3,fix2))
 $(eval $(call fix_stage,fix4,fix3))
+$(eval $(call fix_stage,fix5,fix4))
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/fix4/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/finish.tcl flow/metal_fill.py $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
@@ -98,4 +100,4 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 		&& for mode in shift bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/final $(BUILD)/views build/check_negative/scan
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/final $(BUILD)/views build/check_negative/scan

@@ -6,11 +6,11 @@ source flow/parasitics.tcl
 source flow/clock_leaves.tcl
 source flow/drivers.tcl
 
-# The same sessions serve the four fix stages (ECO_STAGE=fix1 to fix4), each
+# The same sessions serve the five fix stages (ECO_STAGE=fix1 to fix5), each
 # of which repairs the routed and extracted database of the stage before
 # it again and keeps every wire that no change touches
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-set previous [dict get {eco route fix1 eco fix2 fix1 fix3 fix2 fix4 fix3} $stage]
+set previous [dict get {eco route fix1 eco fix2 fix1 fix3 fix2 fix4 fix3 fix5 fix4} $stage]
 set fix [expr {$stage ne "eco"}]
 set out $build_dir/$stage
 file mkdir $out
@@ -158,8 +158,15 @@ puts "eco: $buffered input pads buffered, [llength $pad_nets] pad nets kept out 
 # read 1.2 to 1.3 times the typical on run 036's clock pins). Its margins
 # are smaller, since the nets that it does not touch keep their extracted
 # wires.
+# The last fix stage leaves the clock tree as it is, so that its route
+# moves no clock arrival after its hold repair has read them: in run 052
+# the fourth stage split five leaves, and its new clock wires then took a
+# fill FIFO entry's capture clock 0.27 ns later than its repair had seen
+# (hold -0.065 ns at the slow corner on the stage's extraction).
 if {$fix && $mode eq "func"} {
-    split_clock_leaves 0.16 ${stage}_clkleaf
+    if {$stage ne "fix5"} {
+        split_clock_leaves 0.16 ${stage}_clkleaf
+    }
     strengthen_drivers ${stage}_driver
 }
 if {$mode eq "func"} {

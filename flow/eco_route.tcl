@@ -5,11 +5,11 @@ source flow/checks.tcl
 source flow/trunk.tcl
 source flow/parasitics.tcl
 
-# The fix stages (ECO_STAGE=fix1 to fix4) route only the nets that their
+# The fix stages (ECO_STAGE=fix1 to fix5) route only the nets that their
 # repairs touched, and every other net keeps its wires
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
-if {$stage ni {eco fix1 fix2 fix3 fix4}} {
-    error "ECO_STAGE must be eco or fix1 to fix4, not $stage"
+if {$stage ni {eco fix1 fix2 fix3 fix4 fix5}} {
+    error "ECO_STAGE must be eco or fix1 to fix5, not $stage"
 }
 set fix [expr {$stage ne "eco"}]
 set out $build_dir/$stage

@@ -6,7 +6,7 @@ set out $build_dir/final
 file mkdir $out
 
 # Read the repaired design
-read_db $build_dir/fix4/$design.odb
+read_db $build_dir/fix5/$design.odb
 set block [ord::get_db_block]
 
 # Fill every empty site with plain filler cells. Decap cells are left out
