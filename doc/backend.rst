@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through nine more stages, each a
+The back end takes the placed database through ten more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -16,8 +16,9 @@ Target      Runs                  Reads                                Result
 ``fix2``    ``flow/eco.tcl``      ``fix1/ats_chip.odb``                ``fix2/ats_chip.odb`` and SPEF, the same again
 ``fix3``    ``flow/eco.tcl``      ``fix2/ats_chip.odb``                ``fix3/ats_chip.odb`` and SPEF, the same again
 ``fix4``    ``flow/eco.tcl``      ``fix3/ats_chip.odb``                ``fix4/ats_chip.odb`` and SPEF, the same again
-``finish``  ``flow/finish.tcl``   ``fix4/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``fix4/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
+``fix5``    ``flow/eco.tcl``      ``fix4/ats_chip.odb``                ``fix5/ats_chip.odb`` and SPEF, the same again with the clock tree kept as it is
+``finish``  ``flow/finish.tcl``   ``fix5/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``   ``fix5/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ===================== ==================================== ==================================================
 
@@ -456,14 +457,14 @@ The repair stage's last detailed route draws every net again, so its own
 repairs no longer hold once it is done: in run 036 its extraction read
 -0.398 ns setup and -0.164 ns hold at the slow corner where its repairs
 had left -0.145 and +0.038 ns, and sign-off found 120 slew and 31
-capacitance misses and 112 slow clock pins. Four fix stages (``make fix1
-fix2 fix3 fix4``) repair that routed layout again, with the same scripts run
-with ``ECO_STAGE=fix1`` to ``fix4``. Each reads the database and the per-corner
+capacitance misses and 112 slow clock pins. Five fix stages (``make fix1
+fix2 fix3 fix4 fix5``) repair that routed layout again, with the same scripts run
+with ``ECO_STAGE=fix1`` to ``fix5``. Each reads the database and the per-corner
 SPEF of the stage before it, so every net that it does not change keeps
 its extracted wires, and:
 
 1. splits the clock leaves whose register or SRAM clock pins see a slow
-   edge (``flow/clock_leaves.tcl``, below);
+   edge (``flow/clock_leaves.tcl``, below), in the first four stages only;
 2. strengthens the drivers of detoured nets (``flow/drivers.tcl``, below);
 3. repairs slew and capacitance with a 20% margin, setup with a 0.15 ns
    margin and hold with 0.06 ns in func mode, and hold in shift mode, as
@@ -494,6 +495,19 @@ third one moves: in run 046 three slow pins on one net and two slow clock
 pins went to sign-off after the third stage (runs/046, runs/049). The
 fourth stage's own route is not measured either, and in run 050 it left
 three slow pins (runs/050); the drivers' slew margin below is the answer.
+
+In run 052 every fix stage's own route took hold below zero again (the
+repairs left +0.150 ns at the slow corner on estimates, the extractions
+after the routes read -0.072 to -0.110 ns), since each stage's hold repair
+times the clock wires of the leaves that it has just split on estimates.
+The fourth stage's split took one fill FIFO entry's capture clock 0.27 ns
+later (sign-off hold -0.0009 ns), and its route gave a new ``sg13g2_buf_1``
+324.9 fF against 300 fF (runs/052). The fifth stage therefore keeps the
+clock tree as it is: it splits no leaf, so its small route moves no clock
+arrival after its repair. On run 052's build it changed 54 cells, its
+route moved hold by 1 ps (slow) and 18 ps (fast), and sign-off's slack,
+electrical, clocks, routing, antenna, DRC and LVS checks passed (runs/053). Its own
+route is still not measured by a later stage.
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -4,8 +4,8 @@ Runs
 ``runs/signoff.csv`` holds the main figures of run 044, the last run of
 record that sign-off signed off, written by ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean checkout of 8e408eb and compared by
-sign-off's ``record`` check. The later runs of record, runs 046 and 050,
-failed sign-off, and the files that their ``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
+sign-off's ``record`` check. The later runs of record, runs 046, 050 and
+052, failed sign-off, and the files that their ``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -58,6 +58,8 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 049_fourth_fix_stage        signoff   +0.229   n/a      +0.072    0        0      n/a           fix4 on run 046's build, by hand, partial sign-off
 050_run_of_record           signoff   +0.202   n/a      +0.047    0        0      866,594 um2   f52eb01
 051_drivers_slew_margin     signoff   +0.202   n/a      +0.066    0        0      n/a           fix4 on run 050's build, by hand, partial sign-off
+052_run_of_record           signoff   +0.185   n/a      -0.001    0        0      867,525 um2   3fad9ea
+053_fifth_fix_stage         signoff   +0.234   n/a      +0.071    0        0      n/a           fix5 on run 052's build, by hand, partial sign-off
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -11,39 +11,41 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 050 (routed, repaired and filled
+The picture is the final database of run 052 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 044 is the last layout that sign-off signs off** (`SIGNOFF PASS`,
-29 passed, commit 8e408eb), and release 1.1 is made from it. Run 050 is
+29 passed, commit 8e408eb), and release 1.1 is made from it. Run 052 is
 the latest run of record: one `make signoff` on a clean checkout of commit
-f52eb01, from an empty build folder to the GDS, the hand-off views, the
+3fad9ea, from an empty build folder to the GDS, the hand-off views, the
 sign-off command in every mode and corner, and the project's own checks
-(runs/050). It adds the fourth fix stage and the buffers amid far clock
-leaf sinks (runs/049), which closed the clock-pin slew on a run of record
-(120.02 ps at most, against 150 ps). The sign-off command gave `SIGNOFF
-FAIL` with 28 checks passed. It failed only `electrical`, on three
-slow-corner pins of one net, 2.579 ns against 2.507 ns. Slack, clocks,
-routing, antennas, DRC, LVS, the power grid, IR drop, equivalence,
-crossings, the bench on RTL and netlists, coverage and mutants passed. Two
-own checks still miss: clock skew and insertion delay (`check-clocks`) and
-utilization of the final layout (`check-floorplan-final`).
+(runs/052). It has the drivers' 80% slew margin in all four fix stages,
+and it closed the slew misses of run 050. The sign-off command gave
+`SIGNOFF FAIL` with 27 checks passed. It failed `slack` on one hold
+endpoint at the slow corner (-0.0009 ns, a fill FIFO entry) and
+`electrical` on one pin (324.9 fF against 300 fF). Clocks (109.53 ps at
+most, against 150 ps), routing, antennas, DRC, LVS, the power grid, IR
+drop, equivalence, crossings, the bench on RTL and netlists, coverage and
+mutants passed. Two own checks still miss: clock skew and insertion delay
+(`check-clocks`) and utilization of the final layout
+(`check-floorplan-final`).
 
-The failing net was under its limit (2.27 ns) when the fourth fix stage
-read it, and that stage's own routes raised it to 2.59 ns. The step that
-strengthens drivers on the extracted wires now takes every pin over 80% of
-its slew limit (runs/051, committed after run 050). On run 050's build
-continued by hand from its third fix stage, sign-off's electrical, slack,
-clocks, routing, antenna, DRC and LVS checks passed (setup +0.202 ns,
-hold +0.066 ns, 0 slew misses). No run of record has it yet, so
-`signoff/pending` lists `electrical` with run 050's figures.
+Both sign-off misses were made by the fourth fix stage's own route after
+that stage had read the layout: its clock-leaf split took the entry's
+capture clock 0.27 ns later than its hold repair had timed it, and a
+buffer that it added got 0.31 pF of wire. A fifth fix stage, which keeps
+the clock tree as it is (`make fix5`, runs/053, committed after run 052),
+passed sign-off's slack, electrical, clocks, routing, antenna, DRC and LVS
+checks on run 052's build continued by hand (setup +0.234 ns, hold +0.071 ns). No
+run of record has it yet, so `signoff/pending` lists `slack` and
+`electrical` with run 052's figures.
 
-The fix stages after the repair stage (`make fix1 fix2 fix3 fix4`,
-runs/043) repair the routed layout again on its extraction, route only the
-nets that a repair touches, split or buffer the clock leaves that detour
-round the SRAMs and strengthen the drivers of detoured nets. Against run
-036, setup went from -0.246 ns to +0.202 ns and hold from -0.109 ns to
-+0.047 ns (run 050).
+The fix stages after the repair stage (`make fix1 fix2 fix3 fix4 fix5`,
+runs/043, runs/053) repair the routed layout again on its extraction, route
+only the nets that a repair touches, split or buffer the clock leaves that
+detour round the SRAMs (in the first four) and strengthen the drivers of
+detoured nets. Against run 036, setup went from -0.246 ns to +0.185 ns
+(run 052).
 
 ## Documents
 
@@ -103,12 +105,12 @@ project's own checks: `check-floorplan-final`, `check-scan-shift`,
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
 stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
-fix3 fix4 finish gds views`, each rerun only when the content of an input changes.
+fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input changes.
 
 ## Targets and results
 
-Figures come from run 050 (`runs/050_run_of_record.rst`), the run of
-record on commit f52eb01: sign-off in every mode and corner, and the own
+Figures come from run 052 (`runs/052_run_of_record.rst`), the run of
+record on commit 3fad9ea: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -122,35 +124,35 @@ checks on its final layout and netlist, unless another run is named.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.4% on the final layout against the check's 55% (area by class in runs/048 and runs/050) | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.4% on the final layout against the check's 55% (area by class in runs/048, runs/050 and runs/052) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.202 ns | slack |
-| Recovery, every mode | not negative | met (+1.969 ns, slow, `func`) | slack |
-| Hold, every mode and corner | not negative | +0.199 ns (slow), +0.136 ns (typical), +0.047 ns (fast) | slack |
-| Setup and recovery, `shift` | not negative | met (outputs +1.442 ns, slow) | slack |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.582 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.185 ns | slack |
+| Recovery, every mode | not negative | met (+1.936 ns, slow, `func`) | slack |
+| Hold, every mode and corner | not negative | **missed**: -0.0009 ns (slow, one endpoint, every mode), +0.041 ns (typical), +0.070 ns (fast); +0.172 / +0.138 / +0.071 ns on run 052's build with the fifth fix stage (runs/053) | slack |
+| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.512 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
-| Slew, capacitance, fanout | Liberty and SDC | **missed**: 3 pins of one net over the slow slew limit (2.579 ns against 2.507 ns) in every mode; capacitance and fanout met; pass on run 050's build with the drivers' 80% slew margin (runs/051) | electrical |
-| Clock-pin slew, typical | at most 150 ps | 120.02 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.331 ns, insertion 3.758 ns (best 0.791 ns in run 030) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.476 ns and 4.020 ns; `pat_clk` insertion 3.347 ns | `check-clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | **missed**: one pin over its capacitance limit at the slow corner (`fanout21446/X`, 324.9 fF against 300 fF) in every mode; slew and fanout met; pass on run 052's build with the fifth fix stage (runs/053) | electrical |
+| Clock-pin slew, typical | at most 150 ps | 109.53 ps, 0 of 6,311 pins over | clocks |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.192 ns, insertion 3.620 ns (best 0.791 ns in run 030) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.659 ns and 4.190 ns; `pat_clk` insertion 3.339 ns | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
 | Antennas | none | none | antenna |
 | Equivalence and RTL match of the final netlist | proved | pass | equiv, rtl |
-| Power at the workload's peak window | reported | 110.71 mW | power |
+| Power at the workload's peak window | reported | 110.74 mW | power |
 | Static IR drop at the workload | at most 1.6% | 0.24% | ir |
 | Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.335%, VSS 0.283% of 1.08 V, at 1.25 times 39.40 mW of core power | `check-ir` |
-| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.9% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
+| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.2% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
 | Clock trunk at twice minimum width | every segment | pass | `check-route-layers` |
-| Signals on Metal1 to Metal5 | every signal net but the trunk | pass | `check-route-layers` |
+| Signals on Metal1 to Metal5 | every signal net but the trunk | **missed**: `net19932` has a 2.9 um TopMetal1 piece in the trunk's corridor (pending row) | `check-route-layers`, `check-floorplan-final` |
 | Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners on run 050's layout (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners on run 050's layout; not run on run 052's (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
@@ -180,30 +182,40 @@ since run 046) and utilization of the final layout. What it delivers:
 
 The build folder is not committed: `make signoff` on a clean checkout of
 8e408eb rebuilds it, and the flow repeats exactly at eight threads
-(runs/044). Commits after 8e408eb change the flow (runs/045, runs/049, runs/051)
+(runs/044). Commits after 8e408eb change the flow (runs/045, runs/049, runs/051, runs/053)
 and are not in the release. Release 1.0 (commit 5e051a4, run 036) gave `SIGNOFF FAIL`
 and was not signed off.
 
 ## Open
 
-Figures are from run 050 unless stated.
+Figures are from run 052 unless stated.
 
-- Sign-off's `electrical` (pending row): three slow-corner pins of the net
-  into the `sg13g2_a21oi_1` before `u_core.u_fill_ctrl.beat_data[14]` at
-  2.579 ns against 2.507 ns, raised by the last fix stage's own routes. The
-  drivers' 80% slew margin of runs/051 passed it on run 050's build
-  continued by hand; it needs a run of record. A net that the last fix
-  stage's route lengthens by more than the margin would still go to
-  sign-off unrepaired: no stage measures the last route.
-- Clocks (`check-clocks`): routed skew is 1.331 ns on `clk_core`
+- Sign-off's `slack` and `electrical` (pending rows): hold -0.0009 ns at
+  the slow corner on `u_core.u_link_rx.u_fill_fifo.gen_entry[3].word[16]`,
+  and 324.9 fF against 300 fF on `fanout21446/X`, both made by the fourth
+  fix stage's own route. The fifth fix stage (runs/053) passed both on run
+  052's build continued by hand; it needs a run of record (about 4.5
+  hours). Its own route is still not measured by a later stage; on run
+  052's build it moved hold by at most 18 ps against margins of 60 ps and
+  more.
+- Clocks (`check-clocks`): routed skew is 1.192 ns on `clk_core`
   (against 0.35 ns; best 0.791 ns in run 030 after three attempts) and
-  1.476 ns on `clk_link` (against 0.60 ns), with insertion 3.758 ns and
-  4.020 ns and `pat_clk` insertion 3.347 ns (against 3.0 ns), at the slow
+  1.659 ns on `clk_link` (against 0.60 ns), with insertion 3.620 ns and
+  4.190 ns and `pat_clk` insertion 3.339 ns (against 3.0 ns), at the slow
   corner. The gated subtrees and the SRAM clock pins are not balanced with
   the trunk's taps once routed, and the fix stages split or buffer slow
   leaves for slew without balancing the tree; the buffers amid far leaf
-  sinks add a stage to those leaves (1.225 ns in run 046). Sign-off's port
-  skew passes.
+  sinks add a stage to those leaves (1.225 ns in run 046). A weak clock
+  gate (`sg13g2_slgcp_1`) drives 0.24 to 0.27 pF of wire to its subtree's
+  root in the fill FIFO (1.5 to 1.7 ns edges at the slow corner, runs/052),
+  which makes those arrivals late and sensitive to neighbouring routes.
+  Sign-off's port skew passes.
+- Signal layers (`check-floorplan-final`, pending row): one signal net,
+  `net19932`, has a 2.9 um TopMetal1 piece inside the `clk_core` trunk's
+  corridor, drawn by the fourth fix stage's detailed route, which may use
+  the top metals there for any net. The fix stages do not look for such
+  pieces yet, and a route of the net with the layers lowered stopped on the
+  trunk's guides (DRT-0155, runs/052).
 - Utilization of the final layout 59.4% against the floorplan check's 55%
   (`check-floorplan-final`): the trees, repairs and fix stages take the
   core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
