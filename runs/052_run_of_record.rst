@@ -2,16 +2,16 @@ Run 052: run of record with the drivers' slew margin
 ====================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran on a clean clone of
-3fad9ea with an empty build folder and no pull while it ran. Its sign-off
-verdict came 292 minutes after the start, and the own checks ran on after
-it; ``check-retarget`` and ``check-views`` had not finished when this
-record was written, about 40 minutes after the verdict. Commit 3fad9ea is
-the flow of run 050 with the drivers' 80% slew margin of runs/051 in all
-four fix stages, and with the ``electrical`` row taken out of
+3fad9ea with an empty build folder and no pull while it ran, 334 minutes
+from start to end (sign-off's verdict after 292). Commit 3fad9ea is the
+flow of run 050 with the drivers' 80% slew margin of runs/051 in all four
+fix stages, and with the ``electrical`` row taken out of
 ``signoff/pending`` before the run. Stage times at eight threads:
 synthesis 48 s, placement 290 s, scan 65 s, clock trees 298 s, routing
 3,759 s, repair 2,509 s, fix stages 1,894, 1,617, 1,548 and 1,529 s,
-finish 442 s, views 124 s, sign-off 3,363 s (its DRC 3,362 s).
+finish 442 s, views 124 s, sign-off 3,363 s (its DRC 3,362 s), own checks
+about 43 minutes. The make ended with
+``make: signoff failed: signoff check-floorplan-final check-route-layers check-clocks``.
 
 The verdict
 -----------
@@ -157,9 +157,9 @@ Check                      Figure                                               
 ``check-clocks``           clk_core skew 1.192 ns, insertion 3.620 ns; clk_link     MISS
                            skew 1.659 ns, insertion 4.190 ns; pat_clk insertion
                            3.339 ns (slow, func)
-``check-retarget``         not finished when this record was written (the           n/a
-                           ``workload`` run passed, 2 picks, 160.0 ns worst)
-``check-views``            not finished when this record was written                n/a
+``check-retarget``         200.0 ns worst of 50 picks against 201.7 ns              pass
+``check-views``            model arcs within 0.054 ns (slow), 0.035 ns (typical),   pass
+                           0.026 ns (fast) of flat timing
 ========================== ======================================================== ======
 
 The latest ``clk_link`` sink is the hold endpoint above (4.190 ns), behind
