@@ -38,8 +38,8 @@ buffer that it added got 0.31 pF of wire. A fifth fix stage, which keeps
 the clock tree as it is (`make fix5`, runs/053, committed after run 052),
 passed sign-off's slack, electrical, clocks, routing, antenna, DRC and LVS
 checks on run 052's build continued by hand (setup +0.234 ns, hold +0.071 ns). No
-run of record has it yet, so `signoff/pending` lists `slack` and
-`electrical` with run 052's figures.
+run of record has it yet; `signoff/pending` no longer lists `slack` and
+`electrical`, so that the next run of record is judged on them.
 
 The fix stages after the repair stage (`make fix1 fix2 fix3 fix4 fix5`,
 runs/043, runs/053) repair the routed layout again on its extraction, route
@@ -191,11 +191,12 @@ and was not signed off.
 
 Figures are from run 052 unless stated.
 
-- Sign-off's `slack` and `electrical` (pending rows): hold -0.0009 ns at
+- Sign-off's `slack` and `electrical` (rows taken out of `signoff/pending`
+  for the next run of record): hold -0.0009 ns at
   the slow corner on `u_core.u_link_rx.u_fill_fifo.gen_entry[3].word[16]`,
   and 324.9 fF against 300 fF on `fanout21446/X`, both made by the fourth
   fix stage's own route. The fifth fix stage (runs/053) passed both on run
-  052's build continued by hand; it needs a run of record (about 4.5
+  052's build continued by hand; it needs a run of record (about 5.9
   hours). Its own route is still not measured by a later stage; on run
   052's build it moved hold by at most 18 ps against margins of 60 ps and
   more.
