@@ -623,6 +623,33 @@ new session, they also ended without antenna nets (28, 5, 1, 0), but the
 router read the routed wires back there, and sign-off's routing check found
 six wide clock nets open at pad and mux pins.
 
+Signal nets on the top metals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route leaves TopMetal1 and TopMetal2 open over the trunk's
+two corridors (``block_top_metals``), since the trunk is routed in the same
+session, and the router may use them there for any net. In run 052 the
+fourth fix stage's route gave ``net19932``, a net to the data pins of cache
+banks 0 and 1, a 2.9 um TopMetal1 piece and two vias inside the
+``clk_core`` corridor. After the antenna rounds the stage therefore lists
+every signal net other than the trunk's two nets with metal on TopMetal1
+or TopMetal2 (``lower_top_metal_nets`` in ``flow/eco_route.tcl``). With
+none, nothing is routed. Otherwise the nets lose their wires, both layers
+are blocked over the whole die but round the trunk's own metal, and the
+detailed router draws them again:
+
+- The holes are the trunk's wires and via pads on each layer, grown by
+  4.0 um on TopMetal1, where a track needs 1.64 um of width and 1.64 um of
+  spacing on each side, and by 5.5 um on TopMetal2, whose spacing to
+  metal 5 um wide or more is 5.0 um. No signal track fits beside the trunk.
+- The stage prints the nets that are still on the top metals as a warning;
+  the routing-layer check of the final layout fails on them.
+
+On run 052's build, with the fifth stage's route run again at four threads
+(runs/055), the step routed ``net19932`` again in 9.5 minutes with 0
+violations and no net left above Metal5, and the slow-corner extraction
+read setup and hold as run 053 had (+0.186 ns and +0.138 ns).
+
 Pin access of the wide clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

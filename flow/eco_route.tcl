@@ -99,6 +99,11 @@ proc route_in_detail {drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     unblock_top_metals [concat $top_metal_obstructions $pad_pin_obstructions]
     set_routing_layers -signal $signal_layers -clock $signal_layers
+    return [count_violations $drc_report]
+}
+
+# Count the violations in a detailed router's report
+proc count_violations {drc_report} {
     set violations 0
     if {[file exists $drc_report]} {
         set report [open $drc_report]
@@ -534,6 +539,89 @@ proc widen_pin_access {} {
     foreach piece $narrow {
         puts "eco:   narrow $piece"
     }
+}
+
+# The signal nets, the trunk's two nets aside, with metal on TopMetal1 or
+# TopMetal2
+proc top_metal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+            || [$net getName] in {clock_trunk_north clock_trunk_east_west}} {
+            continue
+        }
+        foreach piece [wire_pieces [$net getWire]] {
+            if {[lindex $piece 1] in {TopMetal1 TopMetal2}} {
+                lappend nets $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+# Route again every signal net that the detailed router took onto TopMetal1
+# or TopMetal2. Its route opens both layers over the trunk's corridors, and
+# in one fix stage a net to the SRAMs' data pins got a TopMetal1 piece
+# there (runs/052), while only the trunk and the supply may use the top
+# metals. The nets lose their wires and are routed with both layers
+# blocked everywhere but round the trunk's own metal, at a margin that
+# leaves no track beside it: 4.0 um on TopMetal1, where a track needs
+# 1.64 um of width and 1.64 um of spacing on each side, and 5.5 um on
+# TopMetal2, whose spacing to wide metal is 5.0 um. Returns the router's
+# violations, or -1 when no net is on the top metals and nothing is routed.
+proc lower_top_metal_nets {drc_report} {
+    global signal_layers
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set nets [top_metal_nets]
+    if {![llength $nets]} {
+        puts "eco: no signal net but the trunk has metal on TopMetal1 or TopMetal2"
+        return -1
+    }
+    puts "eco: [llength $nets] signal nets on the top metals routed again: [join [lmap net $nets {$net getName}]]"
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set obstructions {}
+    foreach {layer_name margin} {TopMetal1 4.0 TopMetal2 5.5} {
+        set layer [$tech findLayer $layer_name]
+        set margin [expr {round($margin * [$block getDefUnits])}]
+        set holes {}
+        foreach name {clock_trunk_north clock_trunk_east_west} {
+            set wire [[$block findNet $name] getWire]
+            if {$wire eq "NULL"} {
+                error "the trunk net $name has no wire to keep the top metals open for"
+            }
+            foreach piece [wire_pieces $wire] {
+                if {[lindex $piece 1] eq $layer_name} {
+                    lassign [lrange $piece 7 10] x0 y0 x1 y1
+                    lappend holes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                }
+            }
+        }
+        foreach piece [die_outside $holes] {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$piece]
+        }
+    }
+    puts "eco: [llength $obstructions] obstructions keep the top metals to the trunk's own metal"
+    set obstructions [concat $obstructions [block_pad_pin_metal2]]
+    set_routing_layers -signal Metal1-TopMetal2 -clock Metal1-TopMetal2
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    unblock_top_metals $obstructions
+    set_routing_layers -signal $signal_layers -clock $signal_layers
+    set violations [count_violations $drc_report]
+    set left [top_metal_nets]
+    puts "eco: $violations violations after the top-metal nets' route, [llength $left] signal nets left on the top metals"
+    if {[llength $left]} {
+        puts "eco: WARNING signal nets still on the top metals: [join [lmap net $left {$net getName}]]"
+    }
+    return $violations
+}
+
+set top_metal_violations [lower_top_metal_nets $out/drc_top_metal.rpt]
+if {$top_metal_violations >= 0} {
+    set violations $top_metal_violations
 }
 
 # Widen the pin access of the wide clock nets, then count the antenna nets

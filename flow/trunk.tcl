@@ -71,7 +71,6 @@ proc clear_offgrid_pin_wires {} {
 proc block_top_metals {} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set die [$block getDieArea]
     set clearance [expr {round(10.0 * [$block getDefUnits])}]
     set obstructions {}
     foreach {net_name layer_name} {clock_trunk_north TopMetal1 clock_trunk_east_west TopMetal2} {
@@ -90,38 +89,43 @@ proc block_top_metals {} {
     # via stacks pass TopMetal1 at every tap
     foreach layer_name {TopMetal1 TopMetal2} {
         set layer [$tech findLayer $layer_name]
-        set open [dict values $corridor]
-        set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
-        foreach hole $open {
-            lassign $hole hx0 hy0 hx1 hy1
-            set remaining {}
-            foreach piece $pieces {
-                lassign $piece x0 y0 x1 y1
-                if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
-                    lappend remaining $piece
-                    continue
-                }
-                if {$hy0 > $y0} {
-                    lappend remaining [list $x0 $y0 $x1 $hy0]
-                }
-                if {$hy1 < $y1} {
-                    lappend remaining [list $x0 $hy1 $x1 $y1]
-                }
-                if {$hx0 > $x0} {
-                    lappend remaining [list $x0 [expr {max($y0, $hy0)}] $hx0 [expr {min($y1, $hy1)}]]
-                }
-                if {$hx1 < $x1} {
-                    lappend remaining [list $hx1 [expr {max($y0, $hy0)}] $x1 [expr {min($y1, $hy1)}]]
-                }
-            }
-            set pieces $remaining
-        }
-        foreach piece $pieces {
+        foreach piece [die_outside [dict values $corridor]] {
             lappend obstructions [odb::dbObstruction_create $block $layer {*}$piece]
         }
     }
     puts "trunk: [llength $obstructions] obstructions keep signals off the top metals"
     return $obstructions
+}
+
+# Cut the holes out of the die area and return the boxes that are left
+proc die_outside {holes} {
+    set die [[ord::get_db_block] getDieArea]
+    set pieces [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        set remaining {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+                lappend remaining $piece
+                continue
+            }
+            if {$hy0 > $y0} {
+                lappend remaining [list $x0 $y0 $x1 $hy0]
+            }
+            if {$hy1 < $y1} {
+                lappend remaining [list $x0 $hy1 $x1 $y1]
+            }
+            if {$hx0 > $x0} {
+                lappend remaining [list $x0 [expr {max($y0, $hy0)}] $hx0 [expr {min($y1, $hy1)}]]
+            }
+            if {$hx1 < $x1} {
+                lappend remaining [list $hx1 [expr {max($y0, $hy0)}] $x1 [expr {min($y1, $hy1)}]]
+            }
+        }
+        set pieces $remaining
+    }
+    return $pieces
 }
 
 proc unblock_top_metals {obstructions} {

@@ -60,6 +60,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 051_drivers_slew_margin     signoff   +0.202   n/a      +0.066    0        0      n/a           fix4 on run 050's build, by hand, partial sign-off
 052_run_of_record           signoff   +0.185   n/a      -0.001    0        0      867,525 um2   3fad9ea
 053_fifth_fix_stage         signoff   +0.234   n/a      +0.071    0        0      n/a           fix5 on run 052's build, by hand, partial sign-off
+055_top_metal_nets          eco       +0.186   0.0      +0.138    n/a      0      n/a           fix5 route again on run 053's build, by hand, four threads
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

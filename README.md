@@ -215,9 +215,11 @@ Figures are from run 052 unless stated.
 - Signal layers (`check-floorplan-final`, pending row): one signal net,
   `net19932`, has a 2.9 um TopMetal1 piece inside the `clk_core` trunk's
   corridor, drawn by the fourth fix stage's detailed route, which may use
-  the top metals there for any net. The fix stages do not look for such
-  pieces yet, and a route of the net with the layers lowered stopped on the
-  trunk's guides (DRT-0155, runs/052).
+  the top metals there for any net. The repair and fix stages now route
+  every such net again with the top metals blocked but round the trunk's
+  own metal (`lower_top_metal_nets`, runs/055, committed after run 054 had
+  started); on run 052's build that left no signal net above Metal5. No run
+  of record has the step yet.
 - Utilization of the final layout 59.4% against the floorplan check's 55%
   (`check-floorplan-final`): the trees, repairs and fix stages take the
   core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
