@@ -54,8 +54,17 @@ pin access). The extraction reads as run 053's at eight threads, but for
     this one:   check: pass  0 nets with wires, vias or pins above their layers
                 check: PASS
 
-Not run on this layout: the finish stage, sign-off, DRC, LVS and the other
-own checks. Run 054, the run of record started before this change, does
+``flow/finish.tcl`` then made the final database and GDS of that layout,
+and ``signoff run signoff/ats_chip.toml --only routing,antenna,drc -j 4``
+judged them::
+
+    PASS  antenna      1 of 1 items passed, 35 s
+    PASS  routing      4 of 4 items passed, 330 s
+    PASS  drc          3 of 3 items passed, 2363 s
+    SIGNOFF PARTIAL ats_chip (not signed off): 3 passed
+
+Not run on this layout: the other sign-off checks (LVS, slack, clocks and
+electrical among them) and the other own checks. Run 054, the run of record started before this change, does
 not have it, so its final layout keeps the TopMetal1 piece of run 052;
 ``signal_layers_final`` stays in ``signoff/pending`` until a run of record
 has the step.
