@@ -1,11 +1,12 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 044, the last run of
-record that sign-off signed off, written by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of 8e408eb and compared by
-sign-off's ``record`` check. The later runs of record, runs 046, 050 and
-052, failed sign-off, and the files that their ``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
+``runs/signoff.csv`` holds the main figures of run 054, the latest run of
+record, which sign-off signed off, written by ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of 64960d3 and compared by
+sign-off's ``record`` check. Run 044 was the run of record before it; runs
+046, 050 and 052 failed sign-off, and the files that their ``--record``
+wrote were not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -60,6 +61,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 051_drivers_slew_margin     signoff   +0.202   n/a      +0.066    0        0      n/a           fix4 on run 050's build, by hand, partial sign-off
 052_run_of_record           signoff   +0.185   n/a      -0.001    0        0      867,525 um2   3fad9ea
 053_fifth_fix_stage         signoff   +0.234   n/a      +0.071    0        0      n/a           fix5 on run 052's build, by hand, partial sign-off
+054_run_of_record           signoff   +0.234   n/a      +0.071    0        0      867,757 um2   64960d3
 055_top_metal_nets          eco       +0.186   0.0      +0.138    n/a      0      n/a           fix5 route again on run 053's build, by hand, four threads
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec

@@ -11,42 +11,33 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 052 (routed, repaired and filled
+The picture is the final database of run 054 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-**Run 044 is the last layout that sign-off signs off** (`SIGNOFF PASS`,
-29 passed, commit 8e408eb), and release 1.1 is made from it. Run 052 is
-the latest run of record: one `make signoff` on a clean checkout of commit
-3fad9ea, from an empty build folder to the GDS, the hand-off views, the
-sign-off command in every mode and corner, and the project's own checks
-(runs/052). It has the drivers' 80% slew margin in all four fix stages,
-and it closed the slew misses of run 050. The sign-off command gave
-`SIGNOFF FAIL` with 27 checks passed. It failed `slack` on one hold
-endpoint at the slow corner (-0.0009 ns, a fill FIFO entry) and
-`electrical` on one pin (324.9 fF against 300 fF). Clocks (109.53 ps at
-most, against 150 ps), routing, antennas, DRC, LVS, the power grid, IR
-drop, equivalence, crossings, the bench on RTL and netlists, coverage and
-mutants passed. Three own checks miss: clock skew and insertion delay
-(`check-clocks`), utilization of the final layout
-(`check-floorplan-final`), and, new in this run, one signal net with a
-TopMetal1 piece (`check-route-layers` and `check-floorplan-final`).
-
-Both sign-off misses were made by the fourth fix stage's own route after
-that stage had read the layout: its clock-leaf split took the entry's
-capture clock 0.27 ns later than its hold repair had timed it, and a
-buffer that it added got 0.31 pF of wire. A fifth fix stage, which keeps
-the clock tree as it is (`make fix5`, runs/053, committed after run 052),
-passed sign-off's slack, electrical, clocks, routing, antenna, DRC and LVS
-checks on run 052's build continued by hand (setup +0.234 ns, hold +0.071 ns). No
-run of record has it yet; `signoff/pending` no longer lists `slack` and
-`electrical`, so that the next run of record is judged on them.
+**Run 054 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
+passed, commit 64960d3). It is the latest
+run of record: one `make signoff` on a clean checkout, from an empty build
+folder to the GDS, the hand-off views, the sign-off command in every mode
+and corner, and the project's own checks (runs/054). Its fifth fix stage
+(`make fix5`, which keeps the clock tree as it is, runs/053) closed the
+hold miss and the capacitance miss of run 052: setup +0.234 ns, hold
++0.172 / +0.138 / +0.071 ns (slow, typical, fast), no slew or capacitance
+miss, clock pins at most 109.09 ps against 150 ps, and routing, antennas,
+DRC, LVS, the power grid, IR drop, equivalence, crossings, the bench on
+RTL and netlists, coverage and mutants all pass. Three of the project's
+own checks miss, each with a row in `signoff/pending`: clock skew and
+insertion delay (`check-clocks`), utilization of the final layout
+(`check-floorplan-final`), and one signal net with a TopMetal1 piece
+(`check-route-layers` and `check-floorplan-final`). The step that routes
+such nets again (`lower_top_metal_nets`, runs/055) was committed while run
+054 ran, so its layout does not have it.
 
 The fix stages after the repair stage (`make fix1 fix2 fix3 fix4 fix5`,
 runs/043, runs/053) repair the routed layout again on its extraction, route
 only the nets that a repair touches, split or buffer the clock leaves that
 detour round the SRAMs (in the first four) and strengthen the drivers of
-detoured nets. Against run 036, setup went from -0.246 ns to +0.185 ns
-(run 052).
+detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
+(run 054).
 
 ## Documents
 
@@ -110,8 +101,8 @@ fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input c
 
 ## Targets and results
 
-Figures come from run 052 (`runs/052_run_of_record.rst`), the run of
-record on commit 3fad9ea: sign-off in every mode and corner, and the own
+Figures come from run 054 (`runs/054_run_of_record.rst`), the run of
+record on commit 64960d3: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -125,18 +116,18 @@ checks on its final layout and netlist, unless another run is named.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; utilization 59.4% on the final layout against the check's 55% (area by class in runs/048, runs/050 and runs/052) | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052 and runs/054) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.185 ns | slack |
-| Recovery, every mode | not negative | met (+1.936 ns, slow, `func`) | slack |
-| Hold, every mode and corner | not negative | **missed**: -0.0009 ns (slow, one endpoint, every mode), +0.041 ns (typical), +0.070 ns (fast); +0.172 / +0.138 / +0.071 ns on run 052's build with the fifth fix stage (runs/053) | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
+| Recovery, every mode | not negative | met (+1.942 ns, slow, `func`) | slack |
+| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast) | slack |
 | Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow) | slack |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.512 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
-| Slew, capacitance, fanout | Liberty and SDC | **missed**: one pin over its capacitance limit at the slow corner (`fanout21446/X`, 324.9 fF against 300 fF) in every mode; slew and fanout met; pass on run 052's build with the fifth fix stage (runs/053) | electrical |
-| Clock-pin slew, typical | at most 150 ps | 109.53 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | 1.192 ns, insertion 3.620 ns (best 0.791 ns in run 030) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | 1.659 ns and 4.190 ns; `pat_clk` insertion 3.339 ns | `check-clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner | electrical |
+| Clock-pin slew, typical | at most 150 ps | 109.09 ps, 0 of 6,311 pins over | clocks |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.660 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row) | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
@@ -148,12 +139,12 @@ checks on its final layout and netlist, unless another run is named.
 | Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.2% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
 | Clock trunk at twice minimum width | every segment | pass | `check-route-layers` |
-| Signals on Metal1 to Metal5 | every signal net but the trunk | **missed**: `net19932` has a 2.9 um TopMetal1 piece in the trunk's corridor (pending row) | `check-route-layers`, `check-floorplan-final` |
+| Signals on Metal1 to Metal5 | every signal net but the trunk | **missed**: `net19932` has a 2.9 um TopMetal1 piece in the trunk's corridor (pending row), drawn by the fourth fix stage; the flow after 64960d3 routes it again below TopMetal1 (runs/055) | `check-route-layers`, `check-floorplan-final` |
 | Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners on run 050's layout; not run on run 052's (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
@@ -189,22 +180,13 @@ and was not signed off.
 
 ## Open
 
-Figures are from run 052 unless stated.
+Figures are from run 054 unless stated.
 
-- Sign-off's `slack` and `electrical` (rows taken out of `signoff/pending`
-  for the next run of record): hold -0.0009 ns at
-  the slow corner on `u_core.u_link_rx.u_fill_fifo.gen_entry[3].word[16]`,
-  and 324.9 fF against 300 fF on `fanout21446/X`, both made by the fourth
-  fix stage's own route. The fifth fix stage (runs/053) passed both on run
-  052's build continued by hand; it needs a run of record (about 5.9
-  hours). Its own route is still not measured by a later stage; on run
-  052's build it moved hold by at most 18 ps against margins of 60 ps and
-  more.
-- Clocks (`check-clocks`): routed skew is 1.192 ns on `clk_core`
-  (against 0.35 ns; best 0.791 ns in run 030 after three attempts) and
-  1.659 ns on `clk_link` (against 0.60 ns), with insertion 3.620 ns and
-  4.190 ns and `pat_clk` insertion 3.339 ns (against 3.0 ns), at the slow
-  corner. The gated subtrees and the SRAM clock pins are not balanced with
+- Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
+  `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
+  attempts) and 1.660 ns on `clk_link` (against 0.60 ns), with insertion
+  3.663 ns and 4.194 ns and `pat_clk` insertion 3.340 ns (against 3.0 ns),
+  at the slow corner. The gated subtrees and the SRAM clock pins are not balanced with
   the trunk's taps once routed, and the fix stages split or buffer slow
   leaves for slew without balancing the tree; the buffers amid far leaf
   sinks add a stage to those leaves (1.225 ns in run 046). A weak clock
@@ -212,14 +194,19 @@ Figures are from run 052 unless stated.
   root in the fill FIFO (1.5 to 1.7 ns edges at the slow corner, runs/052),
   which makes those arrivals late and sensitive to neighbouring routes.
   Sign-off's port skew passes.
-- Signal layers (`check-floorplan-final`, pending row): one signal net,
-  `net19932`, has a 2.9 um TopMetal1 piece inside the `clk_core` trunk's
-  corridor, drawn by the fourth fix stage's detailed route, which may use
-  the top metals there for any net. The repair and fix stages now route
-  every such net again with the top metals blocked but round the trunk's
-  own metal (`lower_top_metal_nets`, runs/055, committed after run 054 had
-  started); on run 052's build that left no signal net above Metal5. No run
-  of record has the step yet.
+- Signal layers (`check-route-layers`, `check-floorplan-final`, pending
+  row): one signal net, `net19932`, has a 2.9 um TopMetal1 piece inside
+  the `clk_core` trunk's corridor, drawn by the fourth fix stage's detailed
+  route, which may use the top metals there for any net. The repair and
+  fix stages now route every such net again with the top metals blocked
+  but round the trunk's own metal (`lower_top_metal_nets`, runs/055,
+  committed after run 054 had started); on run 052's build continued by
+  the fifth stage that left no signal net above Metal5, and sign-off's
+  routing, antenna and DRC checks passed on that layout. No run of record
+  has the step yet.
+- The fifth fix stage's own route is not measured by a later stage of the
+  flow; sign-off reads it (run 054: hold +0.172 ns at the slow corner
+  where the stage's extraction read +0.138 ns).
 - Utilization of the final layout 59.4% against the floorplan check's 55%
   (`check-floorplan-final`): the trees, repairs and fix stages take the
   core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
