@@ -11,33 +11,32 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 054 (routed, repaired and filled
+The picture is the final database of run 056 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-**Run 054 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
-passed, commit 64960d3), and release 1.2 is made from it. It is the latest
-run of record: one `make signoff` on a clean checkout, from an empty build
-folder to the GDS, the hand-off views, the sign-off command in every mode
-and corner, and the project's own checks (runs/054). Its fifth fix stage
-(`make fix5`, which keeps the clock tree as it is, runs/053) closed the
-hold miss and the capacitance miss of run 052: setup +0.234 ns, hold
-+0.172 / +0.138 / +0.071 ns (slow, typical, fast), no slew or capacitance
-miss, clock pins at most 109.09 ps against 150 ps, and routing, antennas,
-DRC, LVS, the power grid, IR drop, equivalence, crossings, the bench on
-RTL and netlists, coverage and mutants all pass. Three of the project's
-own checks miss, each with a row in `signoff/pending`: clock skew and
-insertion delay (`check-clocks`), utilization of the final layout
-(`check-floorplan-final`), and one signal net with a TopMetal1 piece
-(`check-route-layers` and `check-floorplan-final`). The step that routes
-such nets again (`lower_top_metal_nets`, runs/055) was committed while run
-054 ran, so its layout does not have it.
+**Run 056 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
+passed, commit 6597e8d). It is the latest run of record: one `make
+signoff` on a clean checkout, from an empty build folder to the GDS, the
+hand-off views, the sign-off command in every mode and corner, and the
+project's own checks (runs/056). Run 054 (commit 64960d3, release 1.2)
+was signed off before it with the same figures within 3 ps; run 056 adds the step that
+routes again any signal net that a stage's detailed route took onto
+TopMetal1 or TopMetal2 (`lower_top_metal_nets`, runs/055), which cleared
+the one such net. Sign-off figures: setup +0.234 ns, hold +0.172 / +0.138
+/ +0.071 ns (slow, typical, fast), no slew or capacitance miss, clock pins
+at most 109.09 ps against 150 ps, and routing, antennas, DRC, LVS, the
+power grid, IR drop, equivalence, crossings, the bench on RTL and
+netlists, coverage and mutants all pass. Two of the project's own checks
+miss, each with a row in `signoff/pending` after three attempts: clock
+skew and insertion delay (`check-clocks`) and utilization of the final
+layout (`check-floorplan-final`).
 
 The fix stages after the repair stage (`make fix1 fix2 fix3 fix4 fix5`,
 runs/043, runs/053) repair the routed layout again on its extraction, route
 only the nets that a repair touches, split or buffer the clock leaves that
 detour round the SRAMs (in the first four) and strengthen the drivers of
 detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
-(run 054).
+(runs 054 and 056).
 
 ## Documents
 
@@ -101,8 +100,8 @@ fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input c
 
 ## Targets and results
 
-Figures come from run 054 (`runs/054_run_of_record.rst`), the run of
-record on commit 64960d3: sign-off in every mode and corner, and the own
+Figures come from run 056 (`runs/056_run_of_record.rst`), the run of
+record on commit 6597e8d: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -116,10 +115,10 @@ checks on its final layout and netlist, unless another run is named.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052 and runs/054) | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054 and runs/056) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
 | Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
-| Recovery, every mode | not negative | met (+1.942 ns, slow, `func`) | slack |
+| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`) | slack |
 | Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast) | slack |
 | Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow) | slack |
 | Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
@@ -127,7 +126,7 @@ checks on its final layout and netlist, unless another run is named.
 | Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner | electrical |
 | Clock-pin slew, typical | at most 150 ps | 109.09 ps, 0 of 6,311 pins over | clocks |
 | Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.660 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row) | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
@@ -139,7 +138,7 @@ checks on its final layout and netlist, unless another run is named.
 | Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.2% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
 | Clock trunk at twice minimum width | every segment | pass | `check-route-layers` |
-| Signals on Metal1 to Metal5 | every signal net but the trunk | **missed**: `net19932` has a 2.9 um TopMetal1 piece in the trunk's corridor (pending row), drawn by the fourth fix stage; the flow after 64960d3 routes it again below TopMetal1 (runs/055) | `check-route-layers`, `check-floorplan-final` |
+| Signals on Metal1 to Metal5 | every signal net but the trunk | met: 0 nets above their layers (run 054: `net19932` on TopMetal1, routed again by the fourth fix stage since runs/055) | `check-route-layers`, `check-floorplan-final` |
 | Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
@@ -207,11 +206,11 @@ and was not signed off.
 
 ## Open
 
-Figures are from run 054 unless stated.
+Figures are from run 056 unless stated.
 
 - Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
   `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
-  attempts) and 1.660 ns on `clk_link` (against 0.60 ns), with insertion
+  attempts) and 1.662 ns on `clk_link` (against 0.60 ns), with insertion
   3.663 ns and 4.194 ns and `pat_clk` insertion 3.340 ns (against 3.0 ns),
   at the slow corner. The gated subtrees and the SRAM clock pins are not balanced with
   the trunk's taps once routed, and the fix stages split or buffer slow
@@ -221,18 +220,8 @@ Figures are from run 054 unless stated.
   root in the fill FIFO (1.5 to 1.7 ns edges at the slow corner, runs/052),
   which makes those arrivals late and sensitive to neighbouring routes.
   Sign-off's port skew passes.
-- Signal layers (`check-route-layers`, `check-floorplan-final`, pending
-  row): one signal net, `net19932`, has a 2.9 um TopMetal1 piece inside
-  the `clk_core` trunk's corridor, drawn by the fourth fix stage's detailed
-  route, which may use the top metals there for any net. The repair and
-  fix stages now route every such net again with the top metals blocked
-  but round the trunk's own metal (`lower_top_metal_nets`, runs/055,
-  committed after run 054 had started); on run 052's build continued by
-  the fifth stage that left no signal net above Metal5, and sign-off's
-  routing, antenna and DRC checks passed on that layout. No run of record
-  has the step yet.
 - The fifth fix stage's own route is not measured by a later stage of the
-  flow; sign-off reads it (run 054: hold +0.172 ns at the slow corner
+  flow; sign-off reads it (run 056: hold +0.172 ns at the slow corner
   where the stage's extraction read +0.138 ns).
 - Utilization of the final layout 59.4% against the floorplan check's 55%
   (`check-floorplan-final`): the trees, repairs and fix stages take the
