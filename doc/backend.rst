@@ -648,7 +648,11 @@ detailed router draws them again:
 On run 052's build, with the fifth stage's route run again at four threads
 (runs/055), the step routed ``net19932`` again in 9.5 minutes with 0
 violations and no net left above Metal5, and the slow-corner extraction
-read setup and hold as run 053 had (+0.186 ns and +0.138 ns).
+read setup and hold as run 053 had (+0.186 ns and +0.138 ns). In run 056,
+the first run of record with the step, the fourth fix stage found the same
+net and routed it again with 0 violations (the stage took 194 s longer than
+in run 054), the other stages found none, and ``check-route-layers``
+passed on the final layout.
 
 Pin access of the wide clock nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
