@@ -35,7 +35,7 @@ electromigration at 187.5 mW, which is 1.25 times the first power estimate
 of 150 mW. At 1.08 V that is 173.6 mA on each core rail, or 34.7 mA a core
 pad when all five pads of the rail carry their share (Foothill-ATS physical
 design, Power grid). Sign-off's power check gave 110.74 mW in the
-workload's peak window on run 054's layout, at the typical corner, of which
+workload's peak window on run 056's layout, at the typical corner, of which
 71.3 mW is in the pads.
 
 Power-up and reset
@@ -134,7 +134,7 @@ half is stable from 2 ns after one ``pat_clk`` edge to 2 ns before the next.
 At 50% duty that is 6 ns of each 10 ns half period, and your receiver must
 sample inside it. ``pat_data`` is 0 while ``pat_valid`` is low.
 
-On run 054's layout the pattern port meets its window at every corner.
+On run 056's layout the pattern port meets its window at every corner.
 Sign-off timing left 0.511 ns to spare on the setup side and 0.583 ns on
 the hold side at the slow corner, and 0.769 ns and 1.088 ns at the fast
 corner.
@@ -268,7 +268,7 @@ every other output ``sg13g2_IOPadOut16mA``. No output is tri-stated.
 
 Every core VDD pad stands beside a VSS pad, and every IOVDD pad beside an
 IOVSS pad. The pad numbers below are those of the pad order, read from run
-054's layout (the same pads and places as runs 036 and 044).
+056's layout (the same pads and places as runs 036, 044 and 054).
 
 ===== ===================== ================ ==========================================================
 Side  Core pairs            IO pair          Place
@@ -309,7 +309,7 @@ on TopMetal2 along its south edge. The pads that face it are signal pads
 the supply pads of both sides stand in their halves away from it. The
 project does not specify how the sensor is supplied or wired out of the
 keep-out. ``make check-floorplan-final`` found no instance, row, supply
-shape or signal wire in the keep-out on run 054's final layout, and found it
+shape or signal wire in the keep-out on run 056's final layout, and found it
 blocked on every routing and cut layer.
 
 Hand-off views
@@ -334,9 +334,9 @@ falling.
 Known limits
 ------------
 
-As of run 054 (release 1.2) the sign-off command passes, three of the
+As of run 056 (release 1.3) the sign-off command passes, and two of the
 project's own checks still miss (clock skew and insertion, utilization of
-the final layout, one signal net with a TopMetal1 piece), and the README lists each
+the final layout), and the README lists each
 open target with its figure. These limits of the function hold by design:
 
 - The chip must be the only device on its SPI bus, because ``spi_miso`` is

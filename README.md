@@ -15,7 +15,7 @@ The picture is the final database of run 056 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 056 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
-passed, commit 6597e8d). It is the latest run of record: one `make
+passed, commit 6597e8d), and release 1.3 is made from it. It is the latest run of record: one `make
 signoff` on a clean checkout, from an empty build folder to the GDS, the
 hand-off views, the sign-off command in every mode and corner, and the
 project's own checks (runs/056). Run 054 (commit 64960d3, release 1.2)
@@ -151,9 +151,39 @@ checks on its final layout and netlist, unless another run is named.
 | Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | mutants |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 
+## Release 1.3
+
+Release 1.3 is commit 6597e8d with the layout of run 056. `make signoff`
+on a clean checkout gave `SIGNOFF PASS` (29 passed; `record` not
+applicable, since `--record` wrote `runs/signoff.csv`), and `signoff run
+signoff/ats_chip.toml --release` on the same build gave `SIGNOFF PASS` (30
+passed, `record` included; 1,746 s at eight cores). **The release is
+signed off by the sign-off command.** Its DRC check notes that the kit's
+extra rules were not run, since the release has over 10,000 cells. Two of
+the project's own targets are not met on its layout: clock skew and
+insertion delay, and utilization of the final layout. Against release 1.2
+it has no signal wire above Metal5. What it delivers:
+
+- GDS with seal ring and fill, the LEF abstract, Liberty and SPEF at the
+  slow, typical and fast corners, the final netlist with and without
+  supply pins and the SDC of each mode (`make views`), used once by
+  `check-views`.
+- The pad order (`doc/pad_order.rst`, read from run 056's layout, the same
+  pads and places as run 054's) and the integration notes
+  (`doc/integration.rst`).
+- EM and IR at 1.25 times the peak power, the scan, BIST and reset
+  simulations on the final netlist, and the reset run annotated with the
+  layout's cell delays (`make check-sims-sdf` at the slow and fast corners, after run 056), all passing.
+
+The build folder is not committed: `make signoff` on a clean checkout of
+6597e8d rebuilds it, and the flow repeats exactly at eight threads (run
+056 repeated run 054 up to the third fix stage). Later commits change only
+documents, records, `runs/signoff.csv` and the own rows of
+`signoff/pending`.
+
 ## Release 1.2
 
-Release 1.2 is commit 64960d3 with the layout of run 054. `make signoff`
+Release 1.2, the release before 1.3, is commit 64960d3 with the layout of run 054. `make signoff`
 on a clean checkout gave `SIGNOFF PASS` (29 passed; `record` not
 applicable, since `--record` wrote `runs/signoff.csv`), and `signoff run
 signoff/ats_chip.toml --release` on the same build gave `SIGNOFF PASS` (30
@@ -176,11 +206,12 @@ and one signal net on TopMetal1. What it delivers:
 The build folder is not committed: `make signoff` on a clean checkout of
 64960d3 rebuilds it, and the flow repeats exactly at eight threads (run
 054 repeated run 052 up to the fourth fix stage). Commits after 64960d3
-change the flow (runs/055) and are not in the release.
+change the flow (runs/055) and are not in the release; release 1.3 has
+them.
 
 ## Release 1.1
 
-Release 1.1, the release before 1.2, is commit 8e408eb with the layout of run 044. `make signoff`
+Release 1.1 is commit 8e408eb with the layout of run 044. `make signoff`
 on a clean checkout gave `SIGNOFF PASS` (29 passed; `record` not
 applicable, since `--record` wrote `runs/signoff.csv`), and `signoff run
 signoff/ats_chip.toml --release` on the same build gave `SIGNOFF PASS` (30
