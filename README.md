@@ -197,7 +197,8 @@ and one signal net on TopMetal1. What it delivers:
   slow, typical and fast corners, the final netlist with and without
   supply pins and the SDC of each mode (`make views`), used once by
   `check-views`.
-- The pad order (`doc/pad_order.rst`, read from run 054's layout) and the
+- The pad order (`doc/pad_order.rst`, now read from run 056's layout,
+  which has the same pads and places as run 054's) and the
   integration notes (`doc/integration.rst`).
 - EM and IR at 1.25 times the peak power, the scan, BIST and reset
   simulations on the final netlist, and the reset run annotated with the
