@@ -199,6 +199,71 @@ cases through them. No finding was high.
      - ``rdata`` is on the ungated clock, and the specification says so.
      - ``check-bist-netlist``
 
+Findings on the descriptor write timing
+---------------------------------------
+
+The specification gained the core edges at which an SPI descriptor write is
+taken, enters the pending register and is applied, and how they meet the
+cycles of the re-targeting path, so that a testbench can tell a write held
+by the freeze from one applied before it. One reviewer who had no part in
+the change read only the requirements, the specification and the interface
+guide. The severities are the reviewer's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - WT-1
+     - The text called the latency fixed, although a late synchronizer and the holds both move it.
+     - must fix
+     - The latency is stated for a write that nothing holds, with the late case and each hold named.
+     - none (text)
+   * - WT-2
+     - Both the request toggle and the fail FIFO write pointer pass a synchronizer, so near the boundary either outcome can occur, and the text gave one.
+     - must fix
+     - Edge 1 of the write and cycle 1 of the path are the edges that first sample each crossing, and the outcome is exact against them. The specification says that near the boundary it depends on those two edges. The testbench accepts either outcome only where a ``clk_core`` edge lies within 0.2 ns of the write's last ``spi_sclk`` edge or of the fail FIFO write, and then only across the boundary. The reviewer's wording (either order on cycles 2 and 3) was not taken, because it would leave the freeze's first cycle untested.
+     - ``evict``/``victim_at_last_result``
+   * - WT-3
+     - A write of the skip destination that waits out the freeze is then held again while that burst streams or is next-in-sequence, which the text did not say.
+     - must fix
+     - The text says so.
+     - ``evict``/``victim_at_last_result`` (DESC and the fetch of S after each step)
+   * - WT-4
+     - Cycle 1 was defined as an edge while the pick was registered "at the end of cycle 6".
+     - should fix
+     - Cycle k ends at edge k of its count.
+     - none (text)
+   * - WT-5
+     - A ``clk_core`` edge that coincides with the ``spi_sclk`` edge was not covered, and "one edge later at each step" could be read as adding up.
+     - should fix
+     - Edge 1 is the first edge that samples the changed toggle, and the late case moves edge 1 alone.
+     - ``evict``/``victim_at_last_result``
+   * - WT-6
+     - The text said a write waits for an earlier access, but access is decided by priority, and a request of the same burst also delays it.
+     - should fix
+     - The text names the stream engine's and the fill controller's use of the descriptor SRAM and the tag table in the same cycle, and a request of the same burst.
+     - none (in ``victim_at_last_result`` neither occurs, since S is cached and no measurement waits)
+   * - WT-7
+     - The interface guide kept ``desc_busy`` high "for a few cycles", and a second write that reaches the pending register on the edge that applies the first had no outcome.
+     - should fix
+     - ``desc_busy`` reads 1 from edge 5 until the applying edge, and such a second write is refused.
+     - ``spi`` (a second write while one is pending); the same-edge case has no test
+   * - WT-8
+     - A compare that waits for the measurement count moves the tag lookup past cycle 7, and the freeze with it.
+     - should fix
+     - The freeze sentence says the lookup comes later when cycle 5 waits.
+     - none (text)
+   * - WT-9
+     - A descriptor read while a write of the same burst is pending had no outcome, and the interface guide said a write is "taken" on the 80th edge.
+     - note
+     - The read returns the stored word, in the specification and in the interface guide's table of requests that meet. A write frame "issues its request" on the 80th edge. Other registers' write timing is still not given, since no rule rests on it.
+     - ``collide`` (held descriptor read back)
+
 The Murphi models are described in the pattern cache protocol guide. Their
 runs, and every bench case named above, must pass before a finding counts
 as closed. A case that the testbench does not yet contain leaves its finding

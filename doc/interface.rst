@@ -148,9 +148,11 @@ write  ``1``, address (15 bits), data (64 bits)                             80 b
 read   ``0``, address (15 bits), 8 turnaround bits, data out (64 bits)      88 bits
 ====== ==================================================================== ==========
 
-A write is taken on the 80th rising edge. A read request is sent to the core
-on the 16th rising edge, and the core has eight SPI periods (400 ns) to
-return the data. The data bits appear on ``spi_miso`` from the 24th rising
+A write frame issues its request on the 80th rising edge, and the
+Foothill-ATS specification (section Pattern cache) gives the ``clk_core``
+edges at which the core takes it and a descriptor write takes effect. A read
+request is sent to the core on the 16th rising edge, and the core has eight
+SPI periods (400 ns) to return the data. The data bits appear on ``spi_miso`` from the 24th rising
 edge on, each valid for the host's sample at the following rising edge. You
 may start the next frame at once. The chip takes exactly one access a
 frame, and the held request stays valid until the core has taken it, even
@@ -270,11 +272,13 @@ Where requests meet
    * - slot commit and a burst end
      - the commit waits for the next burst start or for idle
    * - any descriptor write
-     - passes through the pending register, so ``desc_busy`` is high for a few cycles even when the write applies at once
+     - passes through the pending register, so ``desc_busy`` is high for at least one core cycle even when the write applies at once
    * - descriptor write of a streaming, next or filling burst, or during the re-targeting freeze
      - held pending, and applied when that is no longer so
    * - second descriptor write while one is pending
      - refused, and ``desc_rejected`` is set
+   * - descriptor read while a write of the same burst is pending
+     - returns the stored word, not the pending one
    * - descriptor write of a cached burst
      - applied, and the burst's cache blocks are freed
    * - an event and a W1C clear, or a ``COUNTERS`` or ``RETARGET`` write, in one cycle

@@ -756,14 +756,32 @@
         return text;
     endfunction
 
+    // Round the half period to 1 ps, as the clk_core generator's delay is, so that late edges stay exact
+    function automatic real core_half_period();
+        return $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    endfunction
+
+    // Time the first clk_core rise strictly after a time
+    function automatic real core_edge_after(input real time_ns);
+        real half;
+        real edge_ns;
+        half = core_half_period();
+        edge_ns = half + 2.0 * half * $floor((time_ns - half) / (2.0 * half));
+        while (edge_ns <= time_ns + 0.0005) begin
+            edge_ns += 2.0 * half;
+        end
+        return edge_ns;
+    endfunction
+
     // Rewrite the skip destination S around the read of the last result, with S cached on its current word at
-    // every step. The write is either held, and S hits and plays the old word, or applied before the pick, and
-    // S is fetched once and plays the new word.
+    // every step. A write whose edge 6 falls on cycle 2 of the re-targeting path or before is applied before the
+    // pick, so S is fetched once and plays the new word. A later one is held, so S hits and plays the old word.
     task automatic victim_at_last_result();
         localparam int BURST_A = 8'h64;
         localparam int BURST_N = 8'h65;
         localparam int BURST_S = 8'h66;
         localparam int STEPS = 16;
+        localparam real GUARD_NS = 0.2;
         logic [63:0] word_one;
         logic [63:0] word_two;
         logic [63:0] word_old;
@@ -775,6 +793,19 @@
         real write_edge;
         real capture_time;
         real sweep;
+        real sclk_edge;
+        real period;
+        real fifo_write;
+        real edge_one;
+        real cycle_one;
+        real edge_six;
+        int edge_six_cycle;
+        int low_cycle;
+        int high_cycle;
+        int cycle_two_steps;
+        int cycle_three_steps;
+        bit held_allowed;
+        bit applied_allowed;
         int hits;
         int requests;
         int fetched;
@@ -785,6 +816,10 @@
         string content;
         string timing;
         string write_fate;
+        string predicted;
+        string seen;
+        string cycle_text;
+        string guard_text;
 
         // Give S two words that differ in length and repeat, so that a mix of them plays neither stream
         word_one = make_desc(0, BURST_S, 1, 0, 1);
@@ -807,6 +842,9 @@
 
         held_steps = 0;
         applied_steps = 0;
+        cycle_two_steps = 0;
+        cycle_three_steps = 0;
+        period = 2.0 * core_half_period();
         for (int step = 0; step < STEPS; step++) begin
             word_old = u_tester.desc[BURST_S];
             word = word_old == word_one ? word_two : word_one;
@@ -844,13 +882,78 @@
                     #(40.0 + 25.0 + 79.0 * SPI_PERIOD_NS + 51.0 - 45.0 - capture_delay - 7.3);
                     pulse_hnd_start();
                 end
+                begin
+                    @(negedge spi_cs_n);
+                    repeat (80) @(posedge spi_sclk);
+                    sclk_edge = $realtime;
+                end
             join
             wait_test_end(rises_at_start, 100000.0, "evict/victim_at_last_result", ended);
             u_tester.recording = 0;
             capture_time = u_tester.edge_time[u_tester.pick_capture_cycle % 4096];
             fetched = u_tester.fill_requests[BURST_S] - requests;
 
-            // Accept a hit on the old word or a single fetch of the new one
+            // Check the write's timing and the core clock grid that the prediction rests on
+            if (sclk_edge - write_edge > 0.0005 || write_edge - sclk_edge > 0.0005) begin
+                error($sformatf("evict/victim_at_last_result: step %0d: the write's 80th spi_sclk edge came at %0.3f ns, timed at %0.3f ns",
+                                step, sclk_edge, write_edge));
+            end
+            edge_one = core_edge_after(core_rise_ns - period / 2.0);
+            if (edge_one - core_rise_ns > 0.0005 || core_rise_ns - edge_one > 0.0005) begin
+                error($sformatf("evict/victim_at_last_result: step %0d: clk_core rose at %0.3f ns, off the edges computed from a %0.3f ns period",
+                                step, core_rise_ns, period));
+            end
+
+            // Place the write's edge 6 on the re-targeting path, whose cycle 1 first samples the fail FIFO write
+            fifo_write = capture_time + LINK_PERIOD_NS;
+            edge_one = core_edge_after(sclk_edge);
+            cycle_one = core_edge_after(fifo_write);
+            edge_six = edge_one + 5.0 * period;
+            edge_six_cycle = $rtoi($floor((edge_six - cycle_one) / period + 0.5)) + 1;
+
+            // Allow one edge either way where a clk_core edge is within the guard of the SPI edge or the FIFO
+            // write, because that synchronizer can then resolve on either edge
+            low_cycle = edge_six_cycle;
+            high_cycle = edge_six_cycle;
+            guard_text = "";
+            if (edge_one - sclk_edge < GUARD_NS || sclk_edge - (edge_one - period) < GUARD_NS) begin
+                guard_text = $sformatf(", clk_core edge within %0.1f ns of the write's last edge", GUARD_NS);
+                if (edge_one - sclk_edge < GUARD_NS) begin
+                    high_cycle++;
+                end else begin
+                    low_cycle--;
+                end
+            end
+            if (cycle_one - fifo_write < GUARD_NS || fifo_write - (cycle_one - period) < GUARD_NS) begin
+                guard_text = {guard_text, $sformatf(", clk_core edge within %0.1f ns of the fail FIFO write", GUARD_NS)};
+                if (cycle_one - fifo_write < GUARD_NS) begin
+                    low_cycle--;
+                end else begin
+                    high_cycle++;
+                end
+            end
+            held_allowed = high_cycle >= 3;
+            applied_allowed = low_cycle <= 2;
+            cycle_text = $sformatf("%0d", edge_six_cycle);
+            if (low_cycle != high_cycle) begin
+                cycle_text = $sformatf("%0d to %0d", low_cycle, high_cycle);
+            end
+            if (held_allowed && applied_allowed) begin
+                predicted = "either";
+                guard_text = {guard_text, ", so either outcome is accepted"};
+            end else if (held_allowed) begin
+                predicted = "held";
+            end else begin
+                predicted = "applied";
+            end
+            if (low_cycle == high_cycle && edge_six_cycle == 2) begin
+                cycle_two_steps++;
+            end
+            if (low_cycle == high_cycle && edge_six_cycle == 3) begin
+                cycle_three_steps++;
+            end
+
+            // Classify the outcome, a hit on the old word or a single fetch of the new one
             if (u_tester.recorded == expected_old) begin
                 content = "the old word";
             end else if (u_tester.recorded == expected_new) begin
@@ -863,20 +966,29 @@
                 timing = "timed as a hit";
             end
             held = 0;
+            seen = "neither";
             if (u_tester.recorded == expected_old && fetched == 0 && u_tester.picks_checked == hits + 1) begin
                 held = 1;
                 held_steps++;
-                note($sformatf("evict/victim_at_last_result: step %0d: last result captured %0.1f ns after the write's last edge, write held, S hit on the old word",
-                               step, capture_time - write_edge));
+                seen = "held";
             end else if (u_tester.recorded == expected_new && fetched == 1) begin
                 applied_steps++;
-                note($sformatf("evict/victim_at_last_result: step %0d: last result captured %0.1f ns after the write's last edge, write applied first, S fetched once and played the new word",
-                               step, capture_time - write_edge));
-            end else begin
+                seen = "applied";
+            end
+            note($sformatf("evict/victim_at_last_result: step %0d: write at %0.3f ns, edge 6 at %0.3f ns, capture at %0.3f ns, cycle 1 at %0.3f ns, edge 6 on cycle %s%s; predicted %s, seen %s",
+                           step, sclk_edge, edge_six, capture_time, cycle_one, cycle_text, guard_text, predicted,
+                           seen));
+
+            // Check the outcome against the prediction
+            if (seen == "neither") begin
                 error($sformatf("evict/victim_at_last_result: step %0d: last result captured at %0.1f ns, %0.1f ns after the write's last edge, S was cached with the old word; seen: S requested %0d times, pick %s, stream %s (%s); allowed: no request, a timed hit and the old stream (%s), or one request and the new stream (%s)",
-                                step, capture_time, capture_time - write_edge, fetched, timing,
+                                step, capture_time, capture_time - sclk_edge, fetched, timing,
                                 stream_text(u_tester.recorded), content, stream_text(expected_old),
                                 stream_text(expected_new)));
+            end else if ((seen == "held" && !held_allowed) || (seen == "applied" && !applied_allowed)) begin
+                error($sformatf("evict/victim_at_last_result: step %0d: write at %0.3f ns has edge 6 on cycle %s of the re-targeting path (cycle 1 at %0.3f ns), predicted %s, seen %s; S requested %0d times, pick %s, stream %s (%s)",
+                                step, sclk_edge, cycle_text, cycle_one, predicted, seen, fetched, timing,
+                                stream_text(u_tester.recorded), content));
             end
 
             // Let a held write apply, then check the word
@@ -905,6 +1017,11 @@
                        held_steps, applied_steps));
         if (held_steps == 0 || applied_steps == 0) begin
             error("evict/victim_at_last_result: the sweep did not reach both sides of the freeze window, so one outcome went untested");
+        end
+        note($sformatf("evict/victim_at_last_result: edge 6 on cycle 2 in %0d steps and on cycle 3 in %0d",
+                       cycle_two_steps, cycle_three_steps));
+        if (cycle_two_steps == 0 || cycle_three_steps == 0) begin
+            error("evict/victim_at_last_result: no step put edge 6 clear of the guard on cycle 2, or none on cycle 3, so the opening of the freeze window went untested");
         end
         read_status(status);
         if (status[ST_DESC_REJECTED]) begin
@@ -1551,6 +1668,13 @@
             error("collide: the test ended before the rewrite, so the held write was not tested");
         end else if (!status[ST_DESC_BUSY]) begin
             error("collide: desc_busy is 0 after a write to the streaming burst");
+        end
+
+        // Read the held descriptor back, which must give the stored word
+        expect_reg(REG_DESC + 16'(BURST_L), old_desc, '1, "collide: descriptor read while its write is pending");
+        read_status(status);
+        if (!status[ST_DESC_BUSY]) begin
+            error("collide: desc_busy fell before the read of the held descriptor ended, so the read was not tested");
         end
         finish_spi_test(BURST_L, "collide: stream across a held rewrite of its own descriptor");
         wait_status_clear(ST_DESC_BUSY, 50000.0, "collide: held write of the streaming burst");
