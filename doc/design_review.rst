@@ -207,7 +207,9 @@ taken, enters the pending register and is applied, and how they meet the
 cycles of the re-targeting path, so that a testbench can tell a write held
 by the freeze from one applied before it. One reviewer who had no part in
 the change read only the requirements, the specification and the interface
-guide. The severities are the reviewer's own.
+guide. The severities are the reviewer's own. A second reviewer, also new
+to the design, read the text after those fixes and reported the findings
+from WT-10 on.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +265,41 @@ guide. The severities are the reviewer's own.
      - note
      - The read returns the stored word, in the specification and in the interface guide's table of requests that meet. A write frame "issues its request" on the 80th edge. Other registers' write timing is still not given, since no rule rests on it.
      - ``collide`` (held descriptor read back)
+   * - WT-10
+     - "Cycle k ends at edge k" did not say which edge of the re-targeting path is edge 1, and the port-to-port bound, which adds one core period for the sample and then 11 cycles, reads as if the sampling edge started cycle 1.
+     - must fix
+     - Edge 1 of the path is the edge that first samples the fail FIFO's write pointer, so the synchronizer takes it at edges 1 and 2 and the last result is read at edge 3. The port-to-port bound keeps its extra core period, which makes it a cycle longer than the path needs (as CR-11 already leaves it).
+     - ``evict``/``victim_at_last_result``, ``check-retarget``
+   * - WT-11
+     - "Applied before the pick" was stated without the delays of the paragraph before it.
+     - must fix
+     - The sentence covers a write that nothing else delays.
+     - none (text; in the bench case S is cached and no prefetch, eviction or fill request meets the write)
+   * - WT-12
+     - "Cycles 3 to 7" left out a lookup that a measurement wait moves later, and writes whose edge 6 comes after cycle 7.
+     - should fix
+     - A write whose edge 6 ends cycle 3 or later is not applied before the tag lookup, and then stays held while its burst streams or is next-in-sequence.
+     - ``evict``/``victim_at_last_result`` (steps on cycles 5 to 8)
+   * - WT-13
+     - Edge 1 "at the pins" ignores the path delay that the constraints allow up to one core period.
+     - should fix
+     - Edge 1 is defined as the sampling edge, which the pin edge gives only with path delays neglected. The testbench, whose simulation has none, guards 0.2 ns either side.
+     - ``evict``/``victim_at_last_result``
+   * - WT-14
+     - Whether a skip destination freed before the pick is fetched again before the pick was not stated.
+     - should fix
+     - No change. Prefetches are issued at the burst start only, and the missed pick is requested once (section Protected set and eviction).
+     - ``evict``/``victim_at_last_result`` (one request of S per applied step)
+   * - WT-15
+     - The interface guide used "re-targeting freeze" without defining it and left the rule to the specification.
+     - should fix
+     - The row defines the freeze and points to the specification for the edges. Pin-level windows were not added, since they rest on the synchronizers.
+     - none (text)
+   * - WT-16
+     - An SPI read and the applying of a write in the same cycle had no outcome.
+     - note
+     - No change in the text. The read waits a cycle for the write, so it returns the new word.
+     - none
 
 The Murphi models are described in the pattern cache protocol guide. Their
 runs, and every bench case named above, must pass before a finding counts

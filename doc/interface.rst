@@ -273,8 +273,8 @@ Where requests meet
      - the commit waits for the next burst start or for idle
    * - any descriptor write
      - passes through the pending register, so ``desc_busy`` is high for at least one core cycle even when the write applies at once
-   * - descriptor write of a streaming, next or filling burst, or during the re-targeting freeze
-     - held pending, and applied when that is no longer so
+   * - descriptor write of a streaming, next or filling burst, or during the re-targeting freeze (from the read of the last result to the tag lookup of the pick)
+     - held pending, and applied when that is no longer so, at the edges that the Foothill-ATS specification gives (section Pattern cache)
    * - second descriptor write while one is pending
      - refused, and ``desc_rejected`` is set
    * - descriptor read while a write of the same burst is pending

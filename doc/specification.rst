@@ -385,26 +385,29 @@ applied, the burst's cache blocks are freed.
 A descriptor write that nothing holds is applied a set number of core edges
 after its frame. The frame issues the request on its 80th rising
 ``spi_sclk`` edge, where the request toggle changes. Edge 1 is the first
-``clk_core`` edge that samples the changed toggle, which is the first
-``clk_core`` edge after that ``spi_sclk`` edge at the pins, or the next one
-if the toggle synchronizer's first stage resolves late. The core takes the
-request at edge 3 and enters the write into the pending register at edge 5,
-and ``STATUS.desc_busy`` reads 1 from edge 5 until the edge that applies the
-write. The write is applied at edge 6, unless it is held as above, the
-stream engine or the fill controller uses the descriptor SRAM or the tag
-table in that cycle, or the fill controller is issuing a request for the
-same burst. It is then applied at the first later edge at which
-none of this holds. A write that reaches edge 5 while an earlier write is
-still pending is refused, even when the earlier one is applied at that edge.
-A read of a descriptor whose write is pending returns the stored word.
+``clk_core`` edge that samples the changed toggle. With path delays
+neglected it is the first ``clk_core`` edge after that ``spi_sclk`` edge at
+the pins, and the path delay or a first stage that resolves late can make it
+a later one. The core takes the request at edge 3 and enters the write into
+the pending register at edge 5, and ``STATUS.desc_busy`` reads 1 from edge 5
+until the edge that applies the write. The write is applied at edge 6,
+unless it is held as above, the stream engine or the fill controller uses
+the descriptor SRAM or the tag table in that cycle, or the fill controller
+is issuing a request for the same burst. It is then applied at the first
+later edge at which none of this holds. A write that reaches edge 5 while an
+earlier write is still pending is refused, even when the earlier one is
+applied at that edge. A read of a descriptor whose write is pending returns
+the stored word.
 
-Cycle k of the re-targeting path ends at edge k of its count. A write whose
-edge 6 ends cycle 2 or an earlier cycle is applied before the pick. A write
-whose edge 6 ends one of cycles 3 to 7 is not applied before the tag lookup,
-and after the lookup it stays held while its burst is streaming or
-next-in-sequence. Near that boundary the outcome depends on the edges at
-which two synchronizers first sample, the request toggle's for edge 1 of the
-write and the fail FIFO write pointer's for cycle 1.
+The re-targeting path counts its edges the same way. Its edge 1 is the
+first ``clk_core`` edge that samples the fail FIFO's write pointer, and
+cycle k ends at its edge k, so the synchronizer takes the pointer at edges 1
+and 2 and the last result is read at edge 3. A write that nothing else
+delays and whose edge 6 ends cycle 2 or an earlier cycle is applied before
+the pick. A write whose edge 6 ends cycle 3 or a later one is not applied
+before the tag lookup, and after the lookup it stays held while its burst is
+streaming or next-in-sequence. Near that boundary the outcome depends on the
+edges at which the two synchronizers first sample.
 
 The Pattern cache protocol (section Rules) gives the full list of rules that
 the fill controller follows.

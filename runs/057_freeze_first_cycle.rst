@@ -15,15 +15,17 @@ The specification now gives the ``clk_core`` edges of a descriptor write
 (section Pattern cache). Edge 1 is the first edge that samples the changed
 request toggle, the core takes the request at edge 3, the write enters the
 pending register at edge 5 and is applied at edge 6 when nothing holds it,
-and cycle k of the re-targeting path ends at edge k of its own count. A write
+and cycle k of the re-targeting path ends at edge k of its own count, whose
+edge 1 first samples the fail FIFO's write pointer. A write
 whose edge 6 ends cycle 2 or earlier is applied before the pick, and one
 whose edge 6 ends cycles 3 to 7 is not. The RTL did not change.
 
 One reviewer who had no part in the change read the requirements, the
 specification and the interface guide, and reported nine findings (three
-must fix). They and their fixes are in the design review (section Findings
-on the descriptor write timing). The second text, after the fixes, was not
-reviewed again.
+must fix). A second reviewer, also new to the design, read the text after those
+fixes and reported seven more (two must fix). Both sets and their fixes are
+in the design review (section Findings on the descriptor write timing). The
+text after the second set of fixes was not reviewed again.
 
 The ``evict``/``victim_at_last_result`` case now predicts each of its 16
 steps from the write's 80th ``spi_sclk`` edge, which it times at the pins,
