@@ -18,7 +18,12 @@ with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 passed, commit 6597e8d), and release 1.3 is made from it. It is the latest run of record: one `make
 signoff` on a clean checkout, from an empty build folder to the GDS, the
 hand-off views, the sign-off command in every mode and corner, and the
-project's own checks (runs/056). Run 054 (commit 64960d3, release 1.2)
+project's own checks (runs/056). Commit 0692350 adds the descriptor write
+timing to the specification and a bench case that predicts it (runs/057),
+with no change to the RTL or the flow. `make signoff` on it, with run 056's
+stage databases copied in and no stage rerun, gave `SIGNOFF PASS` (29
+passed) with run 056's figures but for the mutants check (run 058), and
+release 1.4 is made from it. Run 054 (commit 64960d3, release 1.2)
 was signed off before it with the same figures within 3 ps; run 056 adds the step that
 routes again any signal net that a stage's detailed route took onto
 TopMetal1 or TopMetal2 (`lower_top_metal_nets`, runs/055), which cleared
@@ -102,7 +107,9 @@ fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input c
 
 Figures come from run 056 (`runs/056_run_of_record.rst`), the run of
 record on commit 6597e8d: sign-off in every mode and corner, and the own
-checks on its final layout and netlist, unless another run is named.
+checks on its final layout and netlist, unless another run is named. Run
+058 (commit 0692350, the same layout) gave every sign-off figure the same
+but the mutants check's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -148,8 +155,31 @@ checks on its final layout and netlist, unless another run is named.
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
 | Line and branch coverage | 90% each | 99.35% and 97.82% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 85% | mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (run 058) | mutants |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
+
+## Release 1.4
+
+Release 1.4 is commit 0692350 with the layout of run 056, signed off in
+run 058. Against release 1.3 it changes no RTL, constraint or flow file. It
+adds the descriptor write timing to the specification and a bench case
+that checks it (runs/057). `make signoff` on a clone of 0692350 that held
+run 056's stage databases ran no flow stage and gave `SIGNOFF PASS` (29
+passed; `record` not applicable), and `signoff run signoff/ats_chip.toml
+--release` on the same build gave `SIGNOFF PASS` (30 passed, `record`
+included; 1,866 s at eight cores, beside `make check-sims-sdf`). **The
+release is signed off by the sign-off command.** Its DRC check notes that
+the kit's extra rules were not run, since the release has over 10,000
+cells. As in release 1.3, clock skew and insertion delay and utilization of
+the final layout miss the project's own targets. It delivers what release
+1.3 does, from the same layout: the GDS with seal ring and fill, the
+hand-off views, the pad order and the integration notes. The EM and IR,
+scan, BIST and reset checks on the final netlist passed again in run 058,
+and so did the reset run annotated with the layout's cell delays (`make
+check-sims-sdf` at the slow and fast corners).
+
+A clean checkout of 0692350 rebuilds the layout with `make signoff`, as
+for 6597e8d (run 056), since no input of a flow stage differs.
 
 ## Release 1.3
 
@@ -177,9 +207,10 @@ it has no signal wire above Metal5. What it delivers:
 
 The build folder is not committed: `make signoff` on a clean checkout of
 6597e8d rebuilds it, and the flow repeats exactly at eight threads (run
-056 repeated run 054 up to the third fix stage). Later commits change only
-documents, records, `runs/signoff.csv` and the own rows of
-`signoff/pending`.
+056 repeated run 054 up to the third fix stage). Later commits change
+documents, records, the own rows of `signoff/pending`, the specification's
+descriptor write timing and the testbench (runs/057), and no input of a
+flow stage; release 1.4 has them.
 
 ## Release 1.2
 
@@ -265,11 +296,15 @@ Figures are from run 056 unless stated.
   clock-tree stage (runs/048).
 - The cache channel's east mouth still overflows after the routing
   stage's repair (9 edges) and is cleared only by the detailed router.
-- Mutant survivors (runs/047): all 10 and control 92 are equivalent where
-  they stand, proved with SBY on the fill FIFO with its reset synchronizers
-  and on the fill controller with the stream engine's write grant, where the
-  check's own proof stays undecided. Control 90 and 95 are not equivalent,
-  but no specified behaviour tells them apart. The memory BIST's compare
+- Mutant survivors (runs/047, runs/057): all 10 and control 92 are
+  equivalent where they stand, proved with SBY on the fill FIFO with its
+  reset synchronizers and on the fill controller with the stream engine's
+  write grant, where the check's own proof stays undecided. Control 95 is
+  caught since the specification gives the descriptor write's edges.
+  Control 90 is not equivalent, but no specified behaviour tells it apart:
+  its extra end-of-return entries in the fill FIFO are dropped while the
+  capture hunts for a header, and the FIFO never fills with the clocks that
+  the specification gives. No proof of that was made. The memory BIST's compare
   has fault cases only on netlists.
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
