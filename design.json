@@ -85,7 +85,7 @@
       "+test=spi",
       "+test=resets",
       "+test=evict",
-      "+test=malformed",
+      "+test=malformed +fill_gap_max=4",
       "+test=handler",
       "+test=bist",
       "+test=collide"

@@ -67,6 +67,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 056_run_of_record           signoff   +0.234   n/a      +0.071    0        0      867,757 um2   6597e8d
 057_freeze_first_cycle      mutants   n/a      n/a      n/a       n/a      n/a    n/a           working tree of 7eeae91
 058_signoff_bench_change    signoff   +0.234   n/a      +0.071    0        0      867,757 um2   0692350 on run 056's stages
+059_return_gaps             mutants   n/a      n/a      n/a       n/a      n/a    n/a           working tree of the return gaps change
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

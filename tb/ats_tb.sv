@@ -126,6 +126,14 @@ module ats_tb;
         end
         note($sformatf("tester sent %0d fail results, %0d measurements and %0d fill returns; host sent %0d SPI frames",
                        u_tester.results_sent, u_tester.meas_sent, u_tester.returns_sent, u_spi.frames));
+        if (u_tester.fill_gap_max > 1) begin
+            note($sformatf("%0d of %0d fill returns followed 2 to %0d idle link cycles", u_tester.fill_gaps_long,
+                           u_tester.returns_sent, u_tester.fill_gap_max));
+            if (u_tester.fill_gaps_long == 0) begin
+                error($sformatf("no fill return followed more than one idle cycle, although fill_gap_max is %0d",
+                                u_tester.fill_gap_max));
+            end
+        end
         total = errors + u_tester.errors;
         if (total == 0) begin
             note($sformatf("%s: all checks passed", test_name));

@@ -780,7 +780,7 @@
         localparam int BURST_A = 8'h64;
         localparam int BURST_N = 8'h65;
         localparam int BURST_S = 8'h66;
-        localparam int STEPS = 16;
+        localparam int STEPS = 32;
         localparam real GUARD_NS = 0.2;
         logic [63:0] word_one;
         logic [63:0] word_two;
@@ -868,10 +868,10 @@
             rises_at_start = u_tester.done_rises;
             u_tester.begin_test();
 
-            // Move the write's last edge in 5 ns steps across the read of the last result, which comes about 45 ns
+            // Move the write's last edge in 2.5 ns steps across the read of the last result, which comes about 45 ns
             // after its capture. The core takes the write about 51 ns after that edge. hnd_start keeps one link
             // phase, so only the write moves against the link and core clocks.
-            sweep = (step - STEPS / 2) * 5.0;
+            sweep = (step - STEPS / 2) * 2.5;
             fork
                 begin
                     #(40.0 - sweep);

@@ -96,6 +96,8 @@ module ats_tester (
     real request_start_ns = 0.0;
     int fill_requests[256];
     int returns_sent = 0;
+    int fill_gap_max = 1;
+    int fill_gaps_long = 0;
 
     // Handler monitor
     logic previous_done = 0;
@@ -126,6 +128,7 @@ module ats_tester (
         meas_data = 8'h00;
         fill_valid = 1'b0;
         fill_data = 16'h0000;
+        void'($value$plusargs("fill_gap_max=%d", fill_gap_max));
         for (int index = 0; index < RING; index++) begin
             fail_ring[index] = '0;
             meas_ring[index] = '0;
@@ -237,14 +240,25 @@ module ats_tester (
         end
     endtask
 
-    // Queue one return: an idle cycle, the header, then four beats a line
+    // Queue one return: idle cycles (one, or 1 to fill_gap_max drawn at random), the header, then four
+    // beats a line. Any number of idle cycles may separate two returns.
     task automatic queue_return(input int burst, input int fault, input bit counts);
         int lines;
         logic [63:0] line_word;
         int first_beat;
+        int gap;
         lines = desc_lines(desc[burst]);
-        beat_queue.push_back(17'h0);
-        beat_tag.push_back(-1);
+        gap = 1;
+        if (fill_gap_max > 1) begin
+            gap = $urandom_range(fill_gap_max, 1);
+        end
+        if (gap > 1) begin
+            fill_gaps_long++;
+        end
+        for (int idle = 0; idle < gap; idle++) begin
+            beat_queue.push_back(17'h0);
+            beat_tag.push_back(-1);
+        end
         beat_queue.push_back({1'b1, FILL_HEADER, burst[7:0]});
         beat_tag.push_back(-1);
         first_beat = beat_queue.size();
