@@ -23,7 +23,11 @@ timing to the specification and a bench case that predicts it (runs/057),
 with no change to the RTL or the flow. `make signoff` on it, with run 056's
 stage databases copied in and no stage rerun, gave `SIGNOFF PASS` (29
 passed) with run 056's figures but for the mutants check (run 058), and
-release 1.4 is made from it. Run 054 (commit 64960d3, release 1.2)
+release 1.4 is made from it. Commit 0d1f94d lets the bench's tester send
+returns up to four idle cycles apart and sweeps the descriptor write case
+in finer steps (runs/059); `make signoff` on it, again on run 056's stage
+databases, gave `SIGNOFF PASS` (29 passed, run 060), and release 1.5 is
+made from it. Run 054 (commit 64960d3, release 1.2)
 was signed off before it with the same figures within 3 ps; run 056 adds the step that
 routes again any signal net that a stage's detailed route took onto
 TopMetal1 or TopMetal2 (`lower_top_metal_nets`, runs/055), which cleared
@@ -155,8 +159,27 @@ but the mutants check's.
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
 | Line and branch coverage | 90% each | 99.35% and 97.82% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (run 058) | mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (runs 058 and 060); control 90 survives (pending row) | mutants |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
+
+## Release 1.5
+
+Release 1.5 is commit 0d1f94d with the layout of run 056, signed off in
+run 060. Against release 1.4 it changes no RTL, constraint or flow file:
+the bench's tester puts 1 to 4 idle cycles before each return in the
+`malformed` run, and the `evict` case sweeps the descriptor write in 32
+steps of 2.5 ns (runs/059). `make signoff` on a clone of 0d1f94d that held
+run 056's stage databases ran no flow stage and gave `SIGNOFF PASS` (29
+passed; `record` not applicable; 77 minutes), with a `runs/signoff.csv`
+equal byte for byte to run 056's, and `signoff run signoff/ats_chip.toml
+--release` on the same build gave `SIGNOFF PASS` (30 passed, `record`
+included; 1,954 s at eight cores). **The release is signed off by the
+sign-off command.** Its DRC check notes that the kit's extra rules were not
+run. Clock skew and insertion delay and utilization of the final layout
+still miss the project's own targets, and control mutant 90 survives; each
+has a row in `signoff/pending`. It delivers what release 1.4 does, from the
+same layout. `make check-sims-sdf` was not run again on it (it passed in
+run 058 on the same layout and RTL).
 
 ## Release 1.4
 
@@ -301,10 +324,14 @@ Figures are from run 056 unless stated.
   reset synchronizers and on the fill controller with the stream engine's
   write grant, where the check's own proof stays undecided. Control 95 is
   caught since the specification gives the descriptor write's edges.
-  Control 90 is not equivalent, but no specified behaviour tells it apart:
-  its extra end-of-return entries in the fill FIFO are dropped while the
-  capture hunts for a header, and the FIFO never fills with the clocks that
-  the specification gives. No proof of that was made. The memory BIST's compare
+  Control 90 is neither caught nor proved equivalent (pending row
+  `mutant_90`, three attempts): its extra end-of-return entries in the fill
+  FIFO are dropped while the capture hunts for a header, and the FIFO never
+  fills with the clocks that the specification gives. With returns 1 to 9
+  idle cycles apart, every output pin changed at the same times as on the
+  RTL in 108 run pairs (runs/059). No proof of that was made. The
+  same-edge second descriptor write (design review finding WT-7) has no
+  test. The memory BIST's compare
   has fault cases only on netlists.
 - The kit has no bond pad view, so the GDS has no bond pads.
 - Known limits of the function are listed in the integration notes, the
