@@ -334,7 +334,7 @@ falling.
 Known limits
 ------------
 
-As of run 056 (release 1.3) the sign-off command passes, and two of the
+As of run 061 (release 1.6) the sign-off command passes, and two of the
 project's own checks still miss (clock skew and insertion, utilization of
 the final layout), and the README lists each
 open target with its figure. These limits of the function hold by design:

@@ -1,11 +1,12 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 056, the latest run of
+``runs/signoff.csv`` holds the main figures of run 061, the latest run of
 record, which sign-off signed off, written by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean checkout of 6597e8d and compared by
-sign-off's ``record`` check. Runs 058 and 060 (commits 0692350 and 0d1f94d on run 056's stage
-databases) wrote the same file byte for byte. Runs 044 and 054 were signed off before it;
+SIGNOFF_FLAGS=--record`` on a clean checkout of 51e35c9 and compared by
+sign-off's ``record`` check. Run 056 (a clean checkout of 6597e8d) and runs
+058 and 060 (commits 0692350 and 0d1f94d on run 056's stage databases)
+wrote the same file byte for byte. Runs 044 and 054 were signed off before it;
 runs 046, 050 and 052 failed sign-off, and the files that their
 ``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
@@ -69,6 +70,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 058_signoff_bench_change    signoff   +0.234   n/a      +0.071    0        0      867,757 um2   0692350 on run 056's stages
 059_return_gaps             mutants   n/a      n/a      n/a       n/a      n/a    n/a           working tree of the return gaps change
 060_signoff_return_gaps     signoff   +0.234   n/a      +0.071    0        0      867,757 um2   0d1f94d on run 056's stages
+061_run_of_record           signoff   +0.234   n/a      +0.071    0        0      867,757 um2   51e35c9
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -11,34 +11,27 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 056 (routed, repaired and filled
+The picture is the final database of run 061 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
-**Run 056 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
-passed, commit 6597e8d), and release 1.3 is made from it. It is the latest run of record: one `make
-signoff` on a clean checkout, from an empty build folder to the GDS, the
-hand-off views, the sign-off command in every mode and corner, and the
-project's own checks (runs/056). Commit 0692350 adds the descriptor write
-timing to the specification and a bench case that predicts it (runs/057),
-with no change to the RTL or the flow. `make signoff` on it, with run 056's
-stage databases copied in and no stage rerun, gave `SIGNOFF PASS` (29
-passed) with run 056's figures but for the mutants check (run 058), and
-release 1.4 is made from it. Commit 0d1f94d lets the bench's tester send
-returns up to four idle cycles apart and sweeps the descriptor write case
-in finer steps (runs/059); `make signoff` on it, again on run 056's stage
-databases, gave `SIGNOFF PASS` (29 passed, run 060), and release 1.5 is
-made from it. Run 054 (commit 64960d3, release 1.2)
-was signed off before it with the same figures within 3 ps; run 056 adds the step that
-routes again any signal net that a stage's detailed route took onto
-TopMetal1 or TopMetal2 (`lower_top_metal_nets`, runs/055), which cleared
-the one such net. Sign-off figures: setup +0.234 ns, hold +0.172 / +0.138
-/ +0.071 ns (slow, typical, fast), no slew or capacitance miss, clock pins
-at most 109.09 ps against 150 ps, and routing, antennas, DRC, LVS, the
-power grid, IR drop, equivalence, crossings, the bench on RTL and
-netlists, coverage and mutants all pass. Two of the project's own checks
-miss, each with a row in `signoff/pending` after three attempts: clock
-skew and insertion delay (`check-clocks`) and utilization of the final
-layout (`check-floorplan-final`).
+**Run 061 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
+passed, commit 51e35c9), and release 1.6 is made from it. It is the latest
+run of record: one `make signoff` on a clean checkout, from an empty build
+folder to the GDS, the hand-off views, the sign-off command in every mode
+and corner, and the project's own checks (runs/061). Commit 51e35c9 has the
+RTL, constraints and flow of run 056 (commit 6597e8d, release 1.3) and the
+bench of runs 057 and 059 (the descriptor write timing, and returns 1 to 4
+idle cycles apart); every flow stage repeated run 056 line for line, to
+the same layout. Runs 058 and 060 had signed off the two bench changes on
+run 056's stage databases (releases 1.4 and 1.5). Sign-off figures: setup
++0.234 ns, hold +0.172 / +0.138 / +0.071 ns (slow, typical, fast), no slew
+or capacitance miss, clock pins at most 109.09 ps against 150 ps, and
+routing, antennas, DRC, LVS, the power grid, IR drop, equivalence,
+crossings, the bench on RTL and netlists, coverage and mutants all pass.
+Two of the project's own checks miss, each with a row in `signoff/pending`
+after three attempts: clock skew and insertion delay (`check-clocks`) and
+utilization of the final layout (`check-floorplan-final`); control mutant
+90 survives the mutants check, which passes, and has a third row.
 
 The fix stages after the repair stage (`make fix1 fix2 fix3 fix4 fix5`,
 runs/043, runs/053) repair the routed layout again on its extraction, route
@@ -109,11 +102,11 @@ fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input c
 
 ## Targets and results
 
-Figures come from run 056 (`runs/056_run_of_record.rst`), the run of
-record on commit 6597e8d: sign-off in every mode and corner, and the own
+Figures come from run 061 (`runs/061_run_of_record.rst`), the run of
+record on commit 51e35c9: sign-off in every mode and corner, and the own
 checks on its final layout and netlist, unless another run is named. Run
-058 (commit 0692350, the same layout) gave every sign-off figure the same
-but the mutants check's.
+061 repeated every flow stage of run 056 (commit 6597e8d) to the same
+layout, and gave every sign-off figure of run 056 but the mutants check's.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -126,7 +119,7 @@ but the mutants check's.
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054 and runs/056) | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
 | Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
 | Recovery, every mode | not negative | met (+1.944 ns, slow, `func`) | slack |
@@ -154,13 +147,33 @@ but the mutants check's.
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after the run |
+| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after run 061 |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
 | Line and branch coverage | 90% each | 99.35% and 97.82% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (runs 058 and 060); control 90 survives (pending row) | mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (runs 058, 060 and 061); control 90 survives (pending row) | mutants |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
+
+## Release 1.6
+
+Release 1.6 is commit 51e35c9 with the layout of run 061, its run of
+record: `make signoff` on a clean checkout with an empty build folder
+gave `SIGNOFF PASS` (29 passed, 287 minutes at eight threads), and
+`signoff run signoff/ats_chip.toml --release` on the same build gave
+`SIGNOFF PASS` (30 passed, `record` included; 2,101 s at eight cores,
+its DRC noting that the kit's extra rules were not run, since the release
+has over 10,000 cells). **The release is signed off by the sign-off command.** Against
+release 1.5 it changes no RTL, constraint, flow or bench file, and its
+layout, rebuilt from an empty build folder on the commit that holds the
+latest bench, has the cells, area, flow figures and sign-off figures of
+the layout of releases 1.3 to 1.5 (run 056); the GDS files were not
+compared byte for byte. It delivers the GDS with
+seal ring and fill, the hand-off views, the pad order and the integration
+notes. `make check-sims-sdf` passed on it (run 061). Clock skew and
+insertion delay and utilization of the final layout miss the project's own
+targets, and control mutant 90 survives; each has a row in
+`signoff/pending`.
 
 ## Release 1.5
 
@@ -292,7 +305,7 @@ and was not signed off.
 
 ## Open
 
-Figures are from run 056 unless stated.
+Figures are from run 061 (the same as run 056) unless stated.
 
 - Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
   `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
