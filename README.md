@@ -167,8 +167,9 @@ has over 10,000 cells). **The release is signed off by the sign-off command.** A
 release 1.5 it changes no RTL, constraint, flow or bench file, and its
 layout, rebuilt from an empty build folder on the commit that holds the
 latest bench, has the cells, area, flow figures and sign-off figures of
-the layout of releases 1.3 to 1.5 (run 056); the GDS files were not
-compared byte for byte. It delivers the GDS with
+the layout of releases 1.3 to 1.5 (run 056): its DEF and netlist are
+equal byte for byte, and KLayout's layout compare (`LayoutDiff`) found the
+two final GDS files the same, though they are not equal byte for byte. It delivers the GDS with
 seal ring and fill, the hand-off views, the pad order and the integration
 notes. `make check-sims-sdf` passed on it (run 061). Clock skew and
 insertion delay and utilization of the final layout miss the project's own
