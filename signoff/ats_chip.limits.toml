@@ -46,6 +46,15 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
+# Scan capture at 20 MHz on the core clock pin, where every clock tree runs
+# from clk_core; binds a mode named capture wherever one is timed
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+optional = true
+
 # Link clock from the tester's system clock, 50 MHz
 [[timing.clock]]
 name = ["clk_link"]
@@ -105,6 +114,14 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 38.0]
+
+# Scan capture keeps the same tester I/O timing
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 38.0]
+optional = true
 
 # Board: tester drivers, 10 pF on every output
 [[timing.port]]
