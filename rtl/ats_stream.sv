@@ -165,12 +165,15 @@ module ats_stream (
     logic [7:0]  pending_addr;
     logic [63:0] pending_data;
     logic        spi_read_busy;
+    logic [3:0]  spi_read_wait;
     logic        spi_write_ack;
+    wire         spi_read_waiting;
+    wire         spi_read_late;
     wire         spi_read_ack;
     wire         spi_idle;
     wire         spi_read_go;
     wire         spi_write_take;
-    wire         pending_held;
+    logic        pending_held;
 
     // Cycle decisions
     wire         attempt;
@@ -422,7 +425,7 @@ module ats_stream (
     end
 
     // Look-ahead of the next burst's descriptor, for the skip destination
-    assign ahead_want = (mode == RUN) & desc_ready & ~set_ready & ~ahead_busy;
+    assign ahead_want = (mode == RUN) & desc_ready & ~set_ready & ~ahead_busy & ~spi_read_late;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -455,15 +458,32 @@ module ats_stream (
         end
     end
 
-    // Descriptor SRAM: stream, then fill controller, then SPI
-    assign fill_desc_grant = fill_desc_req & ~start_now & ~ahead_want & ~bist_active;
+    // Descriptor SRAM: stream, then fill controller, then SPI. An SPI read
+    // that has waited eight cycles goes ahead of all but a burst start,
+    // which never comes in two cycles running, so that its word is back
+    // long before the SPI side loads it.
+    assign fill_desc_grant = fill_desc_req & ~start_now & ~ahead_want & ~bist_active & ~spi_read_late;
     assign spi_idle = ~spi_read_busy & ~spi_desc_ack;
-    assign pending_held = running & ((pending_addr == burst_now) | (pending_addr == next_burst) | ~desc_ready);
-    assign inval_req = pending_valid & ~pending_held & ~launch & (mode != START) & ~ahead_want & ~fill_desc_req & ~bist_active;
     assign inval_burst = pending_addr;
-    assign spi_read_go = spi_desc_req & ~spi_desc_write & spi_idle & ~inval_grant
-                       & ~start_now & ~ahead_want & ~fill_desc_req & ~bist_active;
+    assign spi_read_waiting = spi_desc_req & ~spi_desc_write & spi_idle;
+    assign spi_read_late = spi_read_wait[3];
+    assign spi_read_go = spi_read_waiting & ~inval_grant & ~start_now & ~ahead_want
+                       & (~fill_desc_req | spi_read_late) & ~bist_active;
     assign spi_write_take = spi_desc_req & spi_desc_write & spi_idle;
+
+    // Hold a write of the streaming or next burst. While the engine waits
+    // in START, the waiting burst's next field is not read until it
+    // starts, so only it and a pending resume burst are held. Elsewhere
+    // every write waits until the started burst's descriptor is in.
+    always_comb begin
+        if (mode == START) begin
+            pending_held = running & ((pending_addr == burst_now) | (resume_valid & (pending_addr == resume)));
+        end else begin
+            pending_held = running & ((pending_addr == burst_now) | (pending_addr == next_burst) | ~desc_ready);
+        end
+    end
+
+    assign inval_req = pending_valid & ~pending_held & ~launch & ~ahead_want & ~fill_desc_req & ~bist_active & ~spi_read_late;
 
     // Choose the descriptor access of this cycle, presented from registers
     // in the next one
@@ -482,7 +502,7 @@ module ats_stream (
             desc_take = 1'b1;
             desc_key = next_burst;
             desc_kind = READ_AHEAD;
-        end else if (fill_desc_req) begin
+        end else if (fill_desc_grant) begin
             desc_take = 1'b1;
             desc_key = fill_desc_burst;
             desc_kind = READ_FILL;
@@ -541,6 +561,7 @@ module ats_stream (
             pending_addr <= '0;
             pending_data <= '0;
             spi_read_busy <= 1'b0;
+            spi_read_wait <= '0;
             spi_write_ack <= 1'b0;
             desc_rejected <= 1'b0;
         end else begin
@@ -557,6 +578,13 @@ module ats_stream (
                 spi_read_busy <= 1'b1;
             end else if (spi_read_ack) begin
                 spi_read_busy <= 1'b0;
+            end
+
+            // Count the cycles that a read waits for the SRAM
+            if (!spi_read_waiting || spi_read_go) begin
+                spi_read_wait <= '0;
+            end else if (!spi_read_late) begin
+                spi_read_wait <= spi_read_wait + 1'b1;
             end
         end
     end

@@ -374,6 +374,13 @@ begin
   if freeze | filling(b) then
     return true;
   endif;
+  -- the waiting burst's next field is not read until it starts
+  if phase = Wait then
+    if has_resume then
+      return b = current | b = resume;
+    endif;
+    return b = current;
+  endif;
   if has_current() then
     return b = current | b = in_sequence();
   endif;

@@ -232,6 +232,13 @@ begin
   if frozen(t, event) | filling(t, b) then
     return true;
   endif;
+  -- the waiting burst's next field is not read until it starts
+  if t.phase = Wait then
+    if t.has_resume then
+      return b = t.current | b = t.resume;
+    endif;
+    return b = t.current;
+  endif;
   if t.phase != Idle then
     return b = t.current | b = in_sequence(t);
   endif;
