@@ -132,8 +132,11 @@ Descriptor writes
 
 15. A descriptor write is held pending while its burst is ``C`` (the picked
     burst included), ``N`` or filling, and also while the freeze window is
-    open, whatever the burst (*choice*). It is applied in the first cycle in
-    which none of this holds. Applying it frees the burst's blocks.
+    open, whatever the burst (*choice*). While ``C`` waits after a miss,
+    ``N`` is held only when it is the pending resume burst, because ``C``'s
+    ``next`` field is read only when ``C`` starts. The write is applied in
+    the first cycle in which none of this holds. Applying it frees the
+    burst's blocks.
 16. A request is not issued in the cycle in which a descriptor write of its
     burst is applied. It goes out a cycle later with the new length
     (counterexample ``desc_write_with_request``).
@@ -188,12 +191,12 @@ Results
 ============================ ================= ============ ============= =========
 Model                        Size              States       Rules fired   Time
 ============================ ================= ============ ============= =========
-``cache_messages``           3 bursts, 3       288,087      1,227,991     7 s
+``cache_messages``           3 bursts, 3       292,123      1,254,747     9 s
                              blocks, 2
                              outstanding, 1
                              reset
-``cache_pipeline``           3 bursts, 3       114,172      1,364,409     105 to
-                             blocks, 2                                    130 s
+``cache_pipeline``           3 bursts, 3       128,982      1,532,740     160 s
+                             blocks, 2
                              outstanding
 ============================ ================= ============ ============= =========
 

@@ -344,8 +344,6 @@ open target with its figure. These limits of the function hold by design:
   from ``spi_cs_n``.
 - A lost or corrupted fill header is not recovered. The oldest request is
   then never answered and filling stops until a core or link reset.
-- An SPI read of a descriptor that waits behind the stream engine and the
-  fill controller past the 24th SPI edge returns the previous word.
 - The compare of a waiting burst can use a measurement that arrived after
   the burst's last result. The pick is independent of the clock phases only
   when no measurement arrives between the last result and the compare.

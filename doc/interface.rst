@@ -152,8 +152,9 @@ A write frame issues its request on the 80th rising edge, and the
 Foothill-ATS specification (section Pattern cache) gives the ``clk_core``
 edges at which the core takes it and a descriptor write takes effect. A read
 request is sent to the core on the 16th rising edge, and the core has eight
-SPI periods (400 ns) to return the data. The data bits appear on ``spi_miso`` from the 24th rising
-edge on, each valid for the host's sample at the following rising edge. You
+SPI periods (400 ns) to return the data. It returns every read within
+170 ns, as the specification derives (section SPI read deadline). The data
+bits appear on ``spi_miso`` from the 24th rising edge on, each valid for the host's sample at the following rising edge. You
 may start the next frame at once. The chip takes exactly one access a
 frame, and the held request stays valid until the core has taken it, even
 if ``spi_cs_n`` rises right after the last edge. A frame cut short does
@@ -275,6 +276,8 @@ Where requests meet
      - passes through the pending register, so ``desc_busy`` is high for at least one core cycle even when the write applies at once
    * - descriptor write of a streaming, next or filling burst, or during the re-targeting freeze (from the read of the last result to the tag lookup of the pick)
      - held pending, and applied when that is no longer so, at the edges that the Foothill-ATS specification gives (section Pattern cache)
+   * - descriptor write while the engine waits to start a burst (after a miss, or with the burst record queue full)
+     - held only for the waiting burst and the pending resume burst, and any other write is applied at the edges that the specification gives
    * - second descriptor write while one is pending
      - refused, and ``desc_rejected`` is set
    * - descriptor read while a write of the same burst is pending
@@ -287,7 +290,3 @@ Where requests meet
      - ignored
    * - ``CTRL.abort`` while no test runs
      - ignored
-
-The read deadline has a known limit. An SPI read of a descriptor that waits
-behind the engine and the fill controller past the 24th SPI edge returns the
-previous word.

@@ -88,6 +88,53 @@ reset starts no test. The SPI domain talks to the core over a toggle
 handshake, described under Resets. Every crossing has a maximum delay of one
 core period (8.474 ns) in the constraints.
 
+SPI read deadline
+~~~~~~~~~~~~~~~~~
+
+A read frame issues its request on the 16th rising ``spi_sclk`` edge and
+loads the read word (``spi_rdata``) into its shift register on the 24th,
+400 ns later, with no synchronizer. The core must therefore have written
+``spi_rdata`` well before the 24th edge, and it holds the word until the
+next frame's request. The core counts its edges from the request as for a
+descriptor write (section Pattern cache): edge 1 samples the changed toggle
+and the core takes the request at edge 3. The table gives the edge that
+writes ``spi_rdata``.
+
+===================================================== ================ ==============
+Read                                                  Written at edge  Longest wait
+===================================================== ================ ==============
+register, unlisted address, any SRAM during the BIST  4                none
+``DESC``                                              8 to 17          9 cycles
+``HIST``                                              7 to 10          3 cycles
+``PARAM_LO``, ``PARAM_HI``                            8 to 13          5 cycles
+===================================================== ================ ==============
+
+The waits come from the other users of each SRAM:
+
+* The descriptor SRAM serves a burst start, the look-ahead, the fill
+  controller and a descriptor write ahead of an SPI read. An SPI read that
+  has waited eight cycles goes ahead of all of them but a burst start, and
+  the engine never starts bursts in two cycles running.
+* The history SRAM serves the result counters' read at a run's first result
+  and write-back after its last result ahead of SPI. Neither comes in two
+  cycles running, and only a write-back can be followed at once by the other,
+  so they hold an SPI access for at most two cycles. A ``CTRL.clear`` access
+  that was granted the cycle before adds one more. SPI goes ahead of the
+  clear.
+* The parametric summarizer finishes the measurement update in progress
+  (at most five more cycles) or leaves a clear step, and then serves SPI
+  before the next measurement.
+
+Edge 1 comes at most two core periods after the 16th SPI edge, one for the
+toggle path, which the constraints limit to a core period, and one for the
+sample, and one period later if the first synchronizer stage resolves late.
+Edge 17 is therefore at most 19 core periods (161 ns) after the 16th SPI
+edge, and ``spi_rdata`` reaches the SPI flops at most one core period later
+(170 ns). That leaves 230 ns before the 24th edge, far more than the clock
+insertion difference of the two trees and the 1.5 ns SPI clock uncertainty.
+The bounds hold in ``func`` mode. A BIST starts only from a frame of its own
+or from the core reset, so it never begins while a read waits.
+
 Device test flow
 ----------------
 
@@ -380,7 +427,16 @@ its fill has completed.
 
 A descriptor write for a burst that is streaming, next-in-sequence or
 filling is held in a pending register until that is no longer so. When it is
-applied, the burst's cache blocks are freed.
+applied, the burst's cache blocks are freed. Every write is also held in the
+three cycles after a burst starts, until the engine has read that burst's
+descriptor and with it ``N``.
+
+The stream engine can wait to start a burst: the picked burst or the burst
+after one without the ``wait`` flag missed and waits for its fill, or the
+burst record queue is full. The waiting burst counts as the streaming burst.
+Its ``next`` field is read only when it starts, so during the wait a write
+is held only for the waiting burst and for the pending resume burst, if a
+reorder left one. A write of any other burst is applied as below.
 
 A descriptor write that nothing holds is applied a set number of core edges
 after its frame. The frame issues the request on its 80th rising
@@ -392,9 +448,10 @@ a later one. The core takes the request at edge 3 and enters the write into
 the pending register at edge 5, and ``STATUS.desc_busy`` reads 1 from edge 5
 until the edge that applies the write. The write is applied at edge 6,
 unless it is held as above, the stream engine or the fill controller uses
-the descriptor SRAM or the tag table in that cycle, or the fill controller
-is issuing a request for the same burst. It is then applied at the first
-later edge at which none of this holds. A write that reaches edge 5 while an
+the descriptor SRAM or the tag table in that cycle, the fill controller
+is issuing a request for the same burst, or an SPI read that has waited
+eight cycles takes the descriptor SRAM (section SPI read deadline). It is
+then applied at the first later edge at which none of this holds. A write that reaches edge 5 while an
 earlier write is still pending is refused, even when the earlier one is
 applied at that edge. A read of a descriptor whose write is pending returns
 the stored word.

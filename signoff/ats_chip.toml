@@ -145,7 +145,7 @@ reason = "held data: the sender holds the word from its request toggle until the
 scheme = "other"
 from = ["u_core.spi_rdata[*]_sg13g2_dfrbpq_1_Q"]
 to = ["u_core.u_spi.shift_reg[*]_sg13g2_dfrbpq_1_Q"]
-reason = "read data: the SPI half loads it on the 24th rising edge of the frame, eight SPI periods (400 ns) after the read request, and the core writes it within a few core cycles of the synchronized request and holds it until the next request. The SPI clock stops between frames, so no synchronizer can serve on the SPI side"
+reason = "read data: the SPI half loads it on the 24th rising edge of the frame, eight SPI periods (400 ns) after the read request. The core writes it at most 17 core edges after the first edge that samples the request toggle (a descriptor read that has waited eight cycles goes ahead of every SRAM user but a burst start), which is at most 170 ns after the request with the toggle and data paths held to one core period each, and holds it until the next request. The SPI clock stops between frames, so no synchronizer can serve on the SPI side"
 
 [[crossing]]
 scheme = "reset"
