@@ -109,7 +109,9 @@ register, unlisted address, any SRAM during the BIST  4                none
 ``PARAM_LO``, ``PARAM_HI``                            8 to 13          5 cycles
 ===================================================== ================ ==============
 
-The waits come from the other users of each SRAM:
+The tag table and the rule slots have no SPI read path, and a slot register
+reads 0 like the other registers. The waits come from the other users of
+each SRAM:
 
 * The descriptor SRAM serves a burst start, the look-ahead, the fill
   controller and a descriptor write ahead of an SPI read. An SPI read that
