@@ -123,6 +123,28 @@ check-floorplan-negative: $(BUILD)/place/$(DESIGN).odb
 		echo "make: the floorplan check failed the misplaced floorplan, as it should"; \
 	fi
 
+# Reset pins and reset synchronizer outputs sampled as data in the
+# synthesized netlist, and SPI reset clears of the held SPI request
+.PHONY: check-reset-data check-reset-data-negative
+
+check-reset-data: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p build/check_reset_data
+	tclsh scripts/check_reset_data.tcl $< 2>&1 | tee build/check_reset_data/reset_data.log
+
+# A reset gated into the hnd_done register and a held request cleared by
+# the SPI reset pin must both be found
+check-reset-data-negative: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p build/check_negative/reset_data
+	tclsh tests/cases/reset_data_gated.tcl $< build/check_negative/reset_data/$(DESIGN).v
+	@tclsh scripts/check_reset_data.tcl build/check_negative/reset_data/$(DESIGN).v > build/check_negative/reset_data/reset_data.log 2>&1; \
+	status=$$?; grep "negative_reset_gate\|held SPI request register u_core.spi_req_write\|FAIL" build/check_negative/reset_data/reset_data.log; \
+	if [ $$status -eq 1 ] && grep -q "FAULT .* through logic, from negative_reset_gate" build/check_negative/reset_data/reset_data.log \
+		&& grep -q "FAULT .* clears the held SPI request register u_core.spi_req_write" build/check_negative/reset_data/reset_data.log; then \
+		echo "make: the reset data check failed the gated reset and the held request clear, as it should"; \
+	else \
+		echo "make: the reset data check gave status $$status on the gated reset, see build/check_negative/reset_data/reset_data.log"; exit 1; \
+	fi
+
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
@@ -169,7 +191,7 @@ ci:
 # project's own checks. Every check runs, and the target fails at the end if
 # any of them failed.
 OWN_CHECKS := check-floorplan-final check-scan-shift check-scan-capture check-bist-netlist check-reset-x \
-	check-em check-ir check-tm2 check-route-layers check-clocks check-retarget check-views
+	check-em check-ir check-tm2 check-route-layers check-clocks check-retarget check-views check-reset-data
 
 check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
