@@ -275,6 +275,8 @@ module ats_core #(
 
     // Engine internals
     wire        stop;
+    wire        pattern_drained;
+    wire        results_owed_rst_n;
     wire        launch;
     wire        launch_resume;
     wire [7:0]  launch_burst;
@@ -545,6 +547,8 @@ module ats_core #(
     );
 
     // Sequencer
+    assign pattern_drained = pat_free == 5'd16;
+
     ats_sequencer u_sequencer (
         .clk(clk_core),
         .rst_n(core_rst_stream_n),
@@ -553,6 +557,7 @@ module ats_core #(
         .ctrl_abort(ctrl_abort),
         .start_burst(start_burst),
         .link_rst_core_n(link_rst_core_n),
+        .pattern_drained(pattern_drained),
         .running(running),
         .abort_event(abort_event),
         .result_done(result_done),
@@ -609,13 +614,18 @@ module ats_core #(
         .probe_hit(probe_hit)
     );
 
-    // Result counters
+    // Result counters. A link reset empties the pattern and fail FIFOs, so it
+    // clears the count of results owed as well.
+    assign results_owed_rst_n = core_rst_results_n & link_rst_core_n;
+
     ats_results u_results (
         .clk(clk_core),
         .rst_n(core_rst_results_n),
+        .owed_rst_n(results_owed_rst_n),
         .test_enable(test_enable),
         .bist_active(bist_active),
         .flush(stop),
+        .vector_push(pat_push),
         .fail_empty(fail_empty),
         .fail_data(fail_fifo_data),
         .fail_pop(fail_pop),

@@ -3,9 +3,13 @@
 module ats_results (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         owed_rst_n,
     input  wire         test_enable,
     input  wire         bist_active,
     input  wire         flush,
+
+    // Vectors written into the pattern FIFO
+    input  wire         vector_push,
 
     // Fail FIFO
     input  wire         fail_empty,
@@ -89,6 +93,12 @@ module ats_results (
     logic        last_after;
     logic        freeze_after;
 
+    // Results owed, and those of an ended test still to drop
+    logic [15:0] owed;
+    logic [15:0] discard;
+    logic        discarding;
+    wire  [15:0] owed_next;
+
     // Popped result
     logic        taken;
     logic        taken_first;
@@ -128,7 +138,7 @@ module ats_results (
 
     // Pop as soon as a result waits, two cycles apart after a burst's last
     assign fail_pop = ~fail_empty & ~hold_first & ~hold_second & ~bist_active;
-    assign pop_counted = fail_pop & head_valid & ~flush;
+    assign pop_counted = fail_pop & head_valid & ~flush & ~discarding;
     assign pop_last = pop_counted & head_last;
     assign engine_read = pop_counted & first_pending;
 
@@ -136,6 +146,29 @@ module ats_results (
     assign freeze = (pop_counted & freeze_next)
                   | (taken & taken_last & taken_wait & ~taken_end)
                   | (burst_end & end_wait & ~end_last);
+
+    // Count the results owed for vectors sent. A flush ends the test that
+    // every one of them belongs to, because no vector is pushed after it, so
+    // exactly that many later results are dropped. The count is reset with
+    // the link, which empties both FIFOs.
+    assign owed_next = owed + 16'(vector_push) - 16'(fail_pop & (owed != 16'd0));
+
+    always_ff @(posedge clk or negedge owed_rst_n) begin
+        if (!owed_rst_n) begin
+            owed <= '0;
+            discard <= '0;
+            discarding <= 1'b0;
+        end else begin
+            owed <= owed_next;
+            if (flush) begin
+                discard <= owed_next;
+                discarding <= owed_next != 16'd0;
+            end else if (fail_pop && discarding) begin
+                discard <= discard - 1'b1;
+                discarding <= discard != 16'd1;
+            end
+        end
+    end
 
     // Queue of burst records
     always_ff @(posedge clk or negedge rst_n) begin
@@ -250,7 +283,7 @@ module ats_results (
             dropped_event <= 1'b0;
         end else begin
             taken <= pop_counted;
-            dropped_event <= fail_pop & (~head_valid | flush);
+            dropped_event <= fail_pop & (~head_valid | flush | discarding);
             if (pop_counted) begin
                 taken_first <= first_pending;
                 taken_last <= head_last;

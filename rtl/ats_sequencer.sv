@@ -10,6 +10,7 @@ module ats_sequencer (
     input  wire        ctrl_abort,
     input  wire  [7:0] start_burst,
     input  wire        link_rst_core_n,
+    input  wire        pattern_drained,
     output logic       running,
     output logic       abort_event,
     output logic       result_done,
@@ -51,7 +52,8 @@ module ats_sequencer (
         RUN,
         MEASURE,
         PICK,
-        LAUNCH
+        LAUNCH,
+        DRAIN
     } state_t;
 
     state_t     state;
@@ -89,12 +91,7 @@ module ats_sequencer (
             launch_burst <= '0;
             launch_resume <= 1'b0;
         end else if (abort_request) begin
-            state <= IDLE;
-            if (running) begin
-                running <= 1'b0;
-                result_done <= 1'b1;
-                result_pass <= '0;
-            end
+            state <= running ? DRAIN : IDLE;
         end else begin
             case (state)
                 IDLE: begin
@@ -138,6 +135,19 @@ module ats_sequencer (
                         launch_burst <= skip_burst;
                     end else begin
                         launch_burst <= win_target;
+                    end
+                end
+
+                // End an aborted test once every vector pushed before the stop
+                // has left the pattern FIFO. The result handshake then takes
+                // several link cycles, so the last vector is off the port
+                // before hnd_done rises.
+                DRAIN: begin
+                    if (pattern_drained && !stop) begin
+                        state <= IDLE;
+                        running <= 1'b0;
+                        result_done <= 1'b1;
+                        result_pass <= '0;
                     end
                 end
 
