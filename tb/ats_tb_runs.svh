@@ -645,6 +645,7 @@
             end
             u_tester.flush_fill();
         end
+        link_reset_cases();
     endtask
 
     // evict
@@ -1343,6 +1344,7 @@
         expect_reg(REG_SITE_FAILS, 64'h0001_0001_0001_0001, '1, "handler: SITE_FAILS");
         start_held_across_reset();
         request_delay();
+        abort_cases();
     endtask
 
     // Hold hnd_start high across a minimum-length core reset. The level must start no test, and the next
@@ -1477,6 +1479,297 @@
                             longest - shortest));
         end
         reg_write(REG_CTRL, CTRL_FILL_ARM | (64'h40 << 8));
+    endtask
+
+    // abort
+
+    localparam int ABORT_FIRST = 8'hCD;
+    localparam int ABORT_NEXT = 8'hCE;
+
+    localparam int ENDED_BY_ABORT = 0;
+    localparam int ENDED_BY_LINK_RESET = 1;
+
+    localparam int RESTART_NONE = 0;
+    localparam int RESTART_AT_RISE = 1;
+    localparam int RESTART_AFTER_QUIET = 2;
+
+    // Load burst 205 (300 lines, wait, next 206) and burst 206 (4 lines, end), and cache both with one whole test
+    task automatic abort_setup(input string what);
+        reg_write(REG_STATUS, 64'h1 << ST_ABORT);
+        program_desc(ABORT_FIRST, make_desc(299, ABORT_NEXT, 0, 1, 0));
+        program_desc(ABORT_NEXT, make_desc(3, ABORT_NEXT, 0, 0, 1));
+        u_tester.flush_fill();
+        reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
+        u_tester.fail_burst = -1;
+        u_tester.result_latency = 4;
+        clear_expectations();
+        expect_burst(ABORT_FIRST);
+        expect_burst(ABORT_NEXT);
+        run_device_test(ABORT_FIRST, 0, 4'hF, 200000.0, {what, ": fill both bursts"});
+        u_tester.result_latency = 6;
+    endtask
+
+    // Wait for hnd_done high, returning at the time it rises
+    task automatic wait_done_rise(input real timeout_ns, output bit rose);
+        real deadline;
+        deadline = $realtime + timeout_ns;
+        while (hnd_done !== 1'b1 && $realtime < deadline) begin
+            @(hnd_done or posedge clk_link);
+        end
+        rose = hnd_done === 1'b1;
+    endtask
+
+    // Start a test at 206 from hnd_start, either 1 ns after hnd_done rose or at once
+    task automatic restart_next(input real delay_ns);
+        clear_expectations();
+        expect_burst(ABORT_NEXT);
+        u_tester.begin_test();
+        u_tester.checking = 1;
+        #(delay_ns);
+        hnd_start = 1'b1;
+        hnd_start_time = $realtime;
+        #60.0;
+        hnd_start = 1'b0;
+    endtask
+
+    // Stream burst 205 and end the test by CTRL.abort (written as 0xCE12) or by a link reset once lead vectors have
+    // left. No vector may follow the rise of hnd_done. A test at 206 that the handler starts after that rise must
+    // end with 1111 after its own eight results, while the tester still answers 205's vectors, failing every site
+    // when fail_first is set. The run that the abort or reset ended writes back no history, and every result of
+    // its vectors that arrives later counts in COUNTERS.dropped.
+    task automatic abort_case(input int kind, input int lead, input real offset_ns, input int latency,
+                              input bit fail_first, input int restart, input string what);
+        logic [63:0] data;
+        logic [63:0] history_first;
+        logic [63:0] history_next;
+        real vector_ns[$];
+        real end_ns;
+        real rise_ns;
+        real start_ns;
+        real capture_ns;
+        real low_from_ns;
+        real high_from_ns;
+        int at_end;
+        int at_rise;
+        int after_rise;
+        int falls;
+        int dropped_low;
+        int dropped_high;
+        logic [3:0] pass_at_rise;
+        bit rose;
+        bit fell;
+        real deadline;
+
+        note(what);
+        if (fail_first) begin
+            reg_read(REG_HIST + 16'(ABORT_FIRST), history_first);
+            reg_read(REG_HIST + 16'(ABORT_NEXT), history_next);
+        end
+        reg_write(REG_COUNTERS, 64'h0);
+        u_tester.result_latency = latency;
+        u_tester.fail_burst = fail_first ? ABORT_FIRST : -1;
+
+        // Start at 205 from CTRL, and check that hnd_done fell
+        falls = u_tester.done_falls;
+        clear_expectations();
+        expect_burst(ABORT_FIRST);
+        expect_burst(ABORT_NEXT);
+        start_test(ABORT_FIRST, 0);
+        if (kind == ENDED_BY_LINK_RESET) begin
+            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
+        end
+        wait_vectors(lead, 100000.0, what);
+        if (u_tester.done_falls == falls || hnd_done !== 1'b0) begin
+            error($sformatf("%s: hnd_done did not fall when the test started", what));
+            clear_expectations();
+            return;
+        end
+
+        // End the test, and catch the rise of hnd_done that reports it
+        rise_ns = 0.0;
+        at_rise = 0;
+        rose = 0;
+        fork
+            begin
+                if (kind == ENDED_BY_ABORT) begin
+                    #(offset_ns);
+                    reg_write(REG_CTRL, CTRL_ABORT | CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
+                    end_ns = $realtime - u_spi.close_ns - u_spi.gap_ns;
+                end else begin
+                    @(posedge clk_link);
+                    #(offset_ns);
+                    pulse_link_reset(LINK_RESET_MIN_NS);
+                    end_ns = $realtime;
+                    u_tester.flush_fill();
+                end
+            end
+            begin
+                if (kind == ENDED_BY_LINK_RESET) begin
+                    wait (rst_link_n === 1'b0);
+                    wait (rst_link_n === 1'b1);
+                end
+                wait_done_rise(20000.0, rose);
+                rise_ns = $realtime;
+                at_rise = u_tester.vector_count;
+                pass_at_rise = hnd_pass;
+                if (rose && restart == RESTART_AT_RISE) begin
+                    vector_ns = u_tester.vector_time;
+                    restart_next(1.0);
+                end
+            end
+        join
+        if (!rose) begin
+            error($sformatf("%s: hnd_done did not rise within 20 us of the end", what));
+            clear_expectations();
+            u_tester.result_latency = 6;
+            u_tester.fail_burst = -1;
+            return;
+        end
+        if (pass_at_rise !== 4'b0000) begin
+            error($sformatf("%s: hnd_pass %b when hnd_done rose after the end, expected 0000", what, pass_at_rise));
+        end
+
+        // Count the vectors that left after the rise, with no new test started
+        if (restart == RESTART_NONE) begin
+            link_cycles(40);
+        end else if (restart == RESTART_AFTER_QUIET) begin
+            wait_stream_quiet(30);
+        end
+        if (restart != RESTART_AT_RISE) begin
+            after_rise = u_tester.vector_count - at_rise;
+            vector_ns = u_tester.vector_time;
+            if (after_rise != 0) begin
+                error($sformatf("%s: %0d vectors left the pattern port after hnd_done rose to report the end", what,
+                                after_rise));
+            end
+        end
+        at_end = 0;
+        foreach (vector_ns[index]) begin
+            if (vector_ns[index] < end_ns) begin
+                at_end++;
+            end
+        end
+        note($sformatf("%s: ended after %0d vectors, hnd_done rose %0.1f ns later with %0d vectors sent", what,
+                       at_end, rise_ns - end_ns, at_rise));
+
+        // Start at 206 from hnd_start once pat_valid has been low for 30 link cycles
+        if (restart == RESTART_AFTER_QUIET) begin
+            restart_next(0.0);
+        end
+
+        // Wait for the new test to end, and judge it on its own results
+        if (restart != RESTART_NONE) begin
+            start_ns = hnd_start_time;
+            deadline = $realtime + 2000.0;
+            while (hnd_done !== 1'b0 && $realtime < deadline) begin
+                @(posedge clk_link);
+            end
+            fell = hnd_done === 1'b0;
+            if (!fell) begin
+                error($sformatf("%s: hnd_done did not fall after the start at 206", what));
+            end else begin
+                wait_done_rise(50000.0, rose);
+                if (!rose) begin
+                    error($sformatf("%s: the test at 206 did not end", what));
+                end else begin
+                    note($sformatf("%s: test at 206 ended %0.1f ns after hnd_start with hnd_pass %b, %0d vectors",
+                                   what, $realtime - start_ns, hnd_pass, u_tester.vector_count));
+                    if (hnd_pass !== 4'b1111) begin
+                        error($sformatf("%s: the test at 206 ended with hnd_pass %b, expected 1111", what, hnd_pass));
+                    end
+                    if (u_tester.vector_count < 8) begin
+                        error($sformatf("%s: the test at 206 ended after %0d of its 8 vectors", what,
+                                        u_tester.vector_count));
+                    end else begin
+                        capture_ns = u_tester.vector_time[7] + (latency + 1) * LINK_PERIOD_NS;
+                        if (capture_ns > $realtime) begin
+                            error($sformatf("%s: the test at 206 ended %0.1f ns before its last result was captured",
+                                            what, capture_ns - $realtime));
+                        end
+                    end
+                end
+            end
+            link_cycles(12);
+            check_stream_complete({what, ", test at 206"});
+            expect_reg(REG_SITE_FAILS, 64'h0, '1, {what, ": SITE_FAILS after the test at 206"});
+        end
+        clear_expectations();
+        link_cycles(latency + 20);
+
+        // Bound the late results: those captured after the abort must be counted, and those captured a few
+        // cycles before it may be. After a link reset only beats from the third link edge on are taken.
+        if (kind == ENDED_BY_ABORT) begin
+            low_from_ns = end_ns + 60.0;
+            high_from_ns = end_ns - 100.0;
+        end else begin
+            low_from_ns = end_ns + 4.0 * LINK_PERIOD_NS;
+            high_from_ns = end_ns + 2.0 * LINK_PERIOD_NS + 0.001;
+        end
+        dropped_low = 0;
+        dropped_high = 0;
+        foreach (vector_ns[index]) begin
+            capture_ns = vector_ns[index] + (latency + 1) * LINK_PERIOD_NS;
+            if (capture_ns >= low_from_ns) begin
+                dropped_low++;
+            end
+            if (capture_ns >= high_from_ns) begin
+                dropped_high++;
+            end
+        end
+        reg_read(REG_COUNTERS, data);
+        note($sformatf("%s: COUNTERS.dropped %0d, expected %0d to %0d", what, data[15:0], dropped_low,
+                       dropped_high));
+        if (data[15:0] < dropped_low || data[15:0] > dropped_high) begin
+            error($sformatf("%s: COUNTERS.dropped is %0d, expected %0d to %0d late results of the ended test", what,
+                            data[15:0], dropped_low, dropped_high));
+        end
+
+        // Check the history words: the ended run writes back none, and 206 passed
+        if (fail_first) begin
+            expect_reg(REG_HIST + 16'(ABORT_FIRST), history_first, '1, {what, ": HIST of 205"});
+            expect_reg(REG_HIST + 16'(ABORT_NEXT), history_next, '1, {what, ": HIST of 206"});
+        end
+        read_status(data);
+        if (data[ST_RUNNING] || !data[ST_ABORT]) begin
+            error($sformatf("%s: STATUS %h, expected running 0 and abort 1", what, data));
+        end
+        reg_write(REG_STATUS, 64'h1 << ST_ABORT);
+        if (kind == ENDED_BY_LINK_RESET) begin
+            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
+        end
+        u_tester.result_latency = 6;
+        u_tester.fail_burst = -1;
+    endtask
+
+    // Abort at many points of 205 and of the pick to 206, then restart at the rise and after a quiet port
+    task automatic abort_cases();
+        int leads[12] = '{2, 47, 93, 139, 186, 232, 279, 325, 371, 398, 404, 410};
+        abort_setup("handler/abort");
+        foreach (leads[step]) begin
+            abort_case(ENDED_BY_ABORT, leads[step], 2.3 * step, 4, 0, RESTART_NONE,
+                       $sformatf("handler/abort_vectors: CTRL.abort written from vector %0d, results 4 link cycles late",
+                                 leads[step]));
+        end
+        foreach (leads[step]) begin
+            if (step % 4 == 1) begin
+                abort_case(ENDED_BY_ABORT, leads[step], 3.1 * step, 4, 1, RESTART_AT_RISE,
+                           $sformatf("handler/abort_restart: CTRL.abort written from vector %0d, hnd_start 1 ns after hnd_done",
+                                     leads[step]));
+            end
+        end
+        abort_case(ENDED_BY_ABORT, 100, 0.0, 100, 1, RESTART_AFTER_QUIET,
+                   "handler/abort_late_results: CTRL.abort near vector 300, results 100 link cycles late");
+    endtask
+
+    // End a test at 205 by a link reset, and restart at the rise of hnd_done or after a quiet port
+    task automatic link_reset_cases();
+        abort_setup("resets/link_abort");
+        abort_case(ENDED_BY_LINK_RESET, 250, 7.5, 4, 1, RESTART_AT_RISE,
+                   "resets/link_abort_restart: link reset at vector 250, hnd_start 1 ns after hnd_done");
+        abort_case(ENDED_BY_LINK_RESET, 350, 11.0, 100, 1, RESTART_AT_RISE,
+                   "resets/link_abort_late_results: link reset at vector 350, results 100 link cycles late");
+        abort_case(ENDED_BY_LINK_RESET, 480, 4.0, 100, 1, RESTART_AFTER_QUIET,
+                   "resets/link_abort_quiet: link reset at vector 480, results 100 link cycles late");
     endtask
 
     // bist

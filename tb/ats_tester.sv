@@ -65,6 +65,7 @@ module ats_tester (
     logic [3:0] fail_every_sites = 4'hF;
     int fail_from[4] = '{0, 0, 0, 0};
     int fail_to[4] = '{0, 0, 0, 0};
+    int fail_burst = -1;
     int result_latency = 6;
     int meas_period = 0;
     int meas_shift = 0;
@@ -466,13 +467,13 @@ module ats_tester (
         end
 
         if (results_on) begin
-            schedule_result(index);
+            schedule_result(index, vector_burst(vector));
         end
         check_pick(index, vector);
     endtask
 
     // Schedule the vector's fail result, and any measurement framed around it
-    task automatic schedule_result(input int index);
+    task automatic schedule_result(input int index, input int burst);
         longint due;
         logic [3:0] sites;
         logic [55:0] entry;
@@ -487,6 +488,9 @@ module ats_tester (
         end
         if (fail_every) begin
             sites = sites | fail_every_sites;
+        end
+        if (burst == fail_burst) begin
+            sites = 4'hF;
         end
         for (int site = 0; site < 4; site++) begin
             if (index >= fail_from[site] && index < fail_to[site]) begin
