@@ -1569,20 +1569,24 @@
         u_tester.result_latency = latency;
         u_tester.fail_burst = fail_first ? ABORT_FIRST : -1;
 
-        // Start at 205 from CTRL, and check that hnd_done fell
+        // Start at 205 from CTRL and wait for lead vectors, or for a negative lead set up a start from hnd_start
         falls = u_tester.done_falls;
         clear_expectations();
         expect_burst(ABORT_FIRST);
         expect_burst(ABORT_NEXT);
-        start_test(ABORT_FIRST, 0);
-        if (kind == ENDED_BY_LINK_RESET) begin
-            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
-        end
-        wait_vectors(lead, 100000.0, what);
-        if (u_tester.done_falls == falls || hnd_done !== 1'b0) begin
-            error($sformatf("%s: hnd_done did not fall when the test started", what));
-            clear_expectations();
-            return;
+        if (lead >= 0) begin
+            start_test(ABORT_FIRST, 0);
+            if (kind == ENDED_BY_LINK_RESET) begin
+                reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
+            end
+            wait_vectors(lead, 100000.0, what);
+            if (u_tester.done_falls == falls || hnd_done !== 1'b0) begin
+                error($sformatf("%s: hnd_done did not fall when the test started", what));
+                clear_expectations();
+                return;
+            end
+        end else begin
+            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
         end
 
         // End the test, and catch the rise of hnd_done that reports it
@@ -1604,6 +1608,18 @@
                 end
             end
             begin
+                // Raise hnd_start -lead link cycles ahead of the abort's 80th SPI edge, and wait for the fall
+                if (lead < 0) begin
+                    #(offset_ns + 79.0 * SPI_PERIOD_NS + SPI_PERIOD_NS / 2.0 + lead * LINK_PERIOD_NS - 7.3);
+                    start_test(ABORT_FIRST, 1);
+                    deadline = $realtime + 2000.0;
+                    while (u_tester.done_falls == falls && $realtime < deadline) begin
+                        @(posedge clk_link);
+                    end
+                    if (u_tester.done_falls == falls) begin
+                        error($sformatf("%s: hnd_done did not fall when the test started", what));
+                    end
+                end
                 if (kind == ENDED_BY_LINK_RESET) begin
                     wait (rst_link_n === 1'b0);
                     wait (rst_link_n === 1'b1);
@@ -1743,15 +1759,20 @@
 
     // Abort at many points of 205 and of the pick to 206, then restart at the rise and after a quiet port
     task automatic abort_cases();
-        int leads[12] = '{2, 47, 93, 139, 186, 232, 279, 325, 371, 398, 404, 410};
+        int leads[15] = '{-6, -14, -26, 2, 47, 93, 139, 186, 232, 279, 325, 371, 398, 404, 410};
+        string what;
         abort_setup("handler/abort");
         foreach (leads[step]) begin
+            if (leads[step] < 0) begin
+                what = $sformatf("handler/abort_vectors: CTRL.abort %0d link cycles after hnd_start", -leads[step]);
+            end else begin
+                what = $sformatf("handler/abort_vectors: CTRL.abort written from vector %0d", leads[step]);
+            end
             abort_case(ENDED_BY_ABORT, leads[step], 2.3 * step, 4, 0, RESTART_NONE,
-                       $sformatf("handler/abort_vectors: CTRL.abort written from vector %0d, results 4 link cycles late",
-                                 leads[step]));
+                       {what, ", results 4 link cycles late"});
         end
         foreach (leads[step]) begin
-            if (step % 4 == 1) begin
+            if (step % 4 == 0 && step > 0) begin
                 abort_case(ENDED_BY_ABORT, leads[step], 3.1 * step, 4, 1, RESTART_AT_RISE,
                            $sformatf("handler/abort_restart: CTRL.abort written from vector %0d, hnd_start 1 ns after hnd_done",
                                      leads[step]));
