@@ -1519,7 +1519,7 @@
         rose = hnd_done === 1'b1;
     endtask
 
-    // Start a test at 206 from hnd_start, either 1 ns after hnd_done rose or at once
+    // Start a test at 206 from hnd_start after a delay
     task automatic restart_next(input real delay_ns);
         clear_expectations();
         expect_burst(ABORT_NEXT);
