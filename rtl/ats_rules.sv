@@ -43,6 +43,11 @@ module ats_rules #(
     wire  [1:0]            action [RULE_SLOTS];
     wire  [7:0]            target [RULE_SLOTS];
 
+    // Ignore a commit to an absent slot
+    wire slot_present;
+
+    assign slot_present = 32'(slot_index) < RULE_SLOTS;
+
     // Hold a commit until the sequencer allows it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -52,7 +57,7 @@ module ats_rules #(
             if (apply_ok) begin
                 slot_busy <= 1'b0;
             end
-        end else if (slot_commit) begin
+        end else if (slot_commit && slot_present) begin
             slot_busy <= 1'b1;
             pending_index <= slot_index;
         end
