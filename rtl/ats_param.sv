@@ -68,6 +68,8 @@ module ats_param (
     logic       clear_param_active;
     logic [7:0] clear_pointer;
     logic       clear_hist_active;
+    logic       head_taken;
+    logic       spi_passed;
 
     wire spi_pending;
     wire spi_access_write;
@@ -77,16 +79,40 @@ module ats_param (
     assign spi_access_write = spi_target_hi ? spi_phi_write : spi_plo_write;
     assign idle_free = (state == ST_IDLE) & ~bist_active;
 
-    // Pop a measurement only when no SPI access or clear is waiting, so
-    // that measurements arriving at full rate cannot hold SPI off
+    // Take the head measurement into the latest values as soon as it shows,
+    // whatever the state machine is doing, because the rule compare waits
+    // for its count. The SRAM update pops it later.
     wire       entry_error;
     wire [1:0] entry_site;
     wire [7:0] entry_addr;
+    wire       meas_take;
 
     assign entry_error = meas_data[24];
     assign entry_site = meas_data[23:22];
     assign entry_addr = meas_data[23:16];
-    assign meas_pop = idle_free & ~spi_pending & ~clear_param_active & ~meas_empty;
+    assign meas_take = ~meas_empty & ~head_taken & ~clear_param_active & ~bist_active;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_taken <= 1'b0;
+        end else begin
+            head_taken <= (head_taken | meas_take) & ~meas_pop;
+        end
+    end
+
+    // Start an update ahead of a waiting SPI access, but only one, so that
+    // measurements at full rate cannot hold SPI off
+    assign meas_pop = idle_free & ~(spi_pending & spi_passed) & ~clear_param_active & ~meas_empty;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spi_passed <= 1'b0;
+        end else if (state == ST_SPI_ACCESS) begin
+            spi_passed <= 1'b0;
+        end else if (meas_pop && spi_pending) begin
+            spi_passed <= 1'b1;
+        end
+    end
 
     // Step through one update or access at a time
     always_ff @(posedge clk or negedge rst_n) begin
@@ -97,12 +123,12 @@ module ats_param (
                 ST_IDLE: begin
                     if (bist_active) begin
                         state <= ST_IDLE;
+                    end else if (meas_pop && !entry_error) begin
+                        state <= ST_READ;
                     end else if (spi_pending) begin
                         state <= ST_SPI_ACCESS;
                     end else if (clear_param_active) begin
                         state <= ST_CLEAR;
-                    end else if (meas_pop && !entry_error) begin
-                        state <= ST_READ;
                     end
                 end
                 ST_READ: state <= ST_WAIT;
@@ -175,7 +201,7 @@ module ats_param (
     // Keep the latest value of each site
     wire meas_good;
 
-    assign meas_good = meas_pop & ~entry_error;
+    assign meas_good = meas_take & ~entry_error;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
