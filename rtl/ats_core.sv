@@ -96,6 +96,15 @@ module ats_core #(
         .rst_n(spi_rst_core_n)
     );
 
+    // Copy the link reset for the logic that reads it. The synchronizer
+    // output falls at once, so flops that sampled it through logic could
+    // see the fall at different edges and miss an edge or event.
+    logic link_rst_core_sync_data;
+
+    always_ff @(posedge clk_core) begin
+        link_rst_core_sync_data <= link_rst_core_n;
+    end
+
     ats_reset_sync u_core_reset_link (
         .clk(clk_link_root),
         .async_rst_n(rst_core_n),
@@ -552,7 +561,7 @@ module ats_core #(
         .ctrl_start(ctrl_start),
         .ctrl_abort(ctrl_abort),
         .start_burst(start_burst),
-        .link_rst_core_n(link_rst_core_n),
+        .link_rst_core_n(link_rst_core_sync_data),
         .running(running),
         .abort_event(abort_event),
         .result_done(result_done),
@@ -753,7 +762,7 @@ module ats_core #(
         .clk(clk_core),
         .rst_n(core_rst_fill_n),
         .fill_arm(fill_arm),
-        .link_rst_core_n(link_rst_core_n),
+        .link_rst_core_n(link_rst_core_sync_data),
         .freeze(freeze),
         .fill_empty(fill_empty),
         .fill_data(fill_fifo_data),

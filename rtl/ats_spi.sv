@@ -79,29 +79,32 @@ module ats_spi (
     // frame reset clears shift_reg, so the pin rests low between frames.
     assign spi_miso = shift_reg[63];
 
-    // Hold the request until the next frame issues one. Only the SPI
-    // reset clears it, so a write finished on the last edge survives
-    // spi_cs_n rising straight after.
+    // Toggle once for each request. Only the SPI reset clears the toggle,
+    // so a write finished on the last edge survives spi_cs_n rising
+    // straight after.
     always_ff @(posedge spi_clk_root or negedge rst_spi_n) begin
         if (!rst_spi_n) begin
             spi_req_toggle <= 1'b0;
-            spi_req_write <= 1'b0;
-            spi_req_addr <= '0;
-        end else if (read_issue) begin
+        end else if (read_issue || write_issue) begin
             spi_req_toggle <= ~spi_req_toggle;
+        end
+    end
+
+    // Hold the request until the next frame issues one. These flops have
+    // no reset, so that an SPI reset never changes a word that the core
+    // may be taking.
+    always_ff @(posedge spi_clk_root) begin
+        if (read_issue) begin
             spi_req_write <= 1'b0;
             spi_req_addr <= {shift_reg[13:0], spi_mosi};
         end else if (write_issue) begin
-            spi_req_toggle <= ~spi_req_toggle;
             spi_req_write <= 1'b1;
             spi_req_addr <= shift_reg[77:63];
         end
     end
 
-    always_ff @(posedge spi_clk_root or negedge rst_spi_n) begin
-        if (!rst_spi_n) begin
-            spi_req_wdata <= '0;
-        end else if (write_issue) begin
+    always_ff @(posedge spi_clk_root) begin
+        if (write_issue) begin
             spi_req_wdata <= {shift_reg[62:0], spi_mosi};
         end
     end

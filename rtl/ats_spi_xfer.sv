@@ -39,7 +39,17 @@ module ats_spi_xfer (
         acknowledge <= toggle_sync;
     end
 
-    assign take = (toggle_sync ^ acknowledge) & core_rst_n & spi_rst_core_n;
+    // Block the take with a clocked copy of the SPI reset. The reset clears
+    // the request toggle, and that change is no request. The core reset
+    // needs no term here, because it holds every flop that the take loads
+    // but req_wdata, which is read only with req_valid.
+    logic spi_rst_sync_data;
+
+    always_ff @(posedge clk) begin
+        spi_rst_sync_data <= spi_rst_core_n;
+    end
+
+    assign take = (toggle_sync ^ acknowledge) & spi_rst_sync_data;
 
     // Pulse once per request
     always_ff @(posedge clk or negedge core_rst_n) begin
