@@ -43,6 +43,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Output pads drive the board's 10 pF, above their Liberty limit of 2.1 to
 # 2.6 pF but inside their tables
 [[timing.macro_pin]]
