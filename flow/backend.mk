@@ -39,7 +39,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha256
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
 # Timing repair on the extracted routes in func mode, hold repair in shift
-# mode, then antenna repair and the detailed route in a session of its own.
+# and capture mode, then antenna repair and the detailed route in a session
+# of its own.
 # The route is made once more without antenna repair if that stops the
 # process, and the log says so.
 eco: $(BUILD)/eco/$(DESIGN).odb
@@ -49,13 +50,14 @@ $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
+		&& ECO_MODE=capture $(OPENROAD) flow/eco.tcl \
 		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed so the route is made again without antenna repair"; \
 		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
 
 # The last violations, repaired five times on the routed and extracted database:
 # clock leaves split where their pins see a slow edge (not in the fifth
 # stage, which keeps the clock tree as it is), slew, capacitance,
-# setup and hold repaired in func mode and hold in shift mode, and only the
+# setup and hold repaired in func mode and hold in shift and capture mode, and only the
 # nets that these repairs touched routed again, with the antenna rounds
 # after them. Every other net keeps its wires. Each later stage repairs what
 # the one before it left with its new routes, on their extraction.
@@ -67,7 +69,7 @@ $$(BUILD)/$(1)/inputs.sha256: $$(BUILD)/$(2)/$$(DESIGN).odb FORCE
 
 $$(BUILD)/$(1)/$$(DESIGN).odb: $$(BUILD)/$(1)/inputs.sha256
 	$$(call stage,$(1),ECO_STAGE=$(1) ECO_MODE=func $$(OPENROAD) flow/eco.tcl && ECO_STAGE=$(1) ECO_MODE=shift $$(OPENROAD) flow/eco.tcl \
-		&& ECO_STAGE=$(1) $$(OPENROAD) flow/eco_route.tcl)
+		&& ECO_STAGE=$(1) ECO_MODE=capture $$(OPENROAD) flow/eco.tcl && ECO_STAGE=$(1) $$(OPENROAD) flow/eco_route.tcl)
 endef
 
 $(eval $(call fix_stage,fix1,eco))
@@ -89,7 +91,7 @@ $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inpu
 
 # Hand-off views of the final database: timing models, SPEF at each corner,
 # abstract, netlists with and without supply pins and GDS, then the SDC of
-# the shift and bist modes
+# the shift, capture and bist modes
 views: $(BUILD)/views/$(DESIGN).lef
 
 $(BUILD)/views/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
@@ -97,7 +99,7 @@ $(BUILD)/views/inputs.sha256: $(BUILD)/final/$(DESIGN).odb FORCE
 
 $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 	$(call stage,views,for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; done \
-		&& for mode in shift bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
+		&& for mode in shift capture bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
 	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/final $(BUILD)/views build/check_negative/scan

@@ -8,6 +8,7 @@ file mkdir $out
 # Load both corners, setup at the slow one and hold at both. A scan shift
 # session (see the end of this script) loads one corner only.
 set shift_corner [expr {[info exists ::env(CTS_SHIFT_CORNER)] ? $::env(CTS_SHIFT_CORNER) : ""}]
+set capture [expr {[info exists ::env(CTS_CAPTURE)] && $::env(CTS_CAPTURE) eq "1"}]
 set corners [expr {$shift_corner eq "" ? {slow fast} : [list $shift_corner]}]
 set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set pad_lib(fast) $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
@@ -24,14 +25,18 @@ foreach corner $corners {
     }
 }
 
-# Read the placement, or the built trees in scan shift
-if {$shift_corner eq ""} {
-    read_db $build_dir/scan/$design.odb
-    read_constraints constraints/func.sdc
-} else {
+# Read the placement, or the built trees in scan shift or capture
+if {$shift_corner ne ""} {
     read_db $out/$design.odb
     set ::clock_tree_built 1
     read_sdc constraints/shift.sdc
+} elseif {$capture} {
+    read_db $out/$design.odb
+    set ::clock_tree_built 1
+    read_constraints constraints/capture.sdc
+} else {
+    read_db $build_dir/scan/$design.odb
+    read_constraints constraints/func.sdc
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -129,6 +134,27 @@ if {$shift_corner ne ""} {
     }
     report_checks -path_delay min -group_path_count 3 -format end
     report_checks -path_delay max -group_path_count 1 -format end
+    exit
+}
+
+# In a scan capture session, repair hold on the built trees and write the
+# database again. In capture the functional paths between the link, SPI
+# and core trees meet on clk_core, and the trees' skew to each other
+# breaks their hold, which the functional constraints leave to the
+# crossings' bounds.
+if {$capture} {
+    report_corners "cts: capture"
+    report_checks -path_delay min -group_path_count 3 -format end
+    repair_timing -hold -hold_margin 0.03
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    check_supplies
+    estimate_parasitics -placement
+    report_corners "cts: capture repaired"
+    report_checks -path_delay min -group_path_count 1 -format end
+    write_db $out/$design.odb
+    puts "cts: wrote $out/$design.odb after capture repair"
     exit
 }
 
@@ -1084,6 +1110,13 @@ puts [format "cts: %d clock tree cells, %.0f um2" $tree_cells $tree_area]
 
 write_db $out/$design.odb
 puts "cts: wrote $out/$design.odb"
+
+# Repair scan capture hold in a session of its own, since the functional
+# constraints cannot be taken back in this one
+puts "cts: scan capture session"
+set ::env(CTS_CAPTURE) 1
+exec openroad -exit -no_init -threads [thread_count] [info script] >@ stdout 2>@ stderr
+unset ::env(CTS_CAPTURE)
 
 # Time scan shift on the written trees, one corner a session, since the
 # functional constraints cannot be taken back in this one

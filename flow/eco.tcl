@@ -15,13 +15,16 @@ set fix [expr {$stage ne "eco"}]
 set out $build_dir/$stage
 file mkdir $out
 
-# Repair func mode first, then shift-mode hold in a second session
+# Repair func mode first, then hold in shift and in capture mode, each in a
+# session of its own that reads the database of the one before it
+set modes {func shift capture}
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
-if {$mode ni {func shift}} {
-    error "ECO_MODE must be func or shift, not $mode"
+if {$mode ni $modes} {
+    error "ECO_MODE must be one of $modes, not $mode"
 }
+set mode_index [lsearch $modes $mode]
 if {$mode eq "func"} {
-    file delete -force $out/${design}_func.odb $out/${design}_guided.odb $out/$design.odb $out/drc.rpt
+    file delete -force $out/${design}_func.odb $out/${design}_shift.odb $out/${design}_guided.odb $out/$design.odb $out/drc.rpt
 }
 
 # Load both corners, setup at the slow one and hold at both
@@ -40,11 +43,11 @@ foreach corner {slow fast} {
     }
 }
 
-# Read the routed design, or the func-mode repair for the shift session
+# Read the routed design, or the repair of the session before
 if {$mode eq "func"} {
     read_db $build_dir/$previous/$design.odb
 } else {
-    read_db $out/${design}_func.odb
+    read_db $out/${design}_[lindex $modes [expr {$mode_index - 1}]].odb
 }
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
@@ -69,8 +72,8 @@ proc report_corners {stage} {
 
 # Time the routed wires at both corners, each with its own parasitics. A
 # later round can take sign-off's parasitics instead (ECO_SPEF_DIR). The
-# shift session reads the func session's extraction, so the nets of its new
-# cells are estimated.
+# shift and capture sessions read the func session's extraction, so the
+# nets of new cells are estimated.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
     read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
@@ -100,10 +103,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
 }
 
-# Repair slew, setup and hold in func mode, and hold alone in shift mode,
-# where the scan paths and the crossings that shift puts on one clock are
-# timed. The setup margin covers the new routes and sign-off's
-# extraction, which read 0.43 ns worse than this session's in run 025.
+# Repair slew, setup and hold in func mode, and hold alone in shift and
+# capture mode. Shift times the scan paths on one clock, and capture the
+# functional paths between the link, SPI and core trees. The setup margin
+# covers the new routes and sign-off's extraction, which read 0.43 ns worse
+# than this session's in run 025.
 # The incremental global route gives the resizer wire estimates for the
 # nets that it changes; without it repair_timing -hold stopped the process
 # (signal 11 in RepairHold::repairEndHold).
@@ -214,9 +218,9 @@ puts "eco: $changed cells new, resized, moved or reconnected in $mode mode, [dic
 end_incremental_route eco $out/congestion_$mode.rpt
 report_corners "eco: repaired, $mode mode"
 
-if {$mode eq "func"} {
-    write_db $out/${design}_func.odb
-    puts "eco: wrote $out/${design}_func.odb"
+if {$mode ne [lindex $modes end]} {
+    write_db $out/${design}_$mode.odb
+    puts "eco: wrote $out/${design}_$mode.odb"
     exit 0
 }
 
