@@ -117,10 +117,10 @@ functional outputs whose fanout of 8 the SCD load had exceeded. The
 placed ``clk_core`` setup slack went from 0.494 ns to 0.455 ns, with
 estimated wires and ideal clocks.
 
-Note that the later stages of the flow time the functional mode only. They
-repair hold on the SCD pins inside each tree, where the functional clocks
-have the same skew as the shift clock, but shift mode itself is first
-timed at sign-off. The scan enable is not timed as a switching signal in
+Note that the later stages of the flow repair hold on the SCD pins inside
+each tree in the functional mode, where the functional clocks have the same
+skew as the shift clock, and shift mode itself is first repaired on the
+routed database. The scan enable is not timed as a switching signal in
 any mode, because every mode holds it constant.
 
 Clock trunk
@@ -323,8 +323,16 @@ margin of 0.03 ns at both corners. The SRAM address and data inputs need
 0.85 to 1.05 ns of hold at the slow corner, so most of the hold buffers sit
 in front of them.
 
+The stage then reads its database in a session of its own with
+``constraints/capture.sdc`` and repairs hold alone, with the same margin,
+and writes the database again. In capture the link and SPI trees hang on
+``clk_core`` behind their test clock muxes, so the functional paths between
+the trees (the first synchronizer stages of the FIFOs and the handshake
+toggles among them) are timed on one clock with the trees' skew, while the
+functional constraints bound them as crossings with no hold check.
+
 Note that the pattern port (``pat_data`` and ``pat_valid``) is left out of
-repair in these sessions. With two corners loaded, the forwarded clock
+repair in the func sessions. With two corners loaded, the forwarded clock
 ``pat_clk`` takes its latency from both, and ``repair_timing`` crashes on the
 output muxes whose data is a clock. The port must be timed with one corner
 loaded, as sign-off does, and its balance between ``pat_clk`` and the data is
@@ -401,7 +409,7 @@ Repairs on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repair stage (``make eco``) fixes what is left after routing, as
-scripts on the routed database, in three OpenROAD sessions:
+scripts on the routed database, in four OpenROAD sessions:
 
 1. ``flow/eco.tcl`` in func mode extracts the routed wires, times both
    corners and repairs slew and capacitance with a 20% margin, setup with a
@@ -413,17 +421,21 @@ scripts on the routed database, in three OpenROAD sessions:
    hold alone. In shift mode the link and SPI trees hang on ``clk_core``
    behind their test clock muxes, so the scan paths and the paths that
    cross between the domains in func mode are timed on one clock there.
+3. ``flow/eco.tcl`` in capture mode (``ECO_MODE=capture``) reads the shift
+   session's result with ``constraints/capture.sdc`` and the first session's
+   parasitics and repairs hold alone, on the functional paths between the
+   trees.
 
 Each session works inside an incremental global route. After legalization
 it takes the wires off every net of a new, resized, moved or reconnected
 cell, and the global router routes those nets again, while every other net
-keeps the global route of the routing stage. The shift session then takes
+keeps the global route of the routing stage. The capture session then takes
 every signal wire off and writes ``eco/ats_chip_guided.odb``. The detailed
 router in a new session draws every net with a guide again, and wires read
 back into the off-grid SRAM and pad pins broke it (DRT-1010), so no wire is
 kept.
 
-3. ``flow/eco_route.tcl`` reads that database in a session of its own, adds
+4. ``flow/eco_route.tcl`` reads that database in a session of its own, adds
    antenna diodes with ``repair_antennas`` on the kept global routes, gives
    the trunk its top-metal guides again and routes the whole design in
    detail. It then repairs the antennas of the routed wires and widens the
@@ -467,7 +479,7 @@ its extracted wires, and:
    edge (``flow/clock_leaves.tcl``, below), in the first four stages only;
 2. strengthens the drivers of detoured nets (``flow/drivers.tcl``, below);
 3. repairs slew and capacitance with a 20% margin, setup with a 0.15 ns
-   margin and hold with 0.06 ns in func mode, and hold in shift mode, as
+   margin and hold with 0.06 ns in func mode, and hold in shift and capture mode, as
    the repair stage does, without buffering the input pads again;
 4. takes the wires off the nets of every new, resized, moved or
    reconnected cell and routes those nets alone, globally and then in
@@ -733,7 +745,7 @@ fast   0.88 x       nominal    ``eco/ats_chip_fast.spef``
 
 The nominal SPEF (``eco/ats_chip.spef``) is still written for the hand-off
 views. The first func session writes ``eco/routed*.spef`` in the same way,
-and the shift session reads them. The 5% derates come from the constraints
+and the shift and capture sessions read them. The 5% derates come from the constraints
 (``constraints/common.sdc``), so the flow and sign-off apply the same ones.
 Via resistance is the technology LEF's at both corners.
 
@@ -831,7 +843,7 @@ Timing model, slow, typical and fast            ``ats_chip_slow.lib``, ``_typ``,
 SPEF at each corner                             ``ats_chip_slow.spef``, ``_typ``, ``_fast``
 Abstract                                        ``ats_chip.lef``
 Netlist, without and with supply pins           ``ats_chip.v``, ``ats_chip_pg.v``
-SDC of each mode                                ``ats_chip_func.sdc``, ``_shift``, ``_bist``
+SDC of each mode                                ``ats_chip_func.sdc``, ``_shift``, ``_capture``, ``_bist``
 GDS with seal ring and fill                     ``ats_chip.gds``
 =============================================== ================================================
 

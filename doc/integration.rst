@@ -195,17 +195,19 @@ it has seen the pin low.
 Test modes
 ----------
 
-========= ============= ============= ============= ===============================================
-Mode      ``test_mode`` ``scan_en``   ``bist_mode`` Clocks
-========= ============= ============= ============= ===============================================
-``func``  0             0             0             all three
-``shift`` 1             1             0             ``clk_core`` at 20 MHz
-``bist``  0             0             1             ``clk_core``, and ``clk_link`` for ``hnd_done``
-========= ============= ============= ============= ===============================================
+=========== ============= ============= ============= ===============================================
+Mode        ``test_mode`` ``scan_en``   ``bist_mode`` Clocks
+=========== ============= ============= ============= ===============================================
+``func``    0             0             0             all three
+``shift``   1             1             0             ``clk_core`` at 20 MHz
+``capture`` 1             0             0             ``clk_core`` at 20 MHz
+``bist``    0             0             1             ``clk_core``, and ``clk_link`` for ``hnd_done``
+=========== ============= ============= ============= ===============================================
 
-``test_mode`` and ``bist_mode`` stay constant within a mode. Only
-``scan_en`` switches, and only in ``shift``, where it falls for capture
-cycles.
+``test_mode`` and ``bist_mode`` stay constant within a mode. A scan test
+alternates ``shift`` and ``capture``. You lower ``scan_en`` for each
+capture cycle and raise it again to shift. Capture cycles are timed as mode
+``capture``.
 
 Scan shift
 ~~~~~~~~~~
@@ -225,11 +227,12 @@ Chain Scan in          Scan out         Flops
 
 The tester changes the scan inputs between 2 ns and 10 ns after each rising
 edge of ``clk_core``, and the scan outputs change between 0 ns and 12 ns
-after it. The same budgets hold for every other pin in this mode. The tester
-holds ``rst_core_n``, ``rst_link_n`` and ``rst_spi_n`` high for the whole of
-the mode, through shift and capture cycles alike, because the resets reach
-every flop straight from their pins while ``test_mode`` is high. A pattern may pulse a reset
-only in a capture cycle with ``clk_core`` stopped.
+after it. The same budgets hold for every other pin in this mode and in
+``capture``. The tester holds ``rst_core_n``, ``rst_link_n`` and
+``rst_spi_n`` high for the whole of a scan test, through shift and capture
+cycles alike, because the resets reach every flop straight from their pins
+while ``test_mode`` is high. A pattern may pulse a reset only in a capture
+cycle with ``clk_core`` stopped.
 
 During shift ``pat_clk`` is held low, and ``pat_data`` and ``pat_valid``
 change only after a rising edge of ``clk_core``. ``pat_data[15:4]`` and

@@ -354,18 +354,21 @@ Constraints
 
 ``func.sdc`` and ``bist.sdc`` hold the test pins by case analysis and read
 ``mission.sdc``, which has the four mission clocks, the port budgets and the
-crossings. ``shift.sdc`` has ``clk_core`` alone at 50 ns, which reaches the
-link and SPI roots through the test clock muxes. ``common.sdc`` holds the
-board (the ``sg13g2_IOPadOut16mA`` driver and 10 pF on every output), the 5%
-derates and the asynchronous inputs.
+crossings. ``shift.sdc`` and ``capture.sdc`` hold the test pins by case
+analysis and read ``scan.sdc``. It has the tester's pin budgets and
+``clk_core`` alone at 50 ns, which reaches the link and SPI roots through
+the test clock muxes. ``common.sdc`` holds the board (the
+``sg13g2_IOPadOut16mA`` driver and 10 pF on every output), the 5% derates
+and the asynchronous inputs.
 
 ====================================================== =========================================================
 Exception                                              Reason
 ====================================================== =========================================================
 case analysis on the test pins                         each mode holds the test pins at its levels
-case analysis 1 on the resets in ``shift``             the tester holds the resets high through shift mode
+case analysis 1 on the resets in the scan modes        the tester holds the resets high through a scan test
 max delay 8.474 ns, no hold, resets and start          asynchronous inputs into synchronizers and clears
-max delay 8.474 ns, no hold, between clocks            Gray-pointer FIFOs and held-data handshakes
+max delay 8.474 ns, no hold, between clocks            Gray-pointer FIFOs and held-data handshakes, in the
+                                                       modes that have the three clocks
 multicycle 0 and -1 through ``u_select_gate/Y``        the select meets the ``pat_clk`` edge that it carries
 false path between opposite edges through the select   the select moves the pins only at the edge it carries
 ====================================================== =========================================================

@@ -25,8 +25,8 @@ Clock        Period      Setup / hold uncertainty       Clocks
 ``spi_sclk`` 50.0 ns     1.5 / 0.05 ns                  SPI shift register and frame state
 ============ =========== ============================= =====================================================
 
-The three input clocks are asynchronous to each other. In ``shift`` mode
-``clk_core`` runs at 50 ns and clocks every flop. The roots of the link and
+The three input clocks are asynchronous to each other. In ``shift`` and
+``capture`` mode ``clk_core`` runs at 50 ns and clocks every flop. The roots of the link and
 SPI trees are test clock muxes (``ats_clock_mux``) that select ``clk_core``
 while ``test_mode`` is high. ``clk_core`` is itself the shift clock, so its
 root has no mux.
@@ -39,11 +39,15 @@ Mode     ``test_mode``   ``scan_en``   ``bist_mode``
 ======== =============== ============= =============
 func     0               0             0
 shift    1               1             0
+capture  1               0             0
 bist     0               0             1
 ======== =============== ============= =============
 
-``test_mode`` and ``bist_mode`` are static in each mode. ``scan_en`` toggles
-only in ``shift``.
+``test_mode`` and ``bist_mode`` are static in each mode. A scan test
+alternates ``shift`` and ``capture``, and ``scan_en`` falls for each capture
+cycle. Capture cycles are timed as mode ``capture``, with ``clk_core`` at
+50 ns clocking every tree, so the paths between the link, SPI and core
+trees have setup and hold checks there.
 
 Scan is full: every one of the 6,303 flops is a scan flop on one of four
 chains, and no flop is left off. Chain ``i`` shifts in on ``fill_data[i]``
@@ -54,7 +58,7 @@ tree through a lockup latch at each change, and the resets come straight
 from their pins while ``test_mode`` is high.
 
 The tester holds ``rst_core_n``, ``rst_link_n`` and ``rst_spi_n`` high for
-the whole of ``shift`` mode, through shift and capture cycles alike. The
+the whole of a scan test, through shift and capture cycles alike. The
 bypass makes every reset pin of a flop follow its pad, so a chain never
 clears itself from the shifted contents of a synchronizer, and because the
 pads stay high no reset pin switches under the shift clock. A test pattern
