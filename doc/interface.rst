@@ -153,7 +153,7 @@ Foothill-ATS specification (section Pattern cache) gives the ``clk_core``
 edges at which the core takes it and a descriptor write takes effect. A read
 request is sent to the core on the 16th rising edge, and the core has eight
 SPI periods (400 ns) to return the data. It returns every read within
-170 ns, as the specification derives (section SPI read deadline). The data
+186 ns, as the specification derives (section SPI read deadline). The data
 bits appear on ``spi_miso`` from the 24th rising edge on, each valid for the host's sample at the following rising edge. You
 may start the next frame at once. The chip takes exactly one access a
 frame, and the held request stays valid until the core has taken it, even
@@ -201,7 +201,8 @@ Address  Name             Access Contents
 ======== ================ ====== ===================================================
 
 An access to an unlisted address reads 0 and does nothing. A commit to a
-slot number at or above ``RULE_SLOTS`` is ignored.
+slot number at or above ``RULE_SLOTS`` is ignored, whether or not a test is
+running, and leaves ``STATUS.slot_busy`` at 0.
 
 ``CTRL``
 ~~~~~~~~
@@ -255,7 +256,7 @@ Where requests meet
    * - engine and SPI on the descriptor SRAM
      - the engine goes first, then the fill controller, then SPI
    * - measurement update and SPI read of a parametric word
-     - the update's write goes first, and SPI reads after it and sees the new word
+     - the update's write goes first, and SPI reads after it and sees the new word. While the read waits, at most one update that had not started when the read reached the summarizer goes ahead of it, and later measurements are updated after the read
    * - history update and SPI read
      - the update goes first, and SPI sees the new word
    * - SPI write and measurement update on one word
@@ -266,6 +267,8 @@ Where requests meet
      - the SPI access goes first and sees the current word
    * - ``CTRL.clear`` while a clear runs
      - ignored
+   * - ``rst_spi_n`` falls while a request waits for the core
+     - the request is carried out whole or dropped, never in part or twice, and the held request is not taken again
    * - SPI access to an SRAM while the memory BIST runs
      - a read returns 0, and a write is dropped
    * - slot staging write or commit while a commit is pending

@@ -106,7 +106,7 @@ Read                                                  Written at edge  Longest w
 register, unlisted address, any SRAM during the BIST  4                none
 ``DESC``                                              8 to 17          9 cycles
 ``HIST``                                              7 to 10          3 cycles
-``PARAM_LO``, ``PARAM_HI``                            8 to 13          5 cycles
+``PARAM_LO``, ``PARAM_HI``                            8 to 19          11 cycles
 ===================================================== ================ ==============
 
 The tag table and the rule slots have no SPI read path, and a slot register
@@ -124,15 +124,16 @@ each SRAM:
   that was granted the cycle before adds one more. SPI goes ahead of the
   clear.
 * The parametric summarizer finishes the measurement update in progress
-  (at most five more cycles) or leaves a clear step, and then serves SPI
-  before the next measurement.
+  (at most five more cycles) or leaves a clear step. A measurement that is
+  then waiting is updated first (six cycles), and SPI is served before any
+  later one (section Parametric summarizer).
 
 Edge 1 comes at most two core periods after the 16th SPI edge, one for the
 toggle path, which the constraints limit to a core period, and one for the
 sample, and one period later if the first synchronizer stage resolves late.
-Edge 17 is therefore at most 19 core periods (161 ns) after the 16th SPI
+Edge 19 is therefore at most 21 core periods (178 ns) after the 16th SPI
 edge, and ``spi_rdata`` reaches the SPI flops at most one core period later
-(170 ns). That leaves 230 ns before the 24th edge, far more than the clock
+(186 ns). That leaves 214 ns before the 24th edge, far more than the clock
 insertion difference of the two trees and the 1.5 ns SPI clock uncertainty.
 The bounds hold in ``func`` mode. A BIST starts only from a frame of its own
 or from the core reset, so it never begins while a read waits.
@@ -344,12 +345,12 @@ A slot matches when it is enabled, its ``source`` is the ending burst, its
 (all of them or any of them). The lowest-numbered matching slot wins.
 
 You write a slot through a 96-bit staging register with two SPI writes
-(``SLOT_LO`` and ``SLOT_HI``) and a commit (``SLOT_COMMIT``). The commit is
-held in a core-side pending register and applied whole, in one cycle, when
-the sequencer is idle or at the next burst start, never between the burst
-end and the pick. While a commit is pending ``STATUS.slot_busy`` is 1, and a
-write to ``SLOT_LO``, ``SLOT_HI`` or ``SLOT_COMMIT`` is refused and sets
-``STATUS.slot_rejected``.
+(``SLOT_LO`` and ``SLOT_HI``) and a commit (``SLOT_COMMIT``). The commit of
+a slot below ``RULE_SLOTS`` is held in a core-side pending register and
+applied whole, in one cycle, when the sequencer is idle or at the next
+burst start, never between the burst end and the pick. While a commit is
+pending ``STATUS.slot_busy`` is 1, and a write to ``SLOT_LO``, ``SLOT_HI``
+or ``SLOT_COMMIT`` is refused and sets ``STATUS.slot_rejected``.
 
 Pattern cache
 -------------
@@ -490,8 +491,15 @@ Cycle Work
 8     The bank request is presented to the SRAM from registers.
 9     Cache bank read, registered at the bank.
 10    Bank select, and the first vector is written into the pattern FIFO.
-11    Margin. Cycle 5 may wait here for the measurement count.
+11    Margin. Cycle 5 waits for the measurement count only while a ``CTRL.clear`` holds measurements back.
 ===== ====================================================================
+
+A measurement whose last beat is captured with the last result is written
+into its FIFO at the same link edge as that result. Its pointer leaves its
+synchronizer at most one cycle after the fail FIFO's, and the summarizer
+takes it at once whatever else it is doing (section Parametric
+summarizer), so the count has been stepped by edge 4 and cycle 5 does not
+wait. SPI traffic does not change this.
 
 ``RETARGET.last`` holds the count of the last pick from cycle 1 as above,
 saturating at 255. The core counts from the FIFO read and adds the two
@@ -537,6 +545,26 @@ A measurement reads both words, updates them and writes them back. The first
 measurement after a clear sets minimum and maximum to the value. When the
 count reaches 65,535 the count and both sums stop there, and minimum and
 maximum go on. The sums can't overflow while the count stops at 65,535.
+
+The summarizer takes a measurement as soon as it reaches the head of the
+measurement FIFO, whatever its state machine is doing. The take loads the
+site's latest value and steps the count of measurements taken, which the
+rule compare waits for. The SRAM update pops the entry later, one update at
+a time: an idle cycle that pops it, then read, wait, two calculation cycles
+and write. The entry behind it is taken once it has been popped. An entry
+that carries the error flag is popped in its idle cycle and updates
+nothing. Outside a clear, every measurement is popped before the next one
+can arrive, so each is taken in the first cycle in which it is at the head.
+
+An SPI access to a parametric word waits for the update in progress. If a
+measurement is waiting when the summarizer is next idle, its update goes
+first as well, but only that one, so that measurements at the full rate
+can't hold SPI off. A read therefore sees every update that started before
+it. A clear step gives way to SPI at once. Counted from the core edge at
+which the request reaches the summarizer, the read data are acknowledged
+at the earliest 4 edges later (idle, request and two cycles for the data)
+and at the latest 15 edges later, when an update has just started (5 more
+cycles) and one more waits (6 cycles).
 
 ``CTRL.clear`` writes zero to every word of the parametric and history
 SRAMs. The summarizer takes no measurement while the clear runs (about
@@ -644,6 +672,18 @@ release net, because it clears only the summarizer, the core sides of the
 FIFOs and ``CTRL.fill_arm``. The summarizer's reset is the AND of its
 region's core reset and that link reset.
 
+A synchronizer output falls as soon as its reset pin does, at no particular
+point of the ``clk_core`` period. Logic that reads the link or the SPI reset
+as data, and not at a reset pin, therefore reads a copy taken by one more
+flop on ``clk_core``. The sequencer and the fill controller read
+``link_rst_core_sync_data``, and the take of an SPI request reads
+``spi_rst_sync_data``. Every flop behind a copy sees the assertion at the
+same edge, so an edge detector or a one-cycle event such as the abort or a
+fill error is never lost. This logic sees the assertion and the release of
+the reset one core cycle after the flops that the reset clears, so after a
+link reset the sequencer accepts a start one core cycle after the
+summarizer and the core sides of the FIFOs have left reset.
+
 Each FIFO and handshake half is reset by its own domain's reset and by the
 other domain's reset synchronized into its clock, so a FIFO is held empty on
 both sides until both sides are out of reset. While either side is in
@@ -676,16 +716,23 @@ resolves late).
   read 0, and a running ``CTRL.clear`` stops where it is.
 
 ``rst_spi_n`` alone
-  Clears the SPI frame state, the request toggle and the held request
-  asynchronously. It needs no edge of ``spi_sclk``.
+  Clears the SPI frame state and the request toggle asynchronously. It
+  needs no edge of ``spi_sclk``. The held request (address, data and write
+  flag) has no reset and keeps the last frame's request, which the core
+  never takes again without a new toggle. A request that the core has not
+  yet taken when ``rst_spi_n`` falls is either taken whole or dropped.
 
 The core half of the SPI handshake, its toggle synchronizer and its
 acknowledge, runs through both the core reset and the SPI reset. The
 acknowledge follows the synchronized toggle in every cycle, and the core
-takes a request only while neither ``rst_core_n`` nor ``rst_spi_n``
-(synchronized into the core) is active. A core or SPI reset therefore only
-realigns the acknowledge. No frame is taken twice or invented, and the fall
-of the toggle to 0 in an SPI reset is never taken as a request.
+takes a request only while neither reset is active. It sees the core reset
+at its reset pins and the SPI reset through its synchronizer
+(``u_spi_reset_core``) and the copy ``spi_rst_sync_data``. The copy is low
+from the second ``clk_core`` edge after ``rst_spi_n`` falls at the latest,
+which is the first edge at which the toggle's fall can leave its two-flop
+synchronizer. A core or SPI reset therefore only realigns the acknowledge.
+No frame is taken twice, in part or invented, and the fall of the toggle to
+0 in an SPI reset is never taken as a request.
 
 ``spi_cs_n`` high clears only the frame state (bit counter and shift
 register). It does not clear the request toggle or the held request, so a
