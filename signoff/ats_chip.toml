@@ -133,38 +133,42 @@ reason = "FIFO words are read only below the synchronized write pointer, and a w
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_core.u_link_tx.u_result_xfer.held_word[*]_sg13g2_dfrbpq_1_Q"]
+reason = "held data: the sender holds the word from its request toggle until the synchronized acknowledge, and the receiver takes it only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
 from = [
-    "u_core.u_link_tx.u_result_xfer.held_word[*]_sg13g2_dfrbpq_1_Q",
     "u_core.spi_req_addr[*]_sg13g2_dfrbpq_1_Q",
     "u_core.spi_req_wdata[*]_sg13g2_dfrbpq_1_Q",
     "u_core.spi_req_write_sg13g2_dfrbpq_1_Q",
 ]
-reason = "held data: the sender holds the word from its request toggle until the synchronized acknowledge, and the receiver takes it only on the synchronized toggle"
+reason = "held SPI request: loaded only on the SPI edge that changes the request toggle and held until the next frame's request, at least 16 SPI periods later. These flops have no reset, so an SPI reset never changes them. The core loads them only on a change of the synchronized toggle, within a few core cycles of the request, and not while spi_rst_sync_data shows the SPI reset"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.spi_rdata[*]_sg13g2_dfrbpq_1_Q"]
 to = ["u_core.u_spi.shift_reg[*]_sg13g2_dfrbpq_1_Q"]
-reason = "read data: the SPI half loads it on the 24th rising edge of the frame, eight SPI periods (400 ns) after the read request. The core writes it at most 17 core edges after the first edge that samples the request toggle (a descriptor read that has waited eight cycles goes ahead of every SRAM user but a burst start), which is at most 170 ns after the request with the toggle and data paths held to one core period each, and holds it until the next request. The SPI clock stops between frames, so no synchronizer can serve on the SPI side"
+reason = "read data: the SPI half loads it on the 24th rising edge of the frame, eight SPI periods (400 ns) after the read request. The core writes it at most 19 core edges after the first edge that samples the request toggle (a parametric read waits for at most two measurement updates, and a descriptor read that has waited eight cycles goes ahead of every SRAM user but a burst start), which is at most 186 ns after the request with the toggle and data paths held to one core period each, and holds it until the next request. The SPI clock stops between frames, so no synchronizer can serve on the SPI side"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-flop reset synchronizer in each domain that it clears"
+reason = "release: each reset clears its flops asynchronously and is released through a two-flop reset synchronizer in each domain that it clears, the core reset with a third stage for each region. Logic that reads a synchronizer output as data either is cleared by the same reset or reads a copy in one more flop on its own clock (link_rst_core_sync_data for the sequencer and the fill controller), so no data input sees the assertion but through a register of the using clock. make check-reset-data holds the synthesized netlist to this"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_spi_n"]
 to = ["u_core.u_spi_reset_core.stage1_sg13g2_dfrbpq_1_Q", "u_core.u_spi_reset_core.stage2_sg13g2_dfrbpq_1_Q"]
 modes = ["func", "bist"]
-reason = "the core half of the SPI handshake leaves the SPI reset through a two-flop reset synchronizer"
+reason = "release: the SPI reset enters the core through a two-flop reset synchronizer, which clears no flop. Its output is read only by the copy spi_rst_sync_data, one more flop on clk_core, which blocks the take of an SPI request, so the assertion reaches the take only through a register of the core clock"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_spi_n"]
 modes = ["func", "bist"]
-reason = "the SPI clock stops between frames and idles low, so the SPI frame state and the SPI half of the handshake are cleared by rst_spi_n with no synchronizer. No SPI edge may come while rst_spi_n or spi_cs_n is active, so the release meets no clock edge"
+reason = "the SPI clock stops between frames and idles low, so rst_spi_n clears the SPI frame state and the request toggle with no synchronizer. No SPI edge may come while rst_spi_n or spi_cs_n is active, so the release meets no clock edge. The held request has no reset and does not change. The toggle's fall crosses to the core as a request toggle would, and the core does not take it because spi_rst_sync_data is low by the edge at which it leaves the synchronizer"
 
 # The three VSS pads on the north and south sides leave on TopMetal1, where
 # the grid has no pin, so each of the five VSS pads is named as a feed point
