@@ -45,10 +45,10 @@ bist     0               0             1
 ``test_mode`` and ``bist_mode`` are static in each mode. ``scan_en`` toggles
 only in ``shift``.
 
-Scan is full: every one of the 6,303 flops is a scan flop on one of four
+Scan is full: every one of the 6,345 flops is a scan flop on one of four
 chains, and no flop is left off. Chain ``i`` shifts in on ``fill_data[i]``
 and out on ``pat_data[i]`` at 20 MHz on ``clk_core``, with ``test_mode`` and
-``scan_en`` high. The chains are 1,576, 1,576, 1,576 and 1,575 flops long.
+``scan_en`` high. The chains are 1,587, 1,586, 1,586 and 1,586 flops long.
 Each passes from the link tree to the ``clk_core`` tree and on to the SPI
 tree through a lockup latch at each change, and the resets come straight
 from their pins while ``test_mode`` is high.
