@@ -553,14 +553,16 @@ rule compare waits for. The SRAM update pops the entry later, one update at
 a time: an idle cycle that pops it, then read, wait, two calculation cycles
 and write. The entry behind it is taken once it has been popped. An entry
 that carries the error flag is popped in its idle cycle and updates
-nothing. Outside a clear, every measurement is popped before the next one
-can arrive, so each is taken in the first cycle in which it is at the head.
+nothing. Measurements arrive at least three link cycles apart, which the
+pointer synchronizer can shorten to six core cycles, and outside a clear
+each is popped at most four cycles after it arrives. Each is therefore
+taken in the first cycle in which its pointer has reached the core.
 
 An SPI access to a parametric word waits for the update in progress. If a
 measurement is waiting when the summarizer is next idle, its update goes
 first as well, but only that one, so that measurements at the full rate
-can't hold SPI off. A read therefore sees every update that started before
-it. A clear step gives way to SPI at once. Counted from the core edge at
+can't hold SPI off. A read therefore sees the words that both updates
+write. A clear step gives way to SPI at once. Counted from the core edge at
 which the request reaches the summarizer, the read data are acknowledged
 at the earliest 4 edges later (idle, request and two cycles for the data)
 and at the latest 15 edges later, when an update has just started (5 more
