@@ -304,6 +304,9 @@
         clear_expectations();
         expect_burst(BURST_F);
         run_device_test(BURST_F, 0, 4'hF, 100000.0, "spi: burst after its held rewrite");
+
+        absent_slot_commit();
+        desc_write_during_wait();
     endtask
 
     // Change S between one and two blocks in the cycles around its prefetch at C's start
@@ -343,6 +346,224 @@
             expect_burst(BURST_S);
             run_device_test(BURST_S, 0, 4'hF, 100000.0, "spi/desc_write_at_prefetch: S");
         end
+    endtask
+
+    // Commit the staging register to slots at and above RULE_SLOTS, while idle and while a test streams. Every
+    // such commit is ignored, so it leaves slot_busy at 0 and the next SLOT_LO write is taken.
+    task automatic absent_slot_commit();
+        localparam int BURST_LONG = 8'h37;
+        logic [63:0] data;
+        logic [63:0] status;
+        int slots;
+        int absent[2];
+        string what;
+        reg_read(REG_ID, data);
+        slots = int'(data[15:0]);
+        absent = '{slots, 31};
+        program_desc(BURST_LONG, make_desc(15, BURST_LONG, 35, 0, 1));
+        reg_write(REG_STATUS, 64'h1 << ST_SLOT_REJECTED);
+        for (int streaming = 0; streaming < 2; streaming++) begin
+            foreach (absent[index]) begin
+                what = $sformatf("spi/absent_slot_commit: SLOT_COMMIT %0d with RULE_SLOTS %0d", absent[index],
+                                 slots);
+                what = {what, streaming ? ", while a test streams" : ", while idle"};
+                note(what);
+                if (streaming) begin
+                    clear_expectations();
+                    expect_burst(BURST_LONG);
+                    start_test(BURST_LONG, 0);
+                    wait_vectors(1, 50000.0, what);
+                end
+
+                // Commit to the absent slot, then stage a new low word
+                reg_write(REG_SLOT_COMMIT, 64'(absent[index]));
+                read_status(status);
+                if (status[ST_SLOT_BUSY]) begin
+                    error($sformatf("%s: slot_busy is 1 after the commit (STATUS %h)", what, status));
+                end
+                reg_write(REG_SLOT_LO, 64'h0);
+                read_status(status);
+                if (status[ST_SLOT_REJECTED] || status[ST_SLOT_BUSY]) begin
+                    error($sformatf("%s: STATUS %h after the SLOT_LO write, expected slot_busy and slot_rejected 0",
+                                    what, status));
+                end
+                if (streaming && !status[ST_RUNNING]) begin
+                    error($sformatf("%s: the test ended before the last STATUS read, so the case was not tested",
+                                    what));
+                end
+                reg_write(REG_STATUS, 64'h1 << ST_SLOT_REJECTED);
+                if (streaming) begin
+                    finish_spi_test(BURST_LONG, what);
+                end
+            end
+        end
+    endtask
+
+    // Write two unrelated descriptors while the engine waits, then the waiting burst's own descriptor. The
+    // unrelated writes must apply at once, and only the own write is held.
+    task automatic writes_during_wait(input int own, input int round, input string what);
+        localparam int BURST_FREE0 = 40;
+        localparam int BURST_FREE1 = 41;
+        logic [63:0] status;
+        logic [63:0] word;
+        word = make_desc(0, BURST_FREE0, round, 0, 1);
+        program_desc(BURST_FREE0, word);
+        read_status(status);
+        if (!status[ST_RUNNING]) begin
+            error($sformatf("%s: the test is not running at the first STATUS read, so the case was not tested", what));
+        end
+        if (status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: desc_busy is 1 after a write of unrelated burst %0d (STATUS %h)", what, BURST_FREE0,
+                            status));
+        end
+        expect_reg(REG_DESC + 16'(BURST_FREE0), word, '1, {what, ": unrelated descriptor read back"});
+        word = make_desc(0, BURST_FREE1, round, 0, 1);
+        program_desc(BURST_FREE1, word);
+        read_status(status);
+        if (status[ST_DESC_REJECTED] || status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: STATUS %h after a second unrelated write, expected desc_busy and desc_rejected 0",
+                            what, status));
+        end
+        expect_reg(REG_DESC + 16'(BURST_FREE1), word, '1, {what, ": second unrelated descriptor read back"});
+
+        // Set the reserved bit of the waiting burst's own descriptor, which must stay pending
+        program_desc(own, u_tester.desc[own] ^ (64'h1 << 63));
+        read_status(status);
+        if (!status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: desc_busy is 0 after a write of the waiting burst %0d (STATUS %h)", what, own,
+                            status));
+        end
+        if (!status[ST_RUNNING]) begin
+            error($sformatf("%s: the test ended before the own write, so the case was not tested", what));
+        end
+    endtask
+
+    // Descriptor writes while a test waits for a missed first burst, for a missed pick, and on a full record queue
+    task automatic desc_write_during_wait();
+        localparam int BURST_START = 30;
+        localparam int BURST_START_NEXT = 31;
+        localparam int BURST_SOURCE = 32;
+        localparam int BURST_SOURCE_NEXT = 33;
+        localparam int BURST_PICKED = 34;
+        localparam int BURST_CHAIN = 8'hE0;
+        localparam int CHAIN = 10;
+        localparam int BURST_FREE0 = 40;
+        localparam int BURST_FREE1 = 41;
+        logic [63:0] status;
+        logic [63:0] word;
+        real deadline;
+        int count;
+        string what;
+        program_desc(BURST_START, make_desc(100, BURST_START_NEXT, 0, 1, 0));
+        program_desc(BURST_START_NEXT, make_desc(0, BURST_START_NEXT, 0, 0, 1));
+        program_desc(BURST_SOURCE, make_desc(0, BURST_SOURCE_NEXT, 0, 1, 0));
+        program_desc(BURST_SOURCE_NEXT, make_desc(0, BURST_SOURCE_NEXT, 0, 0, 1));
+        program_desc(BURST_PICKED, make_desc(3, BURST_PICKED, 0, 0, 1));
+        for (int index = 0; index < CHAIN; index++) begin
+            program_desc(BURST_CHAIN + index, make_desc(0, BURST_CHAIN + (index + 1) % CHAIN, 0, 0, index == CHAIN - 1));
+        end
+
+        // Hold the fill of the uncached first burst
+        what = "spi/desc_write_during_wait: first burst missed, fill held";
+        note(what);
+        clear_expectations();
+        expect_burst(BURST_START);
+        expect_burst(BURST_START_NEXT);
+        u_tester.fill_hold = 1;
+        start_test(BURST_START, 0);
+        deadline = $realtime + 50000.0;
+        while (u_tester.fill_requests[BURST_START] == 0 && $realtime < deadline) begin
+            @(posedge clk_link);
+        end
+        link_cycles(60);
+        writes_during_wait(BURST_START, 1, what);
+        u_tester.fill_hold = 0;
+        finish_spi_test(BURST_START, what);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        expect_reg(REG_DESC + 16'(BURST_START), u_tester.desc[BURST_START], '1, {what, ": own write applied"});
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
+
+        // Cache the source, then free the picked burst so that the pick misses and waits for its held fill
+        what = "spi/desc_write_during_wait: picked burst missed, fill held";
+        note(what);
+        program_slot(1, make_slot(BURST_SOURCE, ACTION_JUMP, BURST_PICKED));
+        clear_expectations();
+        expect_burst(BURST_SOURCE);
+        expect_burst(BURST_PICKED);
+        run_device_test(BURST_SOURCE, 0, 4'hF, 100000.0, {what, ", first fill"});
+        program_desc(BURST_PICKED, u_tester.desc[BURST_PICKED]);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        clear_expectations();
+        expect_burst(BURST_SOURCE);
+        expect_burst(BURST_PICKED);
+        u_tester.fill_hold = 1;
+        start_test(BURST_SOURCE, 0);
+        wait_vectors(2, 50000.0, what);
+        link_cycles(u_tester.result_latency + 60);
+        if (u_tester.vector_count != 2) begin
+            error($sformatf("%s: %0d vectors before the fill was released, expected the source's 2", what,
+                            u_tester.vector_count));
+        end
+        writes_during_wait(BURST_PICKED, 2, what);
+        u_tester.fill_hold = 0;
+        finish_spi_test(BURST_SOURCE, what);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        expect_reg(REG_DESC + 16'(BURST_PICKED), u_tester.desc[BURST_PICKED], '1, {what, ": own write applied"});
+        program_slot(1, 96'h0);
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
+
+        // Cache the chain, then return results 400 link cycles late so that it stalls on the record queue after
+        // four bursts. The test starts from hnd_start inside the first write's frame, so that the write's request
+        // and the next one's both reach the core during the stall.
+        what = "spi/desc_write_during_wait: chain of 1-line bursts stalled on the record queue";
+        note(what);
+        clear_expectations();
+        for (int index = 0; index < CHAIN; index++) begin
+            expect_burst(BURST_CHAIN + index);
+        end
+        run_device_test(BURST_CHAIN, 0, 4'hF, 100000.0, {what, ", first fill"});
+        reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(BURST_CHAIN) << 8));
+        clear_expectations();
+        for (int index = 0; index < CHAIN; index++) begin
+            expect_burst(BURST_CHAIN + index);
+        end
+        u_tester.result_latency = 400;
+        rises_at_start = u_tester.done_rises;
+        u_tester.begin_test();
+        u_tester.checking = 1;
+        word = make_desc(0, BURST_FREE0, 3, 0, 1);
+        fork
+            program_desc(BURST_FREE0, word);
+            begin
+                #(25.0 + 79.0 * SPI_PERIOD_NS - 1500.0);
+                pulse_hnd_start();
+            end
+        join
+        program_desc(BURST_FREE1, make_desc(0, BURST_FREE1, 3, 0, 1));
+
+        // Count the vectors at the read's 16th edge, where STATUS is sampled
+        fork
+            read_status(status);
+            begin
+                #(25.0 + 15.0 * SPI_PERIOD_NS);
+                count = u_tester.vector_count;
+            end
+        join
+        note($sformatf("%s: %0d vectors at the STATUS read's request", what, count));
+        if (count != 8) begin
+            error($sformatf("%s: %0d vectors by the STATUS read's request, expected 8 from the four bursts before the stall",
+                            what, count));
+        end
+        if (status[ST_DESC_REJECTED] || status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: STATUS %h after two unrelated writes, expected desc_busy and desc_rejected 0", what,
+                            status));
+        end
+        finish_spi_test(BURST_CHAIN, what);
+        u_tester.result_latency = 6;
+        expect_reg(REG_DESC + 16'(BURST_FREE0), word, '1, {what, ": first unrelated descriptor read back"});
+        expect_reg(REG_DESC + 16'(BURST_FREE1), make_desc(0, BURST_FREE1, 3, 0, 1), '1,
+                   {what, ": second unrelated descriptor read back"});
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
     endtask
 
     // Wait for a test started earlier, and check its stream
