@@ -797,6 +797,7 @@ module ats_tb;
             report_retarget(u_tester.picks_seen > 0);
         end
         retarget_loop(8, 8);
+        retarget_param_read();
         report_retarget(1);
         note($sformatf("retarget: worst port-to-port latency %0d link cycles (%0.1f ns), bound %0.1f ns",
                        u_tester.worst_pick_cycles, u_tester.worst_pick_cycles * LINK_PERIOD_NS, PORT_BOUND_NS));

@@ -1,5 +1,104 @@
 // Bench-built runs
 
+    // retarget
+
+    // Pick on site 0's measurement, whose last beat is captured with burst 174's last result, while an SPI read of
+    // a parametric word has its 16th edge 4, 3 or 2 core cycles before that capture. RETARGET.last must stay
+    // within 11 and the port time within its bound, and the read must return the word before or after the update.
+    task automatic retarget_param_read();
+        localparam int BURST_W = 174;
+        localparam int BURST_N = 175;
+        localparam int BURST_T = 176;
+        localparam int LATENCY = 260;
+        localparam logic [7:0] MEASURED = {2'd0, 6'd20};
+        localparam logic [7:0] OTHER = {2'd2, 6'd21};
+        localparam logic [15:0] VALUE = 16'd2000;
+        logic [95:0] slot;
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [63:0] data;
+        logic [15:0] address;
+        real capture_ns;
+        real edge_ns;
+        int cycles_before;
+        int timed;
+        bit high_word;
+        bit measured_word;
+        string what;
+        program_desc(BURST_W, make_desc(3, BURST_N, 0, 1, 0));
+        program_desc(BURST_N, make_desc(0, BURST_N, 0, 0, 1));
+        program_desc(BURST_T, make_desc(0, BURST_T, 0, 0, 1));
+        slot = make_slot(BURST_W, ACTION_JUMP, BURST_T);
+        slot[75:72] = 4'b0001;
+        slot[69:68] = 2'd1;
+        slot[47:32] = 16'd1000;
+        program_slot(0, slot);
+        u_tester.result_latency = LATENCY;
+        for (int step = -1; step < 12; step++) begin
+            cycles_before = 4 - (step < 0 ? 0 : step) % 3;
+            high_word = (step / 3) % 2;
+            measured_word = step < 6;
+            address = (high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(measured_word ? MEASURED : OTHER);
+            what = $sformatf("retarget/param_read: %s of %s word, 16th edge %0d core cycles before the capture, phase step %0d",
+                             high_word ? "PARAM_HI" : "PARAM_LO", measured_word ? "the measured" : "another",
+                             cycles_before, step % 4);
+            if (step < 0) begin
+                what = "retarget/param_read: first fill";
+            end
+            note(what);
+
+            // Set site 0's latest measurement to 500, below the threshold, and read the word as it stands
+            u_tester.send_measurement(MEASURED, 16'd500);
+            link_cycles(20);
+            reg_read(address, old_word);
+            new_word = old_word;
+            if (measured_word && high_word) begin
+                new_word[15:0] = old_word[15:0] + 16'd1;
+                new_word[63:16] = old_word[63:16] + 48'(VALUE) * 48'(VALUE);
+            end else if (measured_word) begin
+                new_word[15:0] = VALUE < old_word[15:0] ? VALUE : old_word[15:0];
+                new_word[31:16] = VALUE > old_word[31:16] ? VALUE : old_word[31:16];
+                new_word[63:32] = old_word[63:32] + 32'(VALUE);
+            end
+
+            // Frame the measurement so that its third beat meets the last result, and step the capture phase
+            clear_expectations();
+            expect_burst(BURST_W);
+            expect_burst(BURST_T);
+            u_tester.meas_entries.push_back({32'd7, MEASURED, VALUE});
+            u_tester.phase_steps = step < 0 ? 0 : 4;
+            u_tester.phase_index = step < 0 ? 0 : step % 4;
+            timed = u_tester.picks_checked;
+            start_test(BURST_W, 0);
+            wait_vectors(8, 50000.0, what);
+            link_cycles(2);
+            capture_ns = u_tester.edge_time[u_tester.cycle % 4096]
+                         + (u_tester.pick_capture_cycle - u_tester.cycle) * LINK_PERIOD_NS;
+            edge_ns = capture_ns - cycles_before * core_period_ns;
+            if (step >= 0) begin
+                #(edge_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
+                reg_read(address, data);
+                if (data !== old_word && data !== new_word) begin
+                    error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data, old_word,
+                                    new_word));
+                end
+            end
+            finish_spi_test(BURST_W, what);
+            u_tester.phase_steps = 0;
+            if (u_tester.picks_checked != timed + 1) begin
+                error($sformatf("%s: the pick was not timed as a pick to a cached burst", what));
+            end
+            reg_read(REG_RETARGET, data);
+            note($sformatf("%s: RETARGET.last %0d, %0d link cycles at the ports", what, data[7:0],
+                           u_tester.last_pick_cycles));
+            if (data[7:0] > 11) begin
+                error($sformatf("%s: RETARGET.last %0d, bound 11", what, data[7:0]));
+            end
+        end
+        u_tester.result_latency = 6;
+        program_slot(0, 96'h0);
+    endtask
+
     // param
 
     task automatic test_param();
