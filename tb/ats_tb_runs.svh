@@ -2,28 +2,55 @@
 
     // retarget
 
+    // Give a parametric word pair as a measurement of a value leaves it
+    function automatic logic [127:0] param_updated(input logic [63:0] low, input logic [63:0] high,
+                                                   input logic [15:0] value);
+        if (high[15:0] == 16'hFFFF) begin
+            low[15:0] = value < low[15:0] ? value : low[15:0];
+            low[31:16] = value > low[31:16] ? value : low[31:16];
+            return {high, low};
+        end
+        if (high[15:0] == 0) begin
+            low[15:0] = value;
+            low[31:16] = value;
+        end else begin
+            low[15:0] = value < low[15:0] ? value : low[15:0];
+            low[31:16] = value > low[31:16] ? value : low[31:16];
+        end
+        low[63:32] = low[63:32] + 32'(value);
+        high[15:0] = high[15:0] + 16'd1;
+        high[63:16] = high[63:16] + 48'(value) * 48'(value);
+        return {high, low};
+    endfunction
+
     // Pick on site 0's measurement, whose last beat is captured with burst 174's last result, while an SPI read of
-    // a parametric word has its 16th edge 4, 3 or 2 core cycles before that capture. RETARGET.last must stay
-    // within 11 and the port time within its bound, and the read must return the word before or after the update.
+    // a parametric word has its 16th edge from four core cycles before that capture to two after it, in quarter
+    // core periods. RETARGET.last must stay within 11 and the port time within its bound, and the read must
+    // return the word before or after the update.
     task automatic retarget_param_read();
         localparam int BURST_W = 174;
         localparam int BURST_N = 175;
         localparam int BURST_T = 176;
-        localparam int LATENCY = 260;
+        localparam int LATENCY = 60;
+        localparam int STEPS = 25;
         localparam logic [7:0] MEASURED = {2'd0, 6'd20};
         localparam logic [7:0] OTHER = {2'd2, 6'd21};
+        localparam logic [15:0] LOW_VALUE = 16'd500;
         localparam logic [15:0] VALUE = 16'd2000;
         logic [95:0] slot;
+        logic [63:0] measured_word[2];
+        logic [63:0] other_word[2];
         logic [63:0] old_word;
         logic [63:0] new_word;
         logic [63:0] data;
         logic [15:0] address;
+        logic [127:0] pair;
         real capture_ns;
-        real edge_ns;
-        int cycles_before;
+        real offset_ns;
         int timed;
+        int worst;
         bit high_word;
-        bit measured_word;
+        bit measured_word_read;
         string what;
         program_desc(BURST_W, make_desc(3, BURST_N, 0, 1, 0));
         program_desc(BURST_N, make_desc(0, BURST_N, 0, 0, 1));
@@ -33,68 +60,69 @@
         slot[69:68] = 2'd1;
         slot[47:32] = 16'd1000;
         program_slot(0, slot);
+        reg_read(REG_PARAM_LO + 16'(MEASURED), measured_word[0]);
+        reg_read(REG_PARAM_HI + 16'(MEASURED), measured_word[1]);
+        reg_read(REG_PARAM_LO + 16'(OTHER), other_word[0]);
+        reg_read(REG_PARAM_HI + 16'(OTHER), other_word[1]);
         u_tester.result_latency = LATENCY;
-        for (int step = -1; step < 12; step++) begin
-            cycles_before = 4 - (step < 0 ? 0 : step) % 3;
-            high_word = (step / 3) % 2;
-            measured_word = step < 6;
-            address = (high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(measured_word ? MEASURED : OTHER);
-            what = $sformatf("retarget/param_read: %s of %s word, 16th edge %0d core cycles before the capture, phase step %0d",
-                             high_word ? "PARAM_HI" : "PARAM_LO", measured_word ? "the measured" : "another",
-                             cycles_before, step % 4);
+        worst = 0;
+        for (int step = -1; step < STEPS; step++) begin
+            offset_ns = (step - 16) * core_period_ns / 4.0;
+            high_word = step % 2;
+            measured_word_read = (step / 2) % 4 != 3;
+            address = (high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(measured_word_read ? MEASURED : OTHER);
+            what = $sformatf("retarget/param_read: %s of %s word, 16th edge %0.2f core cycles from the capture",
+                             high_word ? "PARAM_HI" : "PARAM_LO", measured_word_read ? "the measured" : "another",
+                             offset_ns / core_period_ns);
             if (step < 0) begin
                 what = "retarget/param_read: first fill";
             end
             note(what);
 
-            // Set site 0's latest measurement to 500, below the threshold, and read the word as it stands
-            u_tester.send_measurement(MEASURED, 16'd500);
+            // Set site 0's latest measurement below the threshold, so the compare must wait for the new one
+            u_tester.send_measurement(MEASURED, LOW_VALUE);
+            pair = param_updated(measured_word[0], measured_word[1], LOW_VALUE);
+            measured_word = '{pair[63:0], pair[127:64]};
             link_cycles(20);
-            reg_read(address, old_word);
-            new_word = old_word;
-            if (measured_word && high_word) begin
-                new_word[15:0] = old_word[15:0] + 16'd1;
-                new_word[63:16] = old_word[63:16] + 48'(VALUE) * 48'(VALUE);
-            end else if (measured_word) begin
-                new_word[15:0] = VALUE < old_word[15:0] ? VALUE : old_word[15:0];
-                new_word[31:16] = VALUE > old_word[31:16] ? VALUE : old_word[31:16];
-                new_word[63:32] = old_word[63:32] + 32'(VALUE);
-            end
+            old_word = measured_word_read ? measured_word[high_word] : other_word[high_word];
+            pair = param_updated(measured_word[0], measured_word[1], VALUE);
+            new_word = measured_word_read ? pair[64 * high_word +: 64] : old_word;
 
-            // Frame the measurement so that its third beat meets the last result, and step the capture phase
+            // Frame the measurement so that its third beat meets the last result
             clear_expectations();
             expect_burst(BURST_W);
             expect_burst(BURST_T);
             u_tester.meas_entries.push_back({32'd7, MEASURED, VALUE});
-            u_tester.phase_steps = step < 0 ? 0 : 4;
-            u_tester.phase_index = step < 0 ? 0 : step % 4;
             timed = u_tester.picks_checked;
             start_test(BURST_W, 0);
             wait_vectors(8, 50000.0, what);
-            link_cycles(2);
             capture_ns = u_tester.edge_time[u_tester.cycle % 4096]
                          + (u_tester.pick_capture_cycle - u_tester.cycle) * LINK_PERIOD_NS;
-            edge_ns = capture_ns - cycles_before * core_period_ns;
             if (step >= 0) begin
-                #(edge_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
+                #(capture_ns + offset_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
                 reg_read(address, data);
                 if (data !== old_word && data !== new_word) begin
-                    error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data, old_word,
-                                    new_word));
+                    error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data,
+                                    old_word, new_word));
                 end
             end
+            measured_word = '{pair[63:0], pair[127:64]};
             finish_spi_test(BURST_W, what);
-            u_tester.phase_steps = 0;
+            if (step < 0) begin
+                continue;
+            end
             if (u_tester.picks_checked != timed + 1) begin
                 error($sformatf("%s: the pick was not timed as a pick to a cached burst", what));
             end
             reg_read(REG_RETARGET, data);
             note($sformatf("%s: RETARGET.last %0d, %0d link cycles at the ports", what, data[7:0],
                            u_tester.last_pick_cycles));
+            worst = data[7:0] > worst ? data[7:0] : worst;
             if (data[7:0] > 11) begin
                 error($sformatf("%s: RETARGET.last %0d, bound 11", what, data[7:0]));
             end
         end
+        note($sformatf("retarget/param_read: worst RETARGET.last %0d over %0d steps", worst, STEPS));
         u_tester.result_latency = 6;
         program_slot(0, 96'h0);
     endtask
