@@ -182,6 +182,72 @@
         end
         expect_reg(REG_COUNTERS, 64'h0, 64'hFFFF_0000_0000, "param: no measurement errors");
         meas_with_last_result();
+        read_meets_update();
+    endtask
+
+    // Read a parametric word while a measurement of it arrives, with the read's 16th edge in quarter core periods
+    // from two core cycles before the capture of the measurement's last beat to four after it. The entry is
+    // written into the measurement FIFO a link cycle after the capture, as a fail result is, and the summarizer
+    // takes it at its edge 3. The read's request reaches the summarizer two cycles after the core takes it at
+    // its own edge 3, so the two meet when the read's edge 1 is two cycles ahead of the entry's. From there on
+    // the update must go first and the read must return the new word.
+    task automatic read_meets_update();
+        localparam logic [7:0] SITE_TEST = {2'd3, 6'd9};
+        localparam int STEPS = 25;
+        logic [63:0] word[2];
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [63:0] data;
+        logic [127:0] pair;
+        logic [15:0] value;
+        longint first_cycle;
+        real capture_ns;
+        real offset_ns;
+        int lead;
+        int met;
+        bit high_word;
+        string what;
+        reg_read(REG_PARAM_LO + 16'(SITE_TEST), word[0]);
+        reg_read(REG_PARAM_HI + 16'(SITE_TEST), word[1]);
+        met = 0;
+        for (int step = 0; step < STEPS; step++) begin
+            offset_ns = (step - 8) * core_period_ns / 4.0;
+            high_word = step % 2;
+            value = 16'(3000 + 101 * step);
+
+            // Frame the measurement 40 link cycles ahead, and start the read so that its 16th edge falls at the offset
+            @(posedge clk_link);
+            first_cycle = u_tester.cycle + 40;
+            u_tester.put_measurement(first_cycle, SITE_TEST, value);
+            capture_ns = u_tester.edge_time[u_tester.cycle % 4096]
+                         + (first_cycle + 3 - u_tester.cycle) * LINK_PERIOD_NS;
+            #(capture_ns + offset_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
+            lead = int'($floor((core_edge_after(capture_ns + LINK_PERIOD_NS) - core_edge_after(capture_ns + offset_ns))
+                               / core_period_ns + 0.5));
+            reg_read((high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(SITE_TEST), data);
+
+            // Judge the word against the one before and after the update
+            pair = param_updated(word[0], word[1], value);
+            old_word = word[high_word];
+            new_word = pair[64 * high_word +: 64];
+            word = '{pair[63:0], pair[127:64]};
+            what = $sformatf("param/read_meets_update: %s, 16th edge %0.2f core cycles from the capture, edge 1 %0d cycles ahead of the entry's",
+                             high_word ? "PARAM_HI" : "PARAM_LO", offset_ns / core_period_ns, lead);
+            note($sformatf("%s: read the %s word", what, data === new_word ? "new" : data === old_word ? "old" : "wrong"));
+            if (lead == 2) begin
+                met++;
+            end
+            if (data !== old_word && data !== new_word) begin
+                error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data, old_word,
+                                new_word));
+            end else if (lead <= 2 && data !== new_word) begin
+                error($sformatf("%s: read %h, expected the updated word %h, because the update goes first", what,
+                                data, new_word));
+            end
+        end
+        if (met == 0) begin
+            error("param/read_meets_update: no step brought the read and the entry together, so the case was not tested");
+        end
     endtask
 
     // Pick on a measurement framed with the burst's last result, at four clk_link phases
