@@ -17,6 +17,7 @@ module ats_spi_host (
     int miso_errors = 0;
     bit busy = 0;
     realtime select_ns = 0.0;
+    real turnaround_ns = 0.0;
 
     // Raise spi_cs_n just after time 0, so its asynchronous clear of the frame state sees an edge
     initial begin
@@ -39,7 +40,7 @@ module ats_spi_host (
         select_ns = $realtime;
         spi_mosi = frame_out[87];
         for (int edge_index = 1; edge_index <= stop_edges; edge_index++) begin
-            #(HALF_NS - 1.0);
+            #(half_period(edge_index, 0) - 1.0);
 
             // Sample miso just ahead of the edge, so the bit launched on the edge before is taken
             if (edge_index >= 25) begin
@@ -51,7 +52,7 @@ module ats_spi_host (
             end
             #1.0;
             spi_sclk = 1'b1;
-            #(edge_index == length ? close_ns : HALF_NS);
+            #(edge_index == length ? close_ns : half_period(edge_index, 1));
             if (edge_index == length) begin
                 spi_sclk = 1'b0;
                 spi_cs_n = 1'b1;
@@ -74,6 +75,16 @@ module ats_spi_host (
         busy = 0;
     endtask
 
+    // Shorten the half periods between the 16th and 24th edges when a read is given a turnaround
+    function automatic real half_period(input int edge_index, input bit after_edge);
+        int first;
+        first = after_edge ? 16 : 17;
+        if (turnaround_ns > 0.0 && edge_index >= first && edge_index < first + 8) begin
+            return turnaround_ns / 16.0;
+        end
+        return HALF_NS;
+    endfunction
+
     task automatic write(input logic [15:0] address, input logic [63:0] data);
         logic [63:0] unused;
         shift_frame({1'b1, address[14:0], data, 8'h00}, 80, 80, unused);
@@ -81,6 +92,14 @@ module ats_spi_host (
 
     task automatic read(input logic [15:0] address, output logic [63:0] data);
         shift_frame({1'b0, address[14:0], 72'h0}, 88, 88, data);
+    endtask
+
+    // Read with the 24th edge a given time after the 16th, in place of 400 ns
+    task automatic read_turnaround(input logic [15:0] address, input real turnaround, output logic [63:0] data);
+        wait (!busy);
+        turnaround_ns = turnaround;
+        shift_frame({1'b0, address[14:0], 72'h0}, 88, 88, data);
+        turnaround_ns = 0.0;
     endtask
 
     // Stop a write frame after a number of edges, leaving spi_cs_n low

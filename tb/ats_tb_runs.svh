@@ -500,6 +500,179 @@
 
         absent_slot_commit();
         desc_write_during_wait();
+        reads_under_load();
+    endtask
+
+    // Read a register with the 24th edge half a core period after the core edge by which the read must have
+    // written its word, counted from edge 1, the first clk_core rise after the 16th edge. The shortened
+    // turnaround lets the port show the deadline, because a word written later is not loaded and the host gets
+    // the previous frame's word.
+    task automatic read_by_edge(input logic [15:0] address, input int last_edge, output logic [63:0] data);
+        real sixteenth;
+        real edge_one;
+        wait (!u_spi.busy);
+        sixteenth = $realtime + 25.0 + 15.0 * SPI_PERIOD_NS;
+        edge_one = core_edge_after(sixteenth);
+
+        // Keep the 16th edge clear of a clk_core rise, where the edge count would depend on event order
+        if (edge_one - sixteenth < 0.2 || edge_one - sixteenth > core_period_ns - 0.2) begin
+            #0.5;
+            sixteenth = $realtime + 25.0 + 15.0 * SPI_PERIOD_NS;
+            edge_one = core_edge_after(sixteenth);
+        end
+        u_spi.read_turnaround(address, edge_one + (last_edge - 0.5) * core_period_ns - sixteenth, data);
+    endtask
+
+    bit load_measuring = 0;
+
+    // Read descriptor, history and parametric words by their deadlines, first while idle and then while two
+    // 1-line bursts stream and start in turn and every rule slot prefetches a 3-block target of one of them. The
+    // targets need more blocks than the cache holds, so the fill controller keeps evicting and refilling them,
+    // while back-to-back measurements keep the summarizer busy. Descriptor reads with the 24th edge after edge
+    // 8, 11 or 14 show how many reads had to wait that long.
+    task automatic reads_under_load();
+        localparam int BURST_LOOP = 8'h70;
+        localparam int BURST_TARGET = 8'h80;
+        localparam int BURST_READ0 = 8'h7C;
+        localparam int BURST_READ1 = 8'h7D;
+        localparam int ROUNDS = 9;
+        localparam logic [7:0] MEASURED = {2'd1, 6'd40};
+        localparam logic [7:0] READ0 = {2'd1, 6'd41};
+        localparam logic [7:0] READ1 = {2'd2, 6'd42};
+        logic [63:0] desc_word[2];
+        logic [63:0] hist_word[2];
+        logic [63:0] param_word[2];
+        logic [63:0] previous;
+        logic [63:0] expected;
+        logic [63:0] data;
+        logic [63:0] status;
+        logic [95:0] slot;
+        logic [15:0] address[6];
+        logic [63:0] words[6];
+        int deadline[6];
+        int slots;
+        int waited[3];
+        int early[3];
+        int index;
+        int meter;
+        string what;
+        note("spi/reads_under_load: descriptor, history and parametric reads by their deadlines");
+        desc_word[0] = make_desc(5, 8'h11, 3, 1, 0) | (64'h5A5A << 40);
+        desc_word[1] = make_desc(9, 8'h22, 7, 0, 1) | (64'hC3C3 << 40);
+        hist_word = '{64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
+        param_word = '{64'h1111_2222_3333_4444, 64'h5555_6666_7777_8888};
+        program_desc(BURST_READ0, desc_word[0]);
+        program_desc(BURST_READ1, desc_word[1]);
+        reg_write(REG_HIST + 16'(BURST_READ0), hist_word[0]);
+        reg_write(REG_HIST + 16'(BURST_READ1), hist_word[1]);
+        reg_write(REG_PARAM_LO + 16'(READ0), param_word[0]);
+        reg_write(REG_PARAM_LO + 16'(READ1), param_word[1]);
+
+        // Read each word by the earliest edge of its range while nothing else uses the SRAMs
+        address = '{REG_DESC + 16'(BURST_READ0), REG_HIST + 16'(BURST_READ0), REG_PARAM_LO + 16'(READ0),
+                    REG_DESC + 16'(BURST_READ1), REG_HIST + 16'(BURST_READ1), REG_PARAM_LO + 16'(READ1)};
+        words = '{desc_word[0], hist_word[0], param_word[0], desc_word[1], hist_word[1], param_word[1]};
+        deadline = '{8, 7, 8, 8, 7, 8};
+        foreach (address[read]) begin
+            read_by_edge(address[read], deadline[read], data);
+            if (data !== words[read]) begin
+                error($sformatf("spi/reads_under_load: idle read of %h by edge %0d returned %h, expected %h",
+                                address[read], deadline[read], data, words[read]));
+            end
+        end
+
+        // Loop two bursts, and give every slot a target that needs three blocks
+        program_desc(BURST_LOOP, make_desc(0, BURST_LOOP + 1, 0, 0, 0));
+        program_desc(BURST_LOOP + 1, make_desc(0, BURST_LOOP, 0, 0, 0));
+        reg_read(REG_ID, data);
+        slots = int'(data[15:0]);
+        slot = make_slot(0, ACTION_JUMP, 0);
+        reg_write(REG_SLOT_LO, slot[63:0]);
+        for (int target = 0; target < slots; target++) begin
+            program_desc(BURST_TARGET + target, make_desc(129, BURST_TARGET + target, 0, 0, 1));
+            slot = make_slot(BURST_LOOP + target % 2, ACTION_JUMP, BURST_TARGET + target);
+            reg_write(REG_SLOT_HI, {32'h0, slot[95:64]});
+            reg_write(REG_SLOT_COMMIT, 64'(target));
+        end
+
+        // Start the loop, and keep the summarizer busy with back-to-back measurements of another word
+        clear_expectations();
+        for (int round = 0; round < 12000; round++) begin
+            expect_burst(BURST_LOOP + round % 2);
+        end
+        start_test(BURST_LOOP, 0);
+        wait_vectors(64, 50000.0, "spi/reads_under_load");
+        load_measuring = 1;
+        fork
+            while (load_measuring) begin
+                u_tester.send_measurement(MEASURED, 16'(u_tester.cycle));
+                link_cycles(3);
+            end
+        join_none
+
+        // Read each SRAM by its deadline, and one descriptor by an earlier edge
+        waited = '{0, 0, 0};
+        early = '{0, 0, 0};
+        previous = '0;
+        for (int round = 0; round < ROUNDS; round++) begin
+            index = round % 2;
+            meter = round % 3;
+            for (int read = 0; read < 6; read++) begin
+                case (read)
+                    0, 1, 2, 3: begin
+                        address[read] = REG_DESC + 16'(read % 2 ? BURST_READ1 - index : BURST_READ0 + index);
+                        expected = desc_word[read % 2 ? 1 - index : index];
+                    end
+                    4: begin
+                        address[read] = REG_HIST + 16'(index ? BURST_READ1 : BURST_READ0);
+                        expected = hist_word[index];
+                    end
+                    default: begin
+                        address[read] = REG_PARAM_LO + 16'(index ? READ1 : READ0);
+                        expected = param_word[index];
+                    end
+                endcase
+                what = $sformatf("spi/reads_under_load: round %0d, read of %h", round, address[read]);
+                if (read == 2) begin
+                    read_by_edge(address[read], 8 + 3 * meter, data);
+                    early[meter]++;
+                    if (data === previous && data !== expected) begin
+                        waited[meter]++;
+                    end else if (data !== expected) begin
+                        error($sformatf("%s: read %h by edge %0d, expected %h or the previous word %h", what, data,
+                                        8 + 3 * meter, expected, previous));
+                    end
+                end else begin
+                    deadline[read] = read < 4 ? 17 : read == 4 ? 10 : 13;
+                    read_by_edge(address[read], deadline[read], data);
+                    if (data !== expected) begin
+                        error($sformatf("%s: read %h by edge %0d, expected %h", what, data, deadline[read], expected));
+                    end
+                end
+                previous = expected;
+            end
+        end
+        read_status(status);
+        if (!status[ST_RUNNING]) begin
+            error("spi/reads_under_load: the loop stopped before the last read, so the reads were not under load");
+        end
+        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+            note($sformatf("spi/reads_under_load: %0d of %0d descriptor reads by edge %0d had waited past it",
+                           waited[edge_index], early[edge_index], 8 + 3 * edge_index));
+        end
+        note($sformatf("spi/reads_under_load: %0d fill requests so far in this run", u_tester.request_log.size()));
+
+        // Stop the measurements and the loop, and disable the slots
+        load_measuring = 0;
+        reg_write(REG_CTRL, ctrl_shadow | CTRL_ABORT);
+        wait_stream_quiet(40);
+        clear_expectations();
+        reg_write(REG_STATUS, (64'h1 << ST_ABORT) | (64'h1 << ST_DESC_REJECTED));
+        reg_write(REG_SLOT_LO, 64'h0);
+        reg_write(REG_SLOT_HI, 64'h0);
+        for (int target = 0; target < slots; target++) begin
+            reg_write(REG_SLOT_COMMIT, 64'(target));
+        end
     endtask
 
     // Change S between one and two blocks in the cycles around its prefetch at C's start
