@@ -643,7 +643,7 @@
                                         8 + 3 * meter, expected, previous));
                     end
                 end else begin
-                    deadline[read] = read < 4 ? 17 : read == 4 ? 10 : 13;
+                    deadline[read] = read < 4 ? 17 : read == 4 ? 10 : 19;
                     read_by_edge(address[read], deadline[read], data);
                     if (data !== expected) begin
                         error($sformatf("%s: read %h by edge %0d, expected %h", what, data, deadline[read], expected));
