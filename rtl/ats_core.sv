@@ -147,7 +147,7 @@ module ats_core #(
 
     // Link receive FIFOs, core side
     wire        fail_empty;
-    wire [7:0]  fail_fifo_data;
+    wire [8:0]  fail_fifo_data;
     wire        fail_pop;
     wire        meas_empty;
     wire [24:0] meas_fifo_data;
@@ -285,6 +285,7 @@ module ats_core #(
     // Engine internals
     wire        stop;
     wire        pattern_drained;
+    wire        vector_sent;
     wire        results_owed_rst_n;
     wire        launch;
     wire        launch_resume;
@@ -374,6 +375,7 @@ module ats_core #(
         .pad_meas_data(meas_data),
         .pad_fill_valid(fill_valid),
         .pad_fill_data(fill_data),
+        .vector_sent(vector_sent),
         .fail_empty(fail_empty),
         .fail_data(fail_fifo_data),
         .fail_pop(fail_pop),
@@ -400,6 +402,7 @@ module ats_core #(
         .pat_free(pat_free),
         .pat_push(pat_push),
         .pat_wdata(pat_wdata),
+        .vector_sent(vector_sent),
         .pat_clk(pat_clk),
         .pat_valid(pat_valid),
         .pat_data(pat_data)

@@ -18,9 +18,12 @@ module ats_link_rx (
     input  wire         pad_fill_valid,
     input  wire  [15:0] pad_fill_data,
 
+    // Vector on the pattern port
+    input  wire         vector_sent,
+
     // Core side
     output wire         fail_empty,
-    output wire  [7:0]  fail_data,
+    output wire  [8:0]  fail_data,
     input  wire         fail_pop,
     output wire         meas_empty,
     output wire  [24:0] meas_data,
@@ -142,12 +145,60 @@ module ats_link_rx (
         end
     end
 
+    // Sample the sent vector, the fail beat and the link reset in flops
+    // that the link reset leaves alone. Each of them alone decides in which
+    // cycle an asynchronous reset is seen, so the counts below never take a
+    // partly updated sum.
+    logic vector_counted;
+    logic result_seen;
+    logic link_rst_sync_data;
+
+    always_ff @(posedge clk_link_root or negedge core_rst_link_n) begin
+        if (!core_rst_link_n) begin
+            vector_counted <= 1'b0;
+            result_seen <= 1'b0;
+        end else begin
+            vector_counted <= vector_sent;
+            result_seen <= pad_fail_valid;
+        end
+    end
+
+    always_ff @(posedge clk_link_root) begin
+        link_rst_sync_data <= link_rst_n;
+    end
+
+    // Count the results owed for vectors sent, through link resets. While
+    // the link is in reset, the count is copied to the results still owed
+    // for vectors sent before the reset, and after it that many beats are
+    // marked stale, because the tester still returns them.
+    logic [15:0] results_owed;
+    logic [15:0] stale_results;
+    wire  [15:0] owed_next;
+    wire         stale;
+
+    assign owed_next = results_owed + 16'(vector_counted) - 16'(result_seen & (results_owed != 16'd0));
+    assign stale = stale_results != 16'd0;
+
+    always_ff @(posedge clk_link_root or negedge core_rst_link_n) begin
+        if (!core_rst_link_n) begin
+            results_owed <= '0;
+            stale_results <= '0;
+        end else begin
+            results_owed <= owed_next;
+            if (!link_rst_sync_data) begin
+                stale_results <= owed_next;
+            end else if (result_seen && stale) begin
+                stale_results <= stale_results - 1'b1;
+            end
+        end
+    end
+
     // Write fail results
     wire       fail_push;
-    wire [7:0] fail_wdata;
+    wire [8:0] fail_wdata;
 
     assign fail_push = fail_valid_q;
-    assign fail_wdata = {meas_count_next, fail_site_q};
+    assign fail_wdata = {stale, meas_count_next, fail_site_q};
 
     // Type fill beats by their neighbours
     logic        fill_valid_last;
@@ -175,7 +226,7 @@ module ats_link_rx (
     wire [4:0] fill_free_unused;
 
     ats_async_fifo #(
-        .WIDTH(8),
+        .WIDTH(9),
         .DEPTH(8)
     ) u_fail_fifo (
         .test_enable(test_enable),

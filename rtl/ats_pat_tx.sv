@@ -17,6 +17,9 @@ module ats_pat_tx (
     input  wire         pat_push,
     input  wire  [31:0] pat_wdata,
 
+    // Vector on the port in this link cycle
+    output wire         vector_sent,
+
     // Pattern pads
     output wire         pat_clk,
     output wire         pat_valid,
@@ -93,6 +96,10 @@ module ats_pat_tx (
             high_word <= vector_empty ? '0 : vector_head[31:16];
         end
     end
+
+    // A link reset inside the cycle clears high_valid, so a vector counts as
+    // sent only if pat_valid stays high to the next edge
+    assign vector_sent = high_valid;
 
     // Put the scan outputs on both halves of bits 3:0
     wire        shift;

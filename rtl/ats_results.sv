@@ -13,7 +13,7 @@ module ats_results (
 
     // Fail FIFO
     input  wire         fail_empty,
-    input  wire  [7:0]  fail_data,
+    input  wire  [8:0]  fail_data,
     output logic        fail_pop,
 
     // Burst records from the stream engine
@@ -81,6 +81,8 @@ module ats_results (
     wire         head_valid;
     wire         head_last;
     wire         pop_counted;
+    wire         pop_stale;
+    wire         pop_owed;
     wire         pop_last;
     wire         engine_read;
     logic        hold_first;
@@ -138,7 +140,9 @@ module ats_results (
 
     // Pop as soon as a result waits, two cycles apart after a burst's last
     assign fail_pop = ~fail_empty & ~hold_first & ~hold_second & ~bist_active;
-    assign pop_counted = fail_pop & head_valid & ~flush & ~discarding;
+    assign pop_stale = fail_pop & fail_data[8];
+    assign pop_owed = fail_pop & ~fail_data[8];
+    assign pop_counted = pop_owed & head_valid & ~flush & ~discarding;
     assign pop_last = pop_counted & head_last;
     assign engine_read = pop_counted & first_pending;
 
@@ -150,8 +154,9 @@ module ats_results (
     // Count the results owed for vectors sent. A flush ends the test that
     // every one of them belongs to, because no vector is pushed after it, so
     // exactly that many later results are dropped. The count is reset with
-    // the link, which empties both FIFOs.
-    assign owed_next = owed + 16'(vector_push) - 16'(fail_pop & (owed != 16'd0));
+    // the link, which empties both FIFOs, and the link receiver then marks
+    // the results of vectors sent before the reset as stale.
+    assign owed_next = owed + 16'(vector_push) - 16'(pop_owed & (owed != 16'd0));
 
     always_ff @(posedge clk or negedge owed_rst_n) begin
         if (!owed_rst_n) begin
@@ -163,7 +168,7 @@ module ats_results (
             if (flush) begin
                 discard <= owed_next;
                 discarding <= owed_next != 16'd0;
-            end else if (fail_pop && discarding) begin
+            end else if (pop_owed && discarding) begin
                 discard <= discard - 1'b1;
                 discarding <= discard != 16'd1;
             end
@@ -283,7 +288,7 @@ module ats_results (
             dropped_event <= 1'b0;
         end else begin
             taken <= pop_counted;
-            dropped_event <= fail_pop & (~head_valid | flush | discarding);
+            dropped_event <= pop_stale | (fail_pop & (~head_valid | flush | discarding));
             if (pop_counted) begin
                 taken_first <= first_pending;
                 taken_last <= head_last;
