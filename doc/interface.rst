@@ -63,6 +63,12 @@ Passing vectors also return a beat, with ``fail_site`` zero. A beat that
 arrives while no burst is waiting for results is dropped and counted in
 ``COUNTERS.dropped``.
 
+A vector is sent when ``pat_valid`` is high for its whole link cycle, so a
+vector that a link reset cuts short is not sent and gets no beat. The tester
+must also return the beats of vectors sent before an abort or a link reset,
+however late they come. The chip drops them and never counts them for a
+later test (Foothill-ATS specification, Device test flow).
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -126,8 +132,11 @@ Handler
 
 ``hnd_start`` is asynchronous and is synchronized into the core. A rising
 edge starts a device test when the sequencer is idle. ``hnd_done`` falls when
-a test starts and rises when it ends. ``hnd_pass`` is updated one link cycle
-before ``hnd_done`` rises and stays stable until the next test ends.
+a test starts and rises when it ends. After ``CTRL.abort`` it rises once the
+vectors already queued have left the pattern port, and no vector of the
+ended test follows (Foothill-ATS specification, Device test flow).
+``hnd_pass`` is updated one link cycle before ``hnd_done`` rises and stays
+stable until the next test ends.
 ``hnd_done`` is low for at least one link cycle between two results, because
 the link side clears it in the cycle in which it loads new pass bits and
 raises it a cycle later. In ``bist`` mode ``hnd_done`` shows BIST done and

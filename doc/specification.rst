@@ -71,7 +71,7 @@ with Gray-coded pointers and two-flop synchronizers.
 ============ ============ ========================================================== =======
 FIFO         Direction    Entry                                                      Depth
 ============ ============ ========================================================== =======
-``fail``     link to core fail sites (4 bits) and measurement count (4 bits)           8
+``fail``     link to core stale flag (1), measurement count (4), fail sites (4)        8
 ``meas``     link to core error flag (1), site (2), test (6), value (16)               8
 ``fill``     link to core beat type (2), data (16)                                     16
 ``pattern``  core to link one 32-bit vector                                            16
@@ -149,11 +149,29 @@ test ends after the last fail result of the burst that has the ``end`` flag.
 the test, and ``hnd_done`` rises one link cycle after ``hnd_pass`` has
 settled.
 
-A write of 1 to ``CTRL.abort`` ends a running test at once and sets
-``STATUS.abort``. A link reset during a test ends it in the same way. In
-both cases ``hnd_done`` rises with ``hnd_pass`` at 0000. After a link reset
-it rises once the reset has ended, because the link outputs are held low
-until then. An abort while no test is running does nothing.
+A write of 1 to ``CTRL.abort`` ends a running test and sets
+``STATUS.abort``. The stream engine stops at once, and the vectors already
+in the pattern FIFO are still sent. ``hnd_done`` rises with ``hnd_pass`` at
+0000 when the FIFO is empty, at most 28 link cycles (560 ns) after the last
+``spi_sclk`` edge of the write. Up to 16 of these cycles are taken by the
+vectors in the FIFO, one a cycle, and the rest by the crossings of the
+write into the core and of the result back to the link. The last vector
+has left the port before ``hnd_done`` rises, so no vector of the ended test
+follows the rise, and you can start the next test at once. An abort while
+no test is running does nothing.
+
+A link reset during a test ends it in the same way, but the reset empties
+the pattern FIFO, and ``hnd_done`` rises once the reset has ended, because
+the link outputs are held low until then.
+
+The run of the burst that an abort or a link reset ends writes back no
+history, and ``SITE_FAILS`` keeps the counts of the last burst that ended
+normally. The chip counts the results owed for the vectors it has sent, so
+the results of the ended test's vectors are dropped whenever they arrive,
+and a test started as soon as ``hnd_done`` rises counts only its own. The
+dropped results are counted in ``COUNTERS.dropped``, except those that
+arrive while the link is in reset. Which vectors the tester must answer is
+given in the Foothill-ATS interface (Fail results).
 
 Bursts and descriptors
 ----------------------
@@ -670,7 +688,10 @@ resolves late).
   reset through its synchronizer and aborts. Outstanding fill requests and
   lines still filling are dropped, a running device test ends, the
   sequencer returns to idle and sets ``STATUS.abort``, and
-  ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The parametric
+  ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The link
+  receiver's count of results owed is cleared only by the core reset, so
+  the results of vectors sent before the link reset are dropped when they
+  arrive after it (section Device test flow). The parametric
   summarizer is reset by the core reset and by the link reset, so its
   measurement count restarts with the link's count, the latest measurements
   read 0, and a running ``CTRL.clear`` stops where it is.
