@@ -982,8 +982,13 @@
         assert_cycle = u_tester.cycle;
         #(5.0 + 2.5 * phase);
         at_assert = u_tester.vector_count;
-        u_tester.results_on = 0;
-        u_tester.clear_results();
+        // A tester answers every vector sent before a link reset (interface,
+        // Fail results); a tester that resets the core or the whole chip
+        // forgets what it owed.
+        if (kind != KIND_LINK) begin
+            u_tester.results_on = 0;
+            u_tester.clear_results();
+        end
 
         // Put a fail beat on the first capture edge after the release
         u_tester.fail_ring[(assert_cycle + 8) % 4096] = {1'b1, 4'h5};
