@@ -161,9 +161,9 @@ Step Access                       Address           Data and what to wait for
 2    write ``STATUS``             0x0002            0x6A clears the sticky ``abort`` that the reset set,
                                                     and ``desc_rejected``, ``slot_rejected`` and
                                                     ``param_sat``
-3    write ``CTRL.clear``         0x0001            0x4, with the measurement port idle, then read
-                                                    ``STATUS`` until ``clear_busy`` (bit 7) is 0, about
-                                                    2.2 us
+3    write ``CTRL.clear``         0x0001            0x4, with no device test running and the
+                                                    measurement port idle, then read ``STATUS`` until
+                                                    ``clear_busy`` (bit 7) is 0, about 4.4 us
 4    write ``DESC[b]``            0x1000 + b        one descriptor for each burst in use
 5    write ``SLOT_LO``,           0x0005, 0x0006,   staging bits 63:0, then bits 95:64, then the slot
      ``SLOT_HI``, ``SLOT_COMMIT`` 0x0007            number, for each rule slot in use

@@ -140,7 +140,7 @@ stable until the next test ends.
 ``hnd_done`` is low for at least one link cycle between two results, because
 the link side clears it in the cycle in which it loads new pass bits and
 raises it a cycle later. In ``bist`` mode ``hnd_done`` shows BIST done and
-``hnd_pass[0]`` BIST pass.
+``hnd_pass[0]`` BIST pass, and ``hnd_pass[3:1]`` are 0.
 
 SPI
 ---
@@ -165,9 +165,9 @@ SPI periods (400 ns) to return the data. It returns every read within
 186 ns, as the specification derives (section SPI read deadline). The data
 bits appear on ``spi_miso`` from the 24th rising edge on, each valid for the host's sample at the following rising edge. You
 may start the next frame at once. The chip takes exactly one access a
-frame, and the held request stays valid until the core has taken it, even
-if ``spi_cs_n`` rises right after the last edge. A frame cut short does
-nothing.
+frame, and the held request stays valid until the core has taken it, or
+until a core or SPI reset drops it, even if ``spi_cs_n`` rises right after
+the last edge. A frame cut short does nothing.
 
 ``spi_miso`` is driven at all times. It is low while ``spi_cs_n`` is high or
 ``rst_spi_n`` is low, and during a frame it carries bit 63 of the SPI shift
@@ -208,6 +208,9 @@ Address  Name             Access Contents
 0x3000+a ``PARAM_LO[a]``  RW     minimum, maximum and sum of ``a = {site, test}``
 0x4000+a ``PARAM_HI[a]``  RW     count and sum of squares of ``a``
 ======== ================ ====== ===================================================
+
+After a core reset the registers at 0x0001 to 0x0008 read 0, except
+``STATUS.abort``, which reads 1.
 
 An access to an unlisted address reads 0 and does nothing. A commit to a
 slot number at or above ``RULE_SLOTS`` is ignored, whether or not a test is
@@ -302,3 +305,5 @@ Where requests meet
      - ignored
    * - ``CTRL.abort`` while no test runs
      - ignored
+   * - link reset and a test's last result, within four link cycles of its capture
+     - the test either ends with its pass bits or is aborted with 0000

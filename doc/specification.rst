@@ -204,7 +204,8 @@ Bits    Field           Meaning
 
 The loops are 16-line grained, so a loop starts at line ``16*start`` and ends
 at line ``16*end+15``. A loop whose end line lies beyond ``last_line`` is
-never reached and has no effect.
+never reached and has no effect. A loop's start group must not lie after
+its end group.
 
 At the end of each line the stream engine picks the next line in this
 order:
@@ -231,6 +232,17 @@ edges of one ``clk_link`` cycle. Bits 15:0 are driven while ``pat_clk`` is
 high and bits 31:16 while it is low. ``pat_valid`` is high for the whole
 cycle of a valid vector. The stream engine sends one vector a link cycle
 while it has work and the pattern FIFO is not empty.
+
+Cached bursts of two lines or more without the ``wait`` flag follow each
+other with no idle cycle while the burst record queue has room, no enabled
+rule slot has one of them as its ``source`` and the skip destination of
+each is cached. Otherwise a full record queue, or the fill controller's
+checks and evictions on the tag port, can hold a burst start. A chain of
+1-line bursts without the ``wait`` flag starts a burst every five core
+cycles at best, about 0.94 vectors a link cycle. A device test whose first
+burst was cached can have one idle cycle after its second vector, because
+the third vector enters the pattern FIFO five core periods (42.4 ns) after
+the first, 2.4 ns later than two link periods.
 
 Each half is loaded into its own register half a period before it is shown.
 Bits 15:0 of the vector at the head of the pattern FIFO are loaded on a
@@ -285,6 +297,9 @@ skip         ``S``                             cleared
 jump         slot target                       cleared
 reorder      slot target                       ``N``
 ============ ================================= =========================
+
+The pending resume burst is cleared when the stream moves to it. A device
+test starts with no pending resume burst.
 
 A burst with the ``end`` flag is the last burst of the device test. The
 stream stops after it whether or not its ``wait`` flag is set, and the test
@@ -563,10 +578,11 @@ param hi     15:0   count, saturating at 65,535
 param hi     63:16  sum of squares
 ============ ====== ===================================================
 
-A measurement reads both words, updates them and writes them back. The first
-measurement after a clear sets minimum and maximum to the value. When the
-count reaches 65,535 the count and both sums stop there, and minimum and
-maximum go on. The sums can't overflow while the count stops at 65,535.
+A measurement reads both words, updates them and writes them back. A
+measurement into a word whose count is 0 sets its minimum and maximum to the
+value. When the count reaches 65,535 the count and both sums stop there, and
+minimum and maximum go on. The sums can't overflow while the count stops at
+65,535.
 
 The summarizer takes a measurement as soon as it reaches the head of the
 measurement FIFO, whatever its state machine is doing. The take loads the
@@ -591,10 +607,12 @@ and at the latest 15 edges later, when an update has just started (5 more
 cycles) and one more waits (6 cycles).
 
 ``CTRL.clear`` writes zero to every word of the parametric and history
-SRAMs. The summarizer takes no measurement while the clear runs (about
-2.2 us), so measurements that arrive in that time can overflow the
-measurement FIFO and are lost without a count. Run the clear while the
-measurement port is idle.
+SRAMs. The summarizer takes no measurement while the parametric SRAMs are
+cleared (about 2.2 us), so measurements that arrive in that time can
+overflow the measurement FIFO and are lost without a count.
+``STATUS.clear_busy`` stays 1 until the history SRAM is cleared as well, at
+one word every two core cycles, about 4.4 us after the write. Run the clear
+while no device test runs and the measurement port is idle.
 
 Memory BIST
 -----------
@@ -726,14 +744,17 @@ resolves late).
   tag is invalid, outstanding fill requests are forgotten, the rule slots
   are disabled and the register file returns to its reset values, with
   ``CTRL.fill_arm`` cleared. SRAM contents are kept. ``STATUS.abort`` reads
-  1 after a core reset.
+  1 after a core reset. ``hnd_done`` and ``hnd_pass`` stay low until a
+  device test ends, also when the reset ended a running test.
 
 ``rst_link_n`` alone
   Clears the link logic and empties the five FIFOs. ``pat_valid``,
-  ``fill_req``, ``hnd_done`` and ``hnd_pass`` go low. The core sees the link
-  reset through its synchronizer and aborts. Outstanding fill requests and
-  lines still filling are dropped, a running device test ends, the
-  sequencer returns to idle and sets ``STATUS.abort``, and
+  ``fill_req``, ``hnd_done`` and ``hnd_pass`` go low. When no test was
+  running, ``hnd_done`` and ``hnd_pass`` show the last test's result again
+  once the reset has ended. The core sees the link reset through its
+  synchronizer and aborts. Outstanding fill requests and lines still
+  filling are dropped, a running device test ends, the sequencer returns
+  to idle and sets ``STATUS.abort``, and
   ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The link
   receiver's count of results owed is cleared only by the core reset, so
   the results of vectors sent before the link reset are dropped when they
