@@ -27,7 +27,7 @@ SIM_VERILATOR_RUN := +verilator+rand+reset+2 +verilator+seed+7
 
 .PHONY: check-scan-shift check-scan-shift-negative check-scan-capture check-scan-capture-negative scan-capture-run \
 	check-bist-netlist check-bist-netlist-negative check-reset-x check-reset-x-negative check-sims check-sims-negative \
-	check-sims-sdf sims-sdf-files
+	check-sims-sdf sims-sdf-files check-desc-read-wait check-desc-read-wait-negative
 
 # Stop with a message when the netlist is missing
 define sim_need_netlist
@@ -294,6 +294,43 @@ check-sims-sdf: sims-sdf-files
 	done; \
 	if [ -n "$$failed" ]; then echo "sims: FAIL, the annotated reset run failed at:$$failed"; exit 1; fi; \
 	echo "sims: the annotated reset run passed at $(SIM_SDF_CORNERS)"
+
+# Descriptor read wait
+
+DESC_READ_DIR := build/unit/desc_read
+DESC_READ_SEED ?= 1
+DESC_READ_SOURCES := tb/unit/desc_read_tb.sv rtl/ats_sram.sv rtl/ats_clock_gate.sv \
+	$(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+
+# Compile the testbench with one stream engine and run it: folder, stream engine
+define desc_read_run
+	@mkdir -p $(1)
+	@echo "sims: compiling the descriptor read testbench with $(2)"
+	@iverilog -g2012 -DFUNCTIONAL -s desc_read_tb -o $(1)/desc_read_tb.vvp $(2) $(DESC_READ_SOURCES) \
+		> $(1)/iverilog.log 2>&1 || { grep -v "sorry: ifnone" $(1)/iverilog.log | tail -20; false; }
+	@echo "sims: running the descriptor read testbench, seed $(DESC_READ_SEED)"
+	@start=$$(date +%s); vvp -n $(1)/desc_read_tb.vvp +seed=$(DESC_READ_SEED) 2>&1 | tee $(1)/run.log; \
+	echo $${PIPESTATUS[0]} > $(1)/status; echo "sims: the descriptor read run took $$(( $$(date +%s) - start )) s"
+endef
+
+check-desc-read-wait:
+	$(call desc_read_run,$(DESC_READ_DIR)/rtl,rtl/ats_stream.sv)
+	@[ "$$(cat $(DESC_READ_DIR)/rtl/status)" = 0 ] && grep -q "^DESC READ WAIT PASS" $(DESC_READ_DIR)/rtl/run.log
+
+# The stream engine without its late read priority must fail the bound
+check-desc-read-wait-negative:
+	@mkdir -p $(DESC_READ_DIR)/late_read_removed
+	tclsh tests/cases/stream_late_read_removed.tcl rtl/ats_stream.sv $(DESC_READ_DIR)/late_read_removed/ats_stream.sv
+	$(call desc_read_run,$(DESC_READ_DIR)/late_read_removed,$(DESC_READ_DIR)/late_read_removed/ats_stream.sv)
+	@if [ "$$(cat $(DESC_READ_DIR)/late_read_removed/status)" != 0 ] \
+		&& grep -q "^DESC READ WAIT FAIL" $(DESC_READ_DIR)/late_read_removed/run.log \
+		&& grep -q "over the bound of edge 17" $(DESC_READ_DIR)/late_read_removed/run.log; then \
+		echo "sims: the descriptor read testbench failed the stream engine without its late read priority, as it should"; \
+	else \
+		echo "sims: FAIL, the descriptor read testbench did not fail the bound on the stream engine without its late read priority"; exit 1; \
+	fi
 
 # All four, and their negatives
 check-sims: check-scan-shift check-scan-capture check-bist-netlist check-reset-x
