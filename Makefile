@@ -167,7 +167,7 @@ ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
 	steps() { for target in "$$@"; do echo "make: ci step $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "make: ci step $$target failed"; exit 1; }; done; }; \
-	( steps bench ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
+	( steps bench check-desc-read-wait check-desc-read-wait-negative ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
 	( steps coverage ) > build/ci/coverage.log 2>&1 & pid_coverage=$$!; \
 	( steps mutants ) > build/ci/mutants.log 2>&1 & pid_mutants=$$!; \
 	( steps place scan check-floorplan check-floorplan-negative floorplan-negative check-chains scan-negative ) \
