@@ -79,10 +79,22 @@ With the fill controller's real spacing, release 1.6's longest wait in the
 unit testbench was 5 cycles, so its reads most likely met the bound in the
 chip by that spacing, not by its own arbitration.
 
-What was not shown
-------------------
+Scan capture hold
+-----------------
 
-The capture mode's hold misses were seen on a clock tree database of the
-release 1.6 RTL before its repair session in a trial whose logs were not
-kept; they are measured again in the clock tree stage of commit 0540b64
-with the capture constraints below.
+``make cts THREADS=4`` was run on a checkout of release 1.6 (commit
+0540b64). Over it were then copied the capture, scan and shift
+constraints and ``flow/cts.tcl`` and ``flow/config.tcl`` of commit
+ae3c66e, and the clock tree script's capture session
+(``CTS_CAPTURE=1``) read the release's clock tree database. Before its
+hold repair it reported, on placement estimates::
+
+    cts: capture: slow corner setup WNS 2.001 ns, TNS 0.0 ns, hold WNS -0.004 ns, TNS -0.0 ns
+    cts: capture: fast corner setup WNS 7.761 ns, TNS 0.0 ns, hold WNS -0.008 ns, TNS -0.0 ns
+    u_core.u_pat_tx.high_word[0]_sg13g2_dfrbpq_1_Q/SCD (sg13g2_sdfrbpq_1)    0.99    0.98   -0.01 (VIOLATED)
+    u_core.u_link_rx.u_fill_fifo.u_wr_gray_sync.stage1[0]_sg13g2_dfrbpq_1_Q/D (sg13g2_sdfrbpq_1)    1.09    1.08    0.00 (VIOLATED)
+    [INFO RSZ-0046] Found 36 endpoints with hold violations.
+
+Release 1.6's flow had no capture session, so these paths reached its
+layout unrepaired. Its routed layout was not timed in capture mode here;
+run 063 times the new layout in that mode at every corner.
