@@ -219,10 +219,10 @@ chain in order in ``build/ats_chip/scan/chains.txt``.
 ===== ================ ================ ======
 Chain Scan in          Scan out         Flops
 ===== ================ ================ ======
-0     ``fill_data[0]`` ``pat_data[0]``  1,576
-1     ``fill_data[1]`` ``pat_data[1]``  1,576
-2     ``fill_data[2]`` ``pat_data[2]``  1,576
-3     ``fill_data[3]`` ``pat_data[3]``  1,575
+0     ``fill_data[0]`` ``pat_data[0]``  1,597
+1     ``fill_data[1]`` ``pat_data[1]``  1,597
+2     ``fill_data[2]`` ``pat_data[2]``  1,597
+3     ``fill_data[3]`` ``pat_data[3]``  1,597
 ===== ================ ================ ======
 
 The tester changes the scan inputs between 2 ns and 10 ns after each rising

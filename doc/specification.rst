@@ -49,10 +49,10 @@ cycle. Capture cycles are timed as mode ``capture``, with ``clk_core`` at
 50 ns clocking every tree, so the paths between the link, SPI and core
 trees have setup and hold checks there.
 
-Scan is full: every one of the 6,345 flops is a scan flop on one of four
+Scan is full: every one of the 6,388 flops is a scan flop on one of four
 chains, and no flop is left off. Chain ``i`` shifts in on ``fill_data[i]``
 and out on ``pat_data[i]`` at 20 MHz on ``clk_core``, with ``test_mode`` and
-``scan_en`` high. The chains are 1,587, 1,586, 1,586 and 1,586 flops long.
+``scan_en`` high. The chains are 1,597 flops long each.
 Each passes from the link tree to the ``clk_core`` tree and on to the SPI
 tree through a lockup latch at each change, and the resets come straight
 from their pins while ``test_mode`` is high.
