@@ -11,22 +11,26 @@ Clock and reset roots
 
 ``ats_core`` makes these signals and passes them down.
 
-===================== ===========================================================
-Signal                Source
-===================== ===========================================================
-``clk_core``          the pad, unmuxed (it is also the shift clock)
-``clk_link_root``     ``ats_clock_mux``, ``clk_link`` or ``clk_core`` when ``test_mode`` is high
-``spi_clk_root``      ``ats_clock_mux``, ``spi_sclk`` or ``clk_core`` when ``test_mode`` is high
-``core_rst_n``        ``ats_reset_sync`` of ``rst_core_n`` on ``clk_core``
-``link_rst_n``        ``ats_reset_sync`` of ``rst_link_n`` on ``clk_link_root``
-``link_rst_core_n``   ``ats_reset_sync`` of ``rst_link_n`` on ``clk_core`` (low while the link is in reset)
-``spi_rst_core_n``    ``ats_reset_sync`` of ``rst_spi_n`` on ``clk_core``
-``core_rst_link_n``   ``ats_reset_sync`` of ``rst_core_n`` on ``clk_link_root``
-``test_enable``       ``scan_en``, to the test pin of every clock gate
-===================== ===========================================================
+=========================== ===========================================================
+Signal                      Source
+=========================== ===========================================================
+``clk_core``                the pad, unmuxed (it is also the shift clock)
+``clk_link_root``           ``ats_clock_mux``, ``clk_link`` or ``clk_core`` when ``test_mode`` is high
+``spi_clk_root``            ``ats_clock_mux``, ``spi_sclk`` or ``clk_core`` when ``test_mode`` is high
+``core_rst_n``              ``ats_reset_sync`` of ``rst_core_n`` on ``clk_core``
+``link_rst_n``              ``ats_reset_sync`` of ``rst_link_n`` on ``clk_link_root``
+``link_rst_core_n``         ``ats_reset_sync`` of ``rst_link_n`` on ``clk_core`` (low while the link is in reset)
+``link_rst_core_sync_data`` ``link_rst_core_n`` through one unreset ``clk_core`` flop, for the units that read it as data
+``spi_rst_core_n``          ``ats_reset_sync`` of ``rst_spi_n`` on ``clk_core``
+``core_rst_link_n``         ``ats_reset_sync`` of ``rst_core_n`` on ``clk_link_root``
+``test_enable``             ``scan_en``, to the test pin of every clock gate
+=========================== ===========================================================
 
 ``rst_spi_n`` goes straight to the asynchronous clears of the SPI domain,
-with no synchronizer, because the SPI clock stops between frames.
+with no synchronizer, because the SPI clock stops between frames. The held
+SPI request (``spi_req_addr``, ``spi_req_write``, ``spi_req_wdata``) has no
+reset, and ``ats_spi_xfer`` takes it only while its own clocked copy of
+``spi_rst_core_n`` (``spi_rst_sync_data``) is high.
 
 SRAM ports
 ----------
