@@ -697,6 +697,72 @@ module desc_read_tb;
         end
     end
 
+    // Until a read has waited LATE_WAIT cycles, a burst start, the look-ahead,
+    // a fill request and an applied write go first, and the read takes every
+    // cycle that they leave idle. After that only a burst start goes first.
+    logic [15:0] start_seen;
+    logic [15:0] fill_seen;
+    logic [15:0] write_seen;
+    logic [15:0] access_seen;
+
+    always @(posedge clk) begin
+        int    position;
+        int    waited;
+        string users;
+        logic  faulty;
+        position = cycle - request_cycle - 1;
+
+        // Record the other users in each cycle of a read's wait
+        if (rst_n && spi_desc_req && !spi_desc_write && !spi_desc_ack) begin
+            if (position >= 0 && position < 16) begin
+                start_seen[position] <= record_open;
+                fill_seen[position] <= fill_desc_req;
+                write_seen[position] <= inval_grant;
+            end
+            if (position >= 1 && position <= 16) begin
+                access_seen[position - 1] <= desc_req;
+            end
+        end
+
+        // Check the cycle that took the read, then the cycles before it
+        if (rst_n && spi_desc_req && !spi_desc_write && spi_desc_ack) begin
+            waited = position + 1 - FIRST_ANSWER;
+            if (waited >= 0 && waited < LATE_WAIT
+                && (start_seen[waited] || fill_seen[waited] || write_seen[waited])) begin
+                users = "";
+                if (start_seen[waited]) begin
+                    users = "burst start";
+                end
+                if (fill_seen[waited] && users != "") begin
+                    users = {users, " and fill read"};
+                end else if (fill_seen[waited]) begin
+                    users = "fill read";
+                end
+                if (write_seen[waited] && users != "") begin
+                    users = {users, " and descriptor write"};
+                end else if (write_seen[waited]) begin
+                    users = "descriptor write";
+                end
+                report($sformatf("read of DESC[%0d] took the SRAM after %0d cycles ahead of the %s, against the late read priority (other users first until a read has waited %0d cycles)",
+                                 spi_desc_addr, waited, users, LATE_WAIT));
+            end
+
+            // An SRAM access stands for the look-ahead, which has no port
+            faulty = 1'b0;
+            for (int step = 0; step < waited && step < 16 && !faulty; step++) begin
+                if (step < LATE_WAIT && !access_seen[step]) begin
+                    faulty = 1'b1;
+                    report($sformatf("read of DESC[%0d] left the SRAM idle in cycle %0d of its wait, against the late read priority (a read takes every cycle that the other users leave)",
+                                     spi_desc_addr, step));
+                end else if (step >= LATE_WAIT && !start_seen[step]) begin
+                    faulty = 1'b1;
+                    report($sformatf("read of DESC[%0d] still waited in cycle %0d with no burst start, against the late read priority (only a burst start goes first after %0d cycles)",
+                                     spi_desc_addr, step, LATE_WAIT));
+                end
+            end
+        end
+    end
+
     // Count refused writes and SRAM accesses
     always @(posedge clk) begin
         if (rst_n && desc_rejected) begin
