@@ -40,6 +40,13 @@ detour round the SRAMs (in the first four) and strengthen the drivers of
 detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
+**The RTL, constraints and flow in this tree are newer than release 1.6
+and have not been laid out and signed off.** They carry the repairs listed
+under "After release 1.6" below. Every layout figure in this README is
+release 1.6's (run 061) and belongs to release 1.6's RTL; the figures of
+the bench, coverage, mutants and the RTL-level checks are the current
+tree's, and each names its run or commit.
+
 ## Documents
 
 | Document | Contents |
@@ -81,6 +88,8 @@ check (`--only mutants`), the flow through placement and the scan stage
 nothing, an illegal macro, an unconnected supply or a broken scan rule), the
 floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
+negative case, the descriptor read testbench (`check-desc-read-wait`, a unit
+testbench of the stream engine's descriptor SRAM arbitration) and its
 negative case, and `signoff run --early` on the scan-stitched database.
 The bench, coverage, mutants and the flow run side by side as four groups,
 and the early check follows them. `.ci/run` calls it on a clean clone; it
@@ -94,7 +103,10 @@ of each mode, netlists with and without supply pins, GDS), runs `signoff run sig
 project's own checks: `check-floorplan-final`, `check-scan-shift`,
 `check-scan-capture`, `check-bist-netlist`, `check-reset-x`, `check-em`,
 `check-ir`, `check-tm2`, `check-route-layers`, `check-clocks`,
-`check-retarget` and `check-views`. It fails at the
+`check-retarget`, `check-views` and `check-reset-data` (no reset pin or
+reset synchronizer output reaches a D input or clock gate enable through
+logic, and the SPI reset does not clear the held SPI request, in the
+synthesized netlist). It fails at the
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
 stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
@@ -102,11 +114,13 @@ fix3 fix4 fix5 finish gds views`, each rerun only when the content of an input c
 
 ## Targets and results
 
-Figures come from run 061 (`runs/061_run_of_record.rst`), the run of
-record on commit 51e35c9: sign-off in every mode and corner, and the own
-checks on its final layout and netlist, unless another run is named. Run
-061 repeated every flow stage of run 056 (commit 6597e8d) to the same
-layout, and gave every sign-off figure of run 056 but the mutants check's.
+Layout, timing and netlist figures come from run 061
+(`runs/061_run_of_record.rst`), the run of record on commit 51e35c9 of
+release 1.6: sign-off in every mode and corner, and the own checks on its
+final layout and netlist, unless another run is named. Run 061 repeated
+every flow stage of run 056 (commit 6597e8d) to the same layout. Rows
+marked *current RTL* were measured on the RTL of this tree, which has not
+been laid out (runs/062 and the commits named).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -114,7 +128,7 @@ layout, and gave every sign-off figure of run 056 but the mutants check's.
 | Standard cells synthesized | at most 62,000 x 1.5 | 34,493 | size |
 | Vectors per link cycle, workload | at least 1.0 | 1.0 | bench |
 | Peak condition held by the workload | random vectors, fill writing, every site failing, a measurement every third link cycle | 16.07 of 32 bits change per vector, fill pause at most 1 link cycle, every site failing each cycle, one measurement in 3.00 cycles (RTL) | runs/040 |
-| Re-targeting, core cycles | at most 11 | 10 | bench |
+| Re-targeting, core cycles | at most 11 | *current RTL*: 10, worst of 25 parametric SPI reads whose 16th edge comes 4 cycles before to 2 after the capture that the pick waits for (`retarget/param_read`, runs/062); release 1.6's RTL gave 13 | bench |
 | Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 50 picks | `check-retarget` |
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
@@ -151,9 +165,36 @@ layout, and gave every sign-off figure of run 056 but the mutants check's.
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
-| Line and branch coverage | 90% each | 99.35% and 97.82% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 96.7% and 90% (runs 058, 060 and 061); control 90 survives (pending row) | mutants |
+| Line and branch coverage | 90% each | *current RTL* (commit ae3c66e): 99.37% and 97.61% | coverage |
+| Mutants caught | 85% of 30, 70% of 20 | *current RTL* (commit ae3c66e): 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
+| Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
+| SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
+| Hold in `capture` mode | not negative, every corner | not yet on a layout; release 1.6's clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
+
+## After release 1.6
+
+The commits after release 1.6 (0540b64) mend the RTL, constraints and flow
+where release 1.6 broke rules of the specification and the interface. Each
+mend has a test that fails on release 1.6's RTL or flow and passes on this
+tree (runs/062):
+
+| Repair | Test |
+|---|---|
+| An abort drains the pattern FIFO before `hnd_done` rises, and the results owed for the ended test's vectors are dropped and counted in `COUNTERS.dropped`, whatever the tester's latency; the owed count survives a link reset, which marks the late results stale | handler `abort_vectors`, `abort_restart`, `abort_late_results`; resets `link_abort_late_results`, `link_abort_quiet` |
+| The summarizer takes a measurement at the FIFO head and lets a waiting update go ahead of SPI, so a parametric read no longer delays a cached pick past 11 core cycles | retarget `param_read`, param `read_meets_update` |
+| Descriptor writes of other bursts are applied while a burst waits to start | spi `desc_write_during_wait` |
+| A commit to a slot at or above `RULE_SLOTS` is ignored in every state | spi `absent_slot_commit` |
+| Logic that reads a reset's assertion takes a copy clocked in its own domain, and the held SPI request has no reset | `check-reset-data` |
+| An SPI descriptor read that has waited eight cycles goes ahead of all but a burst start, so every read is back by edge 17 | `check-desc-read-wait` |
+| Scan capture (`test_mode` 1, `scan_en` 0) is timed as mode `capture` at every corner, and the clock tree, repair and fix stages repair its hold | sign-off's timing in mode `capture`; the clock tree stage's capture session |
+
+The flow's global route also gets up to 100 congestion iterations, since
+the new netlist left 16 overflows after 30. The documents give the new
+behaviour. No new layout has been made from these commits and signed off
+yet, so release 1.6 remains the latest release; every flow stage and fix
+stage of release 1.6 is still used, so no earlier ECO script was set
+aside.
 
 ## Release 1.6
 
@@ -307,6 +348,21 @@ and was not signed off.
 ## Open
 
 Figures are from run 061 (the same as run 056) unless stated.
+
+- The repairs after release 1.6 have no layout yet: the new netlist has
+  not been taken through the flow to a signed-off GDS, so mode `capture`
+  has been timed only at the clock tree stage, and the layout figures
+  above are release 1.6's.
+- No chip-level case fails on release 1.6 for a descriptor read held past
+  the 24th SPI edge, since in the chip the fill controller leaves the
+  descriptor SRAM a gap after each of its reads. Only the unit testbench
+  shows the unbounded wait of release 1.6's arbitration (runs/062).
+- Mutants 24 and 25 (the SPI read's wait counter) survive the mutants
+  check, whose bench cannot make a read wait eight cycles. The descriptor
+  read testbench fails both, outside that check.
+- The clocked reset copies (`link_rst_core_sync_data`, `spi_rst_sync_data`)
+  are single flops after a two-flop synchronizer, whose output changes only
+  on the core clock; no metastability analysis of them was made.
 
 - Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
   `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
