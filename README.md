@@ -361,8 +361,10 @@ Figures are from run 061 (the same as run 056) unless stated.
   check, whose bench cannot make a read wait eight cycles. The descriptor
   read testbench fails both, outside that check.
 - The clocked reset copies (`link_rst_core_sync_data`, `spi_rst_sync_data`)
-  are single flops after a two-flop synchronizer, whose output changes only
-  on the core clock; no metastability analysis of them was made.
+  are single flops that sample a synchronizer output, which falls at once
+  when its reset pin is asserted. Every reader sees the copy change at one
+  edge, but the copy itself can resolve late; no metastability analysis of
+  it was made.
 
 - Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
   `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
