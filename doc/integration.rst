@@ -161,9 +161,9 @@ Step Access                       Address           Data and what to wait for
 2    write ``STATUS``             0x0002            0x6A clears the sticky ``abort`` that the reset set,
                                                     and ``desc_rejected``, ``slot_rejected`` and
                                                     ``param_sat``
-3    write ``CTRL.clear``         0x0001            0x4, with the measurement port idle, then read
-                                                    ``STATUS`` until ``clear_busy`` (bit 7) is 0, about
-                                                    2.2 us
+3    write ``CTRL.clear``         0x0001            0x4, with no device test running and the
+                                                    measurement port idle, then read ``STATUS`` until
+                                                    ``clear_busy`` (bit 7) is 0, about 4.4 us
 4    write ``DESC[b]``            0x1000 + b        one descriptor for each burst in use
 5    write ``SLOT_LO``,           0x0005, 0x0006,   staging bits 63:0, then bits 95:64, then the slot
      ``SLOT_HI``, ``SLOT_COMMIT`` 0x0007            number, for each rule slot in use
@@ -195,17 +195,19 @@ it has seen the pin low.
 Test modes
 ----------
 
-========= ============= ============= ============= ===============================================
-Mode      ``test_mode`` ``scan_en``   ``bist_mode`` Clocks
-========= ============= ============= ============= ===============================================
-``func``  0             0             0             all three
-``shift`` 1             1             0             ``clk_core`` at 20 MHz
-``bist``  0             0             1             ``clk_core``, and ``clk_link`` for ``hnd_done``
-========= ============= ============= ============= ===============================================
+=========== ============= ============= ============= ===============================================
+Mode        ``test_mode`` ``scan_en``   ``bist_mode`` Clocks
+=========== ============= ============= ============= ===============================================
+``func``    0             0             0             all three
+``shift``   1             1             0             ``clk_core`` at 20 MHz
+``capture`` 1             0             0             ``clk_core`` at 20 MHz
+``bist``    0             0             1             ``clk_core``, and ``clk_link`` for ``hnd_done``
+=========== ============= ============= ============= ===============================================
 
-``test_mode`` and ``bist_mode`` stay constant within a mode. Only
-``scan_en`` switches, and only in ``shift``, where it falls for capture
-cycles.
+``test_mode`` and ``bist_mode`` stay constant within a mode. A scan test
+alternates ``shift`` and ``capture``. You lower ``scan_en`` for each
+capture cycle and raise it again to shift. Capture cycles are timed as mode
+``capture``.
 
 Scan shift
 ~~~~~~~~~~
@@ -217,19 +219,20 @@ chain in order in ``build/ats_chip/scan/chains.txt``.
 ===== ================ ================ ======
 Chain Scan in          Scan out         Flops
 ===== ================ ================ ======
-0     ``fill_data[0]`` ``pat_data[0]``  1,576
-1     ``fill_data[1]`` ``pat_data[1]``  1,576
-2     ``fill_data[2]`` ``pat_data[2]``  1,576
-3     ``fill_data[3]`` ``pat_data[3]``  1,575
+0     ``fill_data[0]`` ``pat_data[0]``  1,597
+1     ``fill_data[1]`` ``pat_data[1]``  1,597
+2     ``fill_data[2]`` ``pat_data[2]``  1,597
+3     ``fill_data[3]`` ``pat_data[3]``  1,597
 ===== ================ ================ ======
 
 The tester changes the scan inputs between 2 ns and 10 ns after each rising
 edge of ``clk_core``, and the scan outputs change between 0 ns and 12 ns
-after it. The same budgets hold for every other pin in this mode. The tester
-holds ``rst_core_n``, ``rst_link_n`` and ``rst_spi_n`` high for the whole of
-the mode, through shift and capture cycles alike, because the resets reach
-every flop straight from their pins while ``test_mode`` is high. A pattern may pulse a reset
-only in a capture cycle with ``clk_core`` stopped.
+after it. The same budgets hold for every other pin in this mode and in
+``capture``. The tester holds ``rst_core_n``, ``rst_link_n`` and
+``rst_spi_n`` high for the whole of a scan test, through shift and capture
+cycles alike, because the resets reach every flop straight from their pins
+while ``test_mode`` is high. A pattern may pulse a reset only in a capture
+cycle with ``clk_core`` stopped.
 
 During shift ``pat_clk`` is held low, and ``pat_data`` and ``pat_valid``
 change only after a rising edge of ``clk_core``. ``pat_data[15:4]`` and

@@ -63,6 +63,12 @@ Passing vectors also return a beat, with ``fail_site`` zero. A beat that
 arrives while no burst is waiting for results is dropped and counted in
 ``COUNTERS.dropped``.
 
+A vector is sent when ``pat_valid`` is high for its whole link cycle, so a
+vector that a link reset cuts short is not sent and gets no beat. The tester
+must also return the beats of vectors sent before an abort or a link reset,
+however late they come. The chip drops them and never counts them for a
+later test (Foothill-ATS specification, Device test flow).
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -126,12 +132,15 @@ Handler
 
 ``hnd_start`` is asynchronous and is synchronized into the core. A rising
 edge starts a device test when the sequencer is idle. ``hnd_done`` falls when
-a test starts and rises when it ends. ``hnd_pass`` is updated one link cycle
-before ``hnd_done`` rises and stays stable until the next test ends.
+a test starts and rises when it ends. After ``CTRL.abort`` it rises once the
+vectors already queued have left the pattern port, and no vector of the
+ended test follows (Foothill-ATS specification, Device test flow).
+``hnd_pass`` is updated one link cycle before ``hnd_done`` rises and stays
+stable until the next test ends.
 ``hnd_done`` is low for at least one link cycle between two results, because
 the link side clears it in the cycle in which it loads new pass bits and
 raises it a cycle later. In ``bist`` mode ``hnd_done`` shows BIST done and
-``hnd_pass[0]`` BIST pass.
+``hnd_pass[0]`` BIST pass, and ``hnd_pass[3:1]`` are 0.
 
 SPI
 ---
@@ -153,12 +162,12 @@ Foothill-ATS specification (section Pattern cache) gives the ``clk_core``
 edges at which the core takes it and a descriptor write takes effect. A read
 request is sent to the core on the 16th rising edge, and the core has eight
 SPI periods (400 ns) to return the data. It returns every read within
-170 ns, as the specification derives (section SPI read deadline). The data
+186 ns, as the specification derives (section SPI read deadline). The data
 bits appear on ``spi_miso`` from the 24th rising edge on, each valid for the host's sample at the following rising edge. You
 may start the next frame at once. The chip takes exactly one access a
-frame, and the held request stays valid until the core has taken it, even
-if ``spi_cs_n`` rises right after the last edge. A frame cut short does
-nothing.
+frame, and the held request stays valid until the core has taken it, or
+until a core or SPI reset drops it, even if ``spi_cs_n`` rises right after
+the last edge. A frame cut short does nothing.
 
 ``spi_miso`` is driven at all times. It is low while ``spi_cs_n`` is high or
 ``rst_spi_n`` is low, and during a frame it carries bit 63 of the SPI shift
@@ -200,8 +209,12 @@ Address  Name             Access Contents
 0x4000+a ``PARAM_HI[a]``  RW     count and sum of squares of ``a``
 ======== ================ ====== ===================================================
 
+After a core reset the registers at 0x0001 to 0x0008 read 0, except
+``STATUS.abort``, which reads 1.
+
 An access to an unlisted address reads 0 and does nothing. A commit to a
-slot number at or above ``RULE_SLOTS`` is ignored.
+slot number at or above ``RULE_SLOTS`` is ignored, whether or not a test is
+running, and leaves ``STATUS.slot_busy`` at 0.
 
 ``CTRL``
 ~~~~~~~~
@@ -255,7 +268,7 @@ Where requests meet
    * - engine and SPI on the descriptor SRAM
      - the engine goes first, then the fill controller, then SPI
    * - measurement update and SPI read of a parametric word
-     - the update's write goes first, and SPI reads after it and sees the new word
+     - the update's write goes first, and SPI reads after it and sees the new word. While the read waits, at most one update that had not started when the read reached the summarizer goes ahead of it, and later measurements are updated after the read
    * - history update and SPI read
      - the update goes first, and SPI sees the new word
    * - SPI write and measurement update on one word
@@ -266,6 +279,8 @@ Where requests meet
      - the SPI access goes first and sees the current word
    * - ``CTRL.clear`` while a clear runs
      - ignored
+   * - ``rst_spi_n`` falls while a request waits for the core
+     - the request is carried out whole or dropped, never in part or twice, and the held request is not taken again
    * - SPI access to an SRAM while the memory BIST runs
      - a read returns 0, and a write is dropped
    * - slot staging write or commit while a commit is pending
@@ -290,3 +305,5 @@ Where requests meet
      - ignored
    * - ``CTRL.abort`` while no test runs
      - ignored
+   * - link reset and a test's last result, within four link cycles of its capture
+     - the test either ends with its pass bits or is aborted with 0000

@@ -25,8 +25,8 @@ Clock        Period      Setup / hold uncertainty       Clocks
 ``spi_sclk`` 50.0 ns     1.5 / 0.05 ns                  SPI shift register and frame state
 ============ =========== ============================= =====================================================
 
-The three input clocks are asynchronous to each other. In ``shift`` mode
-``clk_core`` runs at 50 ns and clocks every flop. The roots of the link and
+The three input clocks are asynchronous to each other. In ``shift`` and
+``capture`` mode ``clk_core`` runs at 50 ns and clocks every flop. The roots of the link and
 SPI trees are test clock muxes (``ats_clock_mux``) that select ``clk_core``
 while ``test_mode`` is high. ``clk_core`` is itself the shift clock, so its
 root has no mux.
@@ -39,22 +39,26 @@ Mode     ``test_mode``   ``scan_en``   ``bist_mode``
 ======== =============== ============= =============
 func     0               0             0
 shift    1               1             0
+capture  1               0             0
 bist     0               0             1
 ======== =============== ============= =============
 
-``test_mode`` and ``bist_mode`` are static in each mode. ``scan_en`` toggles
-only in ``shift``.
+``test_mode`` and ``bist_mode`` are static in each mode. A scan test
+alternates ``shift`` and ``capture``, and ``scan_en`` falls for each capture
+cycle. Capture cycles are timed as mode ``capture``, with ``clk_core`` at
+50 ns clocking every tree, so the paths between the link, SPI and core
+trees have setup and hold checks there.
 
-Scan is full: every one of the 6,303 flops is a scan flop on one of four
+Scan is full: every one of the 6,388 flops is a scan flop on one of four
 chains, and no flop is left off. Chain ``i`` shifts in on ``fill_data[i]``
 and out on ``pat_data[i]`` at 20 MHz on ``clk_core``, with ``test_mode`` and
-``scan_en`` high. The chains are 1,576, 1,576, 1,576 and 1,575 flops long.
+``scan_en`` high. The chains are 1,597 flops long each.
 Each passes from the link tree to the ``clk_core`` tree and on to the SPI
 tree through a lockup latch at each change, and the resets come straight
 from their pins while ``test_mode`` is high.
 
 The tester holds ``rst_core_n``, ``rst_link_n`` and ``rst_spi_n`` high for
-the whole of ``shift`` mode, through shift and capture cycles alike. The
+the whole of a scan test, through shift and capture cycles alike. The
 bypass makes every reset pin of a flop follow its pad, so a chain never
 clears itself from the shifted contents of a synchronizer, and because the
 pads stay high no reset pin switches under the shift clock. A test pattern
@@ -71,7 +75,7 @@ with Gray-coded pointers and two-flop synchronizers.
 ============ ============ ========================================================== =======
 FIFO         Direction    Entry                                                      Depth
 ============ ============ ========================================================== =======
-``fail``     link to core fail sites (4 bits) and measurement count (4 bits)           8
+``fail``     link to core stale flag (1), measurement count (4), fail sites (4)        8
 ``meas``     link to core error flag (1), site (2), test (6), value (16)               8
 ``fill``     link to core beat type (2), data (16)                                     16
 ``pattern``  core to link one 32-bit vector                                            16
@@ -106,7 +110,7 @@ Read                                                  Written at edge  Longest w
 register, unlisted address, any SRAM during the BIST  4                none
 ``DESC``                                              8 to 17          9 cycles
 ``HIST``                                              7 to 10          3 cycles
-``PARAM_LO``, ``PARAM_HI``                            8 to 13          5 cycles
+``PARAM_LO``, ``PARAM_HI``                            8 to 19          11 cycles
 ===================================================== ================ ==============
 
 The tag table and the rule slots have no SPI read path, and a slot register
@@ -124,15 +128,16 @@ each SRAM:
   that was granted the cycle before adds one more. SPI goes ahead of the
   clear.
 * The parametric summarizer finishes the measurement update in progress
-  (at most five more cycles) or leaves a clear step, and then serves SPI
-  before the next measurement.
+  (at most five more cycles) or leaves a clear step. A measurement that is
+  then waiting is updated first (six cycles), and SPI is served before any
+  later one (section Parametric summarizer).
 
 Edge 1 comes at most two core periods after the 16th SPI edge, one for the
 toggle path, which the constraints limit to a core period, and one for the
 sample, and one period later if the first synchronizer stage resolves late.
-Edge 17 is therefore at most 19 core periods (161 ns) after the 16th SPI
+Edge 19 is therefore at most 21 core periods (178 ns) after the 16th SPI
 edge, and ``spi_rdata`` reaches the SPI flops at most one core period later
-(170 ns). That leaves 230 ns before the 24th edge, far more than the clock
+(186 ns). That leaves 214 ns before the 24th edge, far more than the clock
 insertion difference of the two trees and the 1.5 ns SPI clock uncertainty.
 The bounds hold in ``func`` mode. A BIST starts only from a frame of its own
 or from the core reset, so it never begins while a read waits.
@@ -149,11 +154,29 @@ test ends after the last fail result of the burst that has the ``end`` flag.
 the test, and ``hnd_done`` rises one link cycle after ``hnd_pass`` has
 settled.
 
-A write of 1 to ``CTRL.abort`` ends a running test at once and sets
-``STATUS.abort``. A link reset during a test ends it in the same way. In
-both cases ``hnd_done`` rises with ``hnd_pass`` at 0000. After a link reset
-it rises once the reset has ended, because the link outputs are held low
-until then. An abort while no test is running does nothing.
+A write of 1 to ``CTRL.abort`` ends a running test and sets
+``STATUS.abort``. The stream engine stops at once, and the vectors already
+in the pattern FIFO are still sent. ``hnd_done`` rises with ``hnd_pass`` at
+0000 when the FIFO is empty, at most 28 link cycles (560 ns) after the last
+``spi_sclk`` edge of the write. Up to 16 of these cycles are taken by the
+vectors in the FIFO, one a cycle, and the rest by the crossings of the
+write into the core and of the result back to the link. The last vector
+has left the port before ``hnd_done`` rises, so no vector of the ended test
+follows the rise, and you can start the next test at once. An abort while
+no test is running does nothing.
+
+A link reset during a test ends it in the same way, but the reset empties
+the pattern FIFO, and ``hnd_done`` rises once the reset has ended, because
+the link outputs are held low until then.
+
+The run of the burst that an abort or a link reset ends writes back no
+history, and ``SITE_FAILS`` keeps the counts of the last burst that ended
+normally. The chip counts the results owed for the vectors it has sent, so
+the results of the ended test's vectors are dropped whenever they arrive,
+and a test started as soon as ``hnd_done`` rises counts only its own. The
+dropped results are counted in ``COUNTERS.dropped``, except those that
+arrive while the link is in reset. Which vectors the tester must answer is
+given in the Foothill-ATS interface (Fail results).
 
 Bursts and descriptors
 ----------------------
@@ -181,7 +204,8 @@ Bits    Field           Meaning
 
 The loops are 16-line grained, so a loop starts at line ``16*start`` and ends
 at line ``16*end+15``. A loop whose end line lies beyond ``last_line`` is
-never reached and has no effect.
+never reached and has no effect. A loop's start group must not lie after
+its end group.
 
 At the end of each line the stream engine picks the next line in this
 order:
@@ -208,6 +232,17 @@ edges of one ``clk_link`` cycle. Bits 15:0 are driven while ``pat_clk`` is
 high and bits 31:16 while it is low. ``pat_valid`` is high for the whole
 cycle of a valid vector. The stream engine sends one vector a link cycle
 while it has work and the pattern FIFO is not empty.
+
+Cached bursts of two lines or more without the ``wait`` flag follow each
+other with no idle cycle while the burst record queue has room, no enabled
+rule slot has one of them as its ``source`` and the skip destination of
+each is cached. Otherwise a full record queue, or the fill controller's
+checks and evictions on the tag port, can hold a burst start. A chain of
+1-line bursts without the ``wait`` flag starts a burst every five core
+cycles at best, about 0.94 vectors a link cycle. A device test whose first
+burst was cached can have one idle cycle after its second vector, because
+the third vector enters the pattern FIFO five core periods (42.4 ns) after
+the first, 2.4 ns later than two link periods.
 
 Each half is loaded into its own register half a period before it is shown.
 Bits 15:0 of the vector at the head of the pattern FIFO are loaded on a
@@ -262,6 +297,9 @@ skip         ``S``                             cleared
 jump         slot target                       cleared
 reorder      slot target                       ``N``
 ============ ================================= =========================
+
+The pending resume burst is cleared when the stream moves to it. A device
+test starts with no pending resume burst.
 
 A burst with the ``end`` flag is the last burst of the device test. The
 stream stops after it whether or not its ``wait`` flag is set, and the test
@@ -344,12 +382,12 @@ A slot matches when it is enabled, its ``source`` is the ending burst, its
 (all of them or any of them). The lowest-numbered matching slot wins.
 
 You write a slot through a 96-bit staging register with two SPI writes
-(``SLOT_LO`` and ``SLOT_HI``) and a commit (``SLOT_COMMIT``). The commit is
-held in a core-side pending register and applied whole, in one cycle, when
-the sequencer is idle or at the next burst start, never between the burst
-end and the pick. While a commit is pending ``STATUS.slot_busy`` is 1, and a
-write to ``SLOT_LO``, ``SLOT_HI`` or ``SLOT_COMMIT`` is refused and sets
-``STATUS.slot_rejected``.
+(``SLOT_LO`` and ``SLOT_HI``) and a commit (``SLOT_COMMIT``). The commit of
+a slot below ``RULE_SLOTS`` is held in a core-side pending register and
+applied whole, in one cycle, when the sequencer is idle or at the next
+burst start, never between the burst end and the pick. While a commit is
+pending ``STATUS.slot_busy`` is 1, and a write to ``SLOT_LO``, ``SLOT_HI``
+or ``SLOT_COMMIT`` is refused and sets ``STATUS.slot_rejected``.
 
 Pattern cache
 -------------
@@ -490,8 +528,15 @@ Cycle Work
 8     The bank request is presented to the SRAM from registers.
 9     Cache bank read, registered at the bank.
 10    Bank select, and the first vector is written into the pattern FIFO.
-11    Margin. Cycle 5 may wait here for the measurement count.
+11    Margin. Cycle 5 waits for the measurement count only while a ``CTRL.clear`` holds measurements back.
 ===== ====================================================================
+
+A measurement whose last beat is captured with the last result is written
+into its FIFO at the same link edge as that result. Its pointer leaves its
+synchronizer at most one cycle after the fail FIFO's, and the summarizer
+takes it at once whatever else it is doing (section Parametric
+summarizer), so the count has been stepped by edge 4 and cycle 5 does not
+wait. SPI traffic does not change this.
 
 ``RETARGET.last`` holds the count of the last pick from cycle 1 as above,
 saturating at 255. The core counts from the FIFO read and adds the two
@@ -533,16 +578,41 @@ param hi     15:0   count, saturating at 65,535
 param hi     63:16  sum of squares
 ============ ====== ===================================================
 
-A measurement reads both words, updates them and writes them back. The first
-measurement after a clear sets minimum and maximum to the value. When the
-count reaches 65,535 the count and both sums stop there, and minimum and
-maximum go on. The sums can't overflow while the count stops at 65,535.
+A measurement reads both words, updates them and writes them back. A
+measurement into a word whose count is 0 sets its minimum and maximum to the
+value. When the count reaches 65,535 the count and both sums stop there, and
+minimum and maximum go on. The sums can't overflow while the count stops at
+65,535.
+
+The summarizer takes a measurement as soon as it reaches the head of the
+measurement FIFO, whatever its state machine is doing. The take loads the
+site's latest value and steps the count of measurements taken, which the
+rule compare waits for. The SRAM update pops the entry later, one update at
+a time: an idle cycle that pops it, then read, wait, two calculation cycles
+and write. The entry behind it is taken once it has been popped. An entry
+that carries the error flag is popped in its idle cycle and updates
+nothing. Measurements arrive at least three link cycles apart, which the
+pointer synchronizer can shorten to six core cycles, and outside a clear
+each is popped at most four cycles after it arrives. Each is therefore
+taken in the first cycle in which its pointer has reached the core.
+
+An SPI access to a parametric word waits for the update in progress. If a
+measurement is waiting when the summarizer is next idle, its update goes
+first as well, but only that one, so that measurements at the full rate
+can't hold SPI off. A read therefore sees the words that both updates
+write. A clear step gives way to SPI at once. Counted from the core edge at
+which the request reaches the summarizer, the read data are acknowledged
+at the earliest 4 edges later (idle, request and two cycles for the data)
+and at the latest 15 edges later, when an update has just started (5 more
+cycles) and one more waits (6 cycles).
 
 ``CTRL.clear`` writes zero to every word of the parametric and history
-SRAMs. The summarizer takes no measurement while the clear runs (about
-2.2 us), so measurements that arrive in that time can overflow the
-measurement FIFO and are lost without a count. Run the clear while the
-measurement port is idle.
+SRAMs. The summarizer takes no measurement while the parametric SRAMs are
+cleared (about 2.2 us), so measurements that arrive in that time can
+overflow the measurement FIFO and are lost without a count.
+``STATUS.clear_busy`` stays 1 until the history SRAM is cleared as well, at
+one word every two core cycles, about 4.4 us after the write. Run the clear
+while no device test runs and the measurement port is idle.
 
 Memory BIST
 -----------
@@ -644,6 +714,18 @@ release net, because it clears only the summarizer, the core sides of the
 FIFOs and ``CTRL.fill_arm``. The summarizer's reset is the AND of its
 region's core reset and that link reset.
 
+A synchronizer output falls as soon as its reset pin does, at no particular
+point of the ``clk_core`` period. Logic that reads the link or the SPI reset
+as data, and not at a reset pin, therefore reads a copy taken by one more
+flop on ``clk_core``. The sequencer and the fill controller read
+``link_rst_core_sync_data``, and the take of an SPI request reads
+``spi_rst_sync_data``. Every flop behind a copy sees the assertion at the
+same edge, so an edge detector or a one-cycle event such as the abort or a
+fill error is never lost. This logic sees the assertion and the release of
+the reset one core cycle after the flops that the reset clears, so after a
+link reset the sequencer accepts a start one core cycle after the
+summarizer and the core sides of the FIFOs have left reset.
+
 Each FIFO and handshake half is reset by its own domain's reset and by the
 other domain's reset synchronized into its clock, so a FIFO is held empty on
 both sides until both sides are out of reset. While either side is in
@@ -662,30 +744,43 @@ resolves late).
   tag is invalid, outstanding fill requests are forgotten, the rule slots
   are disabled and the register file returns to its reset values, with
   ``CTRL.fill_arm`` cleared. SRAM contents are kept. ``STATUS.abort`` reads
-  1 after a core reset.
+  1 after a core reset. ``hnd_done`` and ``hnd_pass`` stay low until a
+  device test ends, also when the reset ended a running test.
 
 ``rst_link_n`` alone
   Clears the link logic and empties the five FIFOs. ``pat_valid``,
-  ``fill_req``, ``hnd_done`` and ``hnd_pass`` go low. The core sees the link
-  reset through its synchronizer and aborts. Outstanding fill requests and
-  lines still filling are dropped, a running device test ends, the
-  sequencer returns to idle and sets ``STATUS.abort``, and
-  ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The parametric
+  ``fill_req``, ``hnd_done`` and ``hnd_pass`` go low. When no test was
+  running, ``hnd_done`` and ``hnd_pass`` show the last test's result again
+  once the reset has ended. The core sees the link reset through its
+  synchronizer and aborts. Outstanding fill requests and lines still
+  filling are dropped, a running device test ends, the sequencer returns
+  to idle and sets ``STATUS.abort``, and
+  ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The link
+  receiver's count of results owed is cleared only by the core reset, so
+  the results of vectors sent before the link reset are dropped when they
+  arrive after it (section Device test flow). The parametric
   summarizer is reset by the core reset and by the link reset, so its
   measurement count restarts with the link's count, the latest measurements
   read 0, and a running ``CTRL.clear`` stops where it is.
 
 ``rst_spi_n`` alone
-  Clears the SPI frame state, the request toggle and the held request
-  asynchronously. It needs no edge of ``spi_sclk``.
+  Clears the SPI frame state and the request toggle asynchronously. It
+  needs no edge of ``spi_sclk``. The held request (address, data and write
+  flag) has no reset and keeps the last frame's request, which the core
+  never takes again without a new toggle. A request that the core has not
+  yet taken when ``rst_spi_n`` falls is either taken whole or dropped.
 
 The core half of the SPI handshake, its toggle synchronizer and its
 acknowledge, runs through both the core reset and the SPI reset. The
 acknowledge follows the synchronized toggle in every cycle, and the core
-takes a request only while neither ``rst_core_n`` nor ``rst_spi_n``
-(synchronized into the core) is active. A core or SPI reset therefore only
-realigns the acknowledge. No frame is taken twice or invented, and the fall
-of the toggle to 0 in an SPI reset is never taken as a request.
+takes a request only while neither reset is active. It sees the core reset
+at its reset pins and the SPI reset through its synchronizer
+(``u_spi_reset_core``) and the copy ``spi_rst_sync_data``. The copy is low
+from the second ``clk_core`` edge after ``rst_spi_n`` falls at the latest,
+which is the first edge at which the toggle's fall can leave its two-flop
+synchronizer. A core or SPI reset therefore only realigns the acknowledge.
+No frame is taken twice, in part or invented, and the fall of the toggle to
+0 in an SPI reset is never taken as a request.
 
 ``spi_cs_n`` high clears only the frame state (bit counter and shift
 register). It does not clear the request toggle or the held request, so a

@@ -96,6 +96,15 @@ module ats_core #(
         .rst_n(spi_rst_core_n)
     );
 
+    // Copy the link reset for the logic that reads it. The synchronizer
+    // output falls at once, so flops that sampled it through logic could
+    // see the fall at different edges and miss an edge or event.
+    logic link_rst_core_sync_data;
+
+    always_ff @(posedge clk_core) begin
+        link_rst_core_sync_data <= link_rst_core_n;
+    end
+
     ats_reset_sync u_core_reset_link (
         .clk(clk_link_root),
         .async_rst_n(rst_core_n),
@@ -138,7 +147,7 @@ module ats_core #(
 
     // Link receive FIFOs, core side
     wire        fail_empty;
-    wire [7:0]  fail_fifo_data;
+    wire [8:0]  fail_fifo_data;
     wire        fail_pop;
     wire        meas_empty;
     wire [24:0] meas_fifo_data;
@@ -275,6 +284,9 @@ module ats_core #(
 
     // Engine internals
     wire        stop;
+    wire        pattern_drained;
+    wire        vector_sent;
+    wire        results_owed_rst_n;
     wire        launch;
     wire        launch_resume;
     wire [7:0]  launch_burst;
@@ -363,6 +375,7 @@ module ats_core #(
         .pad_meas_data(meas_data),
         .pad_fill_valid(fill_valid),
         .pad_fill_data(fill_data),
+        .vector_sent(vector_sent),
         .fail_empty(fail_empty),
         .fail_data(fail_fifo_data),
         .fail_pop(fail_pop),
@@ -389,6 +402,7 @@ module ats_core #(
         .pat_free(pat_free),
         .pat_push(pat_push),
         .pat_wdata(pat_wdata),
+        .vector_sent(vector_sent),
         .pat_clk(pat_clk),
         .pat_valid(pat_valid),
         .pat_data(pat_data)
@@ -545,6 +559,8 @@ module ats_core #(
     );
 
     // Sequencer
+    assign pattern_drained = pat_free == 5'd16;
+
     ats_sequencer u_sequencer (
         .clk(clk_core),
         .rst_n(core_rst_stream_n),
@@ -552,7 +568,8 @@ module ats_core #(
         .ctrl_start(ctrl_start),
         .ctrl_abort(ctrl_abort),
         .start_burst(start_burst),
-        .link_rst_core_n(link_rst_core_n),
+        .link_rst_core_n(link_rst_core_sync_data),
+        .pattern_drained(pattern_drained),
         .running(running),
         .abort_event(abort_event),
         .result_done(result_done),
@@ -609,13 +626,18 @@ module ats_core #(
         .probe_hit(probe_hit)
     );
 
-    // Result counters
+    // Result counters. A link reset empties the pattern and fail FIFOs, so it
+    // clears the count of results owed as well.
+    assign results_owed_rst_n = core_rst_results_n & link_rst_core_n;
+
     ats_results u_results (
         .clk(clk_core),
         .rst_n(core_rst_results_n),
+        .owed_rst_n(results_owed_rst_n),
         .test_enable(test_enable),
         .bist_active(bist_active),
         .flush(stop),
+        .vector_push(pat_push),
         .fail_empty(fail_empty),
         .fail_data(fail_fifo_data),
         .fail_pop(fail_pop),
@@ -753,7 +775,7 @@ module ats_core #(
         .clk(clk_core),
         .rst_n(core_rst_fill_n),
         .fill_arm(fill_arm),
-        .link_rst_core_n(link_rst_core_n),
+        .link_rst_core_n(link_rst_core_sync_data),
         .freeze(freeze),
         .fill_empty(fill_empty),
         .fill_data(fill_fifo_data),

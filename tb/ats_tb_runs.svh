@@ -1,5 +1,132 @@
 // Bench-built runs
 
+    // retarget
+
+    // Give a parametric word pair as a measurement of a value leaves it
+    function automatic logic [127:0] param_updated(input logic [63:0] low, input logic [63:0] high,
+                                                   input logic [15:0] value);
+        if (high[15:0] == 16'hFFFF) begin
+            low[15:0] = value < low[15:0] ? value : low[15:0];
+            low[31:16] = value > low[31:16] ? value : low[31:16];
+            return {high, low};
+        end
+        if (high[15:0] == 0) begin
+            low[15:0] = value;
+            low[31:16] = value;
+        end else begin
+            low[15:0] = value < low[15:0] ? value : low[15:0];
+            low[31:16] = value > low[31:16] ? value : low[31:16];
+        end
+        low[63:32] = low[63:32] + 32'(value);
+        high[15:0] = high[15:0] + 16'd1;
+        high[63:16] = high[63:16] + 48'(value) * 48'(value);
+        return {high, low};
+    endfunction
+
+    // Pick on site 0's measurement, whose last beat is captured with burst 174's last result, while an SPI read of
+    // a parametric word has its 16th edge from four core cycles before that capture to two after it, in quarter
+    // core periods. RETARGET.last must stay within 11 and the port time within its bound, and the read must
+    // return the word before or after the update.
+    task automatic retarget_param_read();
+        localparam int BURST_W = 174;
+        localparam int BURST_N = 175;
+        localparam int BURST_T = 176;
+        localparam int LATENCY = 60;
+        localparam int STEPS = 25;
+        localparam logic [7:0] MEASURED = {2'd0, 6'd20};
+        localparam logic [7:0] OTHER = {2'd2, 6'd21};
+        localparam logic [15:0] LOW_VALUE = 16'd500;
+        localparam logic [15:0] VALUE = 16'd2000;
+        logic [95:0] slot;
+        logic [63:0] measured_word[2];
+        logic [63:0] other_word[2];
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [63:0] data;
+        logic [15:0] address;
+        logic [127:0] pair;
+        real capture_ns;
+        real offset_ns;
+        int timed;
+        int worst;
+        bit high_word;
+        bit measured_word_read;
+        string what;
+        program_desc(BURST_W, make_desc(3, BURST_N, 0, 1, 0));
+        program_desc(BURST_N, make_desc(0, BURST_N, 0, 0, 1));
+        program_desc(BURST_T, make_desc(0, BURST_T, 0, 0, 1));
+        slot = make_slot(BURST_W, ACTION_JUMP, BURST_T);
+        slot[75:72] = 4'b0001;
+        slot[69:68] = 2'd1;
+        slot[47:32] = 16'd1000;
+        program_slot(0, slot);
+        reg_read(REG_PARAM_LO + 16'(MEASURED), measured_word[0]);
+        reg_read(REG_PARAM_HI + 16'(MEASURED), measured_word[1]);
+        reg_read(REG_PARAM_LO + 16'(OTHER), other_word[0]);
+        reg_read(REG_PARAM_HI + 16'(OTHER), other_word[1]);
+        u_tester.result_latency = LATENCY;
+        worst = 0;
+        for (int step = -1; step < STEPS; step++) begin
+            offset_ns = (step - 16) * core_period_ns / 4.0;
+            high_word = step % 2;
+            measured_word_read = (step / 2) % 4 != 3;
+            address = (high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(measured_word_read ? MEASURED : OTHER);
+            what = $sformatf("retarget/param_read: %s of %s word, 16th edge %0.2f core cycles from the capture",
+                             high_word ? "PARAM_HI" : "PARAM_LO", measured_word_read ? "the measured" : "another",
+                             offset_ns / core_period_ns);
+            if (step < 0) begin
+                what = "retarget/param_read: first fill";
+            end
+            note(what);
+
+            // Set site 0's latest measurement below the threshold, so the compare must wait for the new one
+            u_tester.send_measurement(MEASURED, LOW_VALUE);
+            pair = param_updated(measured_word[0], measured_word[1], LOW_VALUE);
+            measured_word = '{pair[63:0], pair[127:64]};
+            link_cycles(20);
+            old_word = measured_word_read ? measured_word[high_word] : other_word[high_word];
+            pair = param_updated(measured_word[0], measured_word[1], VALUE);
+            new_word = measured_word_read ? pair[64 * high_word +: 64] : old_word;
+
+            // Frame the measurement so that its third beat meets the last result
+            clear_expectations();
+            expect_burst(BURST_W);
+            expect_burst(BURST_T);
+            u_tester.meas_entries.push_back({32'd7, MEASURED, VALUE});
+            timed = u_tester.picks_checked;
+            start_test(BURST_W, 0);
+            wait_vectors(8, 50000.0, what);
+            capture_ns = u_tester.edge_time[u_tester.cycle % 4096]
+                         + (u_tester.pick_capture_cycle - u_tester.cycle) * LINK_PERIOD_NS;
+            if (step >= 0) begin
+                #(capture_ns + offset_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
+                reg_read(address, data);
+                if (data !== old_word && data !== new_word) begin
+                    error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data,
+                                    old_word, new_word));
+                end
+            end
+            measured_word = '{pair[63:0], pair[127:64]};
+            finish_spi_test(BURST_W, what);
+            if (step < 0) begin
+                continue;
+            end
+            if (u_tester.picks_checked != timed + 1) begin
+                error($sformatf("%s: the pick was not timed as a pick to a cached burst", what));
+            end
+            reg_read(REG_RETARGET, data);
+            note($sformatf("%s: RETARGET.last %0d, %0d link cycles at the ports", what, data[7:0],
+                           u_tester.last_pick_cycles));
+            worst = data[7:0] > worst ? data[7:0] : worst;
+            if (data[7:0] > 11) begin
+                error($sformatf("%s: RETARGET.last %0d, bound 11", what, data[7:0]));
+            end
+        end
+        note($sformatf("retarget/param_read: worst RETARGET.last %0d over %0d steps", worst, STEPS));
+        u_tester.result_latency = 6;
+        program_slot(0, 96'h0);
+    endtask
+
     // param
 
     task automatic test_param();
@@ -55,6 +182,72 @@
         end
         expect_reg(REG_COUNTERS, 64'h0, 64'hFFFF_0000_0000, "param: no measurement errors");
         meas_with_last_result();
+        read_meets_update();
+    endtask
+
+    // Read a parametric word while a measurement of it arrives, with the read's 16th edge in quarter core periods
+    // from two core cycles before the capture of the measurement's last beat to four after it. The entry is
+    // written into the measurement FIFO a link cycle after the capture, as a fail result is, and the summarizer
+    // takes it at its edge 3. The read's request reaches the summarizer two cycles after the core takes it at
+    // its own edge 3, so the two meet when the read's edge 1 is two cycles ahead of the entry's. From there on
+    // the update must go first and the read must return the new word.
+    task automatic read_meets_update();
+        localparam logic [7:0] SITE_TEST = {2'd3, 6'd9};
+        localparam int STEPS = 25;
+        logic [63:0] word[2];
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [63:0] data;
+        logic [127:0] pair;
+        logic [15:0] value;
+        longint first_cycle;
+        real capture_ns;
+        real offset_ns;
+        int lead;
+        int met;
+        bit high_word;
+        string what;
+        reg_read(REG_PARAM_LO + 16'(SITE_TEST), word[0]);
+        reg_read(REG_PARAM_HI + 16'(SITE_TEST), word[1]);
+        met = 0;
+        for (int step = 0; step < STEPS; step++) begin
+            offset_ns = (step - 8) * core_period_ns / 4.0;
+            high_word = step % 2;
+            value = 16'(3000 + 101 * step);
+
+            // Frame the measurement 40 link cycles ahead, and start the read so that its 16th edge falls at the offset
+            @(posedge clk_link);
+            first_cycle = u_tester.cycle + 40;
+            u_tester.put_measurement(first_cycle, SITE_TEST, value);
+            capture_ns = u_tester.edge_time[u_tester.cycle % 4096]
+                         + (first_cycle + 3 - u_tester.cycle) * LINK_PERIOD_NS;
+            #(capture_ns + offset_ns - 25.0 - 15.0 * SPI_PERIOD_NS - $realtime);
+            lead = int'($floor((core_edge_after(capture_ns + LINK_PERIOD_NS) - core_edge_after(capture_ns + offset_ns))
+                               / core_period_ns + 0.5));
+            reg_read((high_word ? REG_PARAM_HI : REG_PARAM_LO) + 16'(SITE_TEST), data);
+
+            // Judge the word against the one before and after the update
+            pair = param_updated(word[0], word[1], value);
+            old_word = word[high_word];
+            new_word = pair[64 * high_word +: 64];
+            word = '{pair[63:0], pair[127:64]};
+            what = $sformatf("param/read_meets_update: %s, 16th edge %0.2f core cycles from the capture, edge 1 %0d cycles ahead of the entry's",
+                             high_word ? "PARAM_HI" : "PARAM_LO", offset_ns / core_period_ns, lead);
+            note($sformatf("%s: read the %s word", what, data === new_word ? "new" : data === old_word ? "old" : "wrong"));
+            if (lead == 2) begin
+                met++;
+            end
+            if (data !== old_word && data !== new_word) begin
+                error($sformatf("%s: read %h, expected %h before the update or %h after it", what, data, old_word,
+                                new_word));
+            end else if (lead <= 2 && data !== new_word) begin
+                error($sformatf("%s: read %h, expected the updated word %h, because the update goes first", what,
+                                data, new_word));
+            end
+        end
+        if (met == 0) begin
+            error("param/read_meets_update: no step brought the read and the entry together, so the case was not tested");
+        end
     endtask
 
     // Pick on a measurement framed with the burst's last result, at four clk_link phases
@@ -304,6 +497,182 @@
         clear_expectations();
         expect_burst(BURST_F);
         run_device_test(BURST_F, 0, 4'hF, 100000.0, "spi: burst after its held rewrite");
+
+        absent_slot_commit();
+        desc_write_during_wait();
+        reads_under_load();
+    endtask
+
+    // Read a register with the 24th edge half a core period after the core edge by which the read must have
+    // written its word, counted from edge 1, the first clk_core rise after the 16th edge. The shortened
+    // turnaround lets the port show the deadline, because a word written later is not loaded and the host gets
+    // the previous frame's word.
+    task automatic read_by_edge(input logic [15:0] address, input int last_edge, output logic [63:0] data);
+        real sixteenth;
+        real edge_one;
+        wait (!u_spi.busy);
+        sixteenth = $realtime + 25.0 + 15.0 * SPI_PERIOD_NS;
+        edge_one = core_edge_after(sixteenth);
+
+        // Keep the 16th edge clear of a clk_core rise, where the edge count would depend on event order
+        if (edge_one - sixteenth < 0.2 || edge_one - sixteenth > core_period_ns - 0.2) begin
+            #0.5;
+            sixteenth = $realtime + 25.0 + 15.0 * SPI_PERIOD_NS;
+            edge_one = core_edge_after(sixteenth);
+        end
+        u_spi.read_turnaround(address, edge_one + (last_edge - 0.5) * core_period_ns - sixteenth, data);
+    endtask
+
+    bit load_measuring = 0;
+
+    // Read descriptor, history and parametric words by their deadlines, first while idle and then while two
+    // 1-line bursts stream and start in turn and every rule slot prefetches a 3-block target of one of them. The
+    // targets need more blocks than the cache holds, so the fill controller keeps evicting and refilling them,
+    // while back-to-back measurements keep the summarizer busy. Descriptor reads with the 24th edge after edge
+    // 8, 11 or 14 show how many reads had to wait that long.
+    task automatic reads_under_load();
+        localparam int BURST_LOOP = 8'h70;
+        localparam int BURST_TARGET = 8'h80;
+        localparam int BURST_READ0 = 8'h7C;
+        localparam int BURST_READ1 = 8'h7D;
+        localparam int ROUNDS = 9;
+        localparam logic [7:0] MEASURED = {2'd1, 6'd40};
+        localparam logic [7:0] READ0 = {2'd1, 6'd41};
+        localparam logic [7:0] READ1 = {2'd2, 6'd42};
+        logic [63:0] desc_word[2];
+        logic [63:0] hist_word[2];
+        logic [63:0] param_word[2];
+        logic [63:0] previous;
+        logic [63:0] expected;
+        logic [63:0] data;
+        logic [63:0] status;
+        logic [95:0] slot;
+        logic [15:0] address[6];
+        logic [63:0] words[6];
+        int deadline[6];
+        int slots;
+        int waited[3];
+        int early[3];
+        int index;
+        int meter;
+        string what;
+        note("spi/reads_under_load: descriptor, history and parametric reads by their deadlines");
+        desc_word[0] = make_desc(5, 8'h11, 3, 1, 0) | (64'h5A5A << 40);
+        desc_word[1] = make_desc(9, 8'h22, 7, 0, 1) | (64'hC3C3 << 40);
+        hist_word = '{64'h0123_4567_89AB_CDEF, 64'hFEDC_BA98_7654_3210};
+        param_word = '{64'h1111_2222_3333_4444, 64'h5555_6666_7777_8888};
+        program_desc(BURST_READ0, desc_word[0]);
+        program_desc(BURST_READ1, desc_word[1]);
+        reg_write(REG_HIST + 16'(BURST_READ0), hist_word[0]);
+        reg_write(REG_HIST + 16'(BURST_READ1), hist_word[1]);
+        reg_write(REG_PARAM_LO + 16'(READ0), param_word[0]);
+        reg_write(REG_PARAM_LO + 16'(READ1), param_word[1]);
+
+        // Read each word by the earliest edge of its range while nothing else uses the SRAMs
+        address = '{REG_DESC + 16'(BURST_READ0), REG_HIST + 16'(BURST_READ0), REG_PARAM_LO + 16'(READ0),
+                    REG_DESC + 16'(BURST_READ1), REG_HIST + 16'(BURST_READ1), REG_PARAM_LO + 16'(READ1)};
+        words = '{desc_word[0], hist_word[0], param_word[0], desc_word[1], hist_word[1], param_word[1]};
+        deadline = '{8, 7, 8, 8, 7, 8};
+        foreach (address[read]) begin
+            read_by_edge(address[read], deadline[read], data);
+            if (data !== words[read]) begin
+                error($sformatf("spi/reads_under_load: idle read of %h by edge %0d returned %h, expected %h",
+                                address[read], deadline[read], data, words[read]));
+            end
+        end
+
+        // Loop two bursts, and give every slot a target that needs three blocks
+        program_desc(BURST_LOOP, make_desc(0, BURST_LOOP + 1, 0, 0, 0));
+        program_desc(BURST_LOOP + 1, make_desc(0, BURST_LOOP, 0, 0, 0));
+        reg_read(REG_ID, data);
+        slots = int'(data[15:0]);
+        slot = make_slot(0, ACTION_JUMP, 0);
+        reg_write(REG_SLOT_LO, slot[63:0]);
+        for (int target = 0; target < slots; target++) begin
+            program_desc(BURST_TARGET + target, make_desc(129, BURST_TARGET + target, 0, 0, 1));
+            slot = make_slot(BURST_LOOP + target % 2, ACTION_JUMP, BURST_TARGET + target);
+            reg_write(REG_SLOT_HI, {32'h0, slot[95:64]});
+            reg_write(REG_SLOT_COMMIT, 64'(target));
+        end
+
+        // Start the loop, and keep the summarizer busy with back-to-back measurements of another word
+        clear_expectations();
+        for (int round = 0; round < 12000; round++) begin
+            expect_burst(BURST_LOOP + round % 2);
+        end
+        start_test(BURST_LOOP, 0);
+        wait_vectors(64, 50000.0, "spi/reads_under_load");
+        load_measuring = 1;
+        fork
+            while (load_measuring) begin
+                u_tester.send_measurement(MEASURED, 16'(u_tester.cycle));
+                link_cycles(3);
+            end
+        join_none
+
+        // Read each SRAM by its deadline, and one descriptor by an earlier edge
+        waited = '{0, 0, 0};
+        early = '{0, 0, 0};
+        previous = '0;
+        for (int round = 0; round < ROUNDS; round++) begin
+            index = round % 2;
+            meter = round % 3;
+            for (int read = 0; read < 6; read++) begin
+                case (read)
+                    0, 1, 2, 3: begin
+                        address[read] = REG_DESC + 16'(read % 2 ? BURST_READ1 - index : BURST_READ0 + index);
+                        expected = desc_word[read % 2 ? 1 - index : index];
+                    end
+                    4: begin
+                        address[read] = REG_HIST + 16'(index ? BURST_READ1 : BURST_READ0);
+                        expected = hist_word[index];
+                    end
+                    default: begin
+                        address[read] = REG_PARAM_LO + 16'(index ? READ1 : READ0);
+                        expected = param_word[index];
+                    end
+                endcase
+                what = $sformatf("spi/reads_under_load: round %0d, read of %h", round, address[read]);
+                if (read == 2) begin
+                    read_by_edge(address[read], 8 + 3 * meter, data);
+                    early[meter]++;
+                    if (data === previous && data !== expected) begin
+                        waited[meter]++;
+                    end else if (data !== expected) begin
+                        error($sformatf("%s: read %h by edge %0d, expected %h or the previous word %h", what, data,
+                                        8 + 3 * meter, expected, previous));
+                    end
+                end else begin
+                    deadline[read] = read < 4 ? 17 : read == 4 ? 10 : 19;
+                    read_by_edge(address[read], deadline[read], data);
+                    if (data !== expected) begin
+                        error($sformatf("%s: read %h by edge %0d, expected %h", what, data, deadline[read], expected));
+                    end
+                end
+                previous = expected;
+            end
+        end
+        read_status(status);
+        if (!status[ST_RUNNING]) begin
+            error("spi/reads_under_load: the loop stopped before the last read, so the reads were not under load");
+        end
+        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+            note($sformatf("spi/reads_under_load: %0d of %0d descriptor reads by edge %0d had waited past it",
+                           waited[edge_index], early[edge_index], 8 + 3 * edge_index));
+        end
+        note($sformatf("spi/reads_under_load: %0d fill requests so far in this run", u_tester.request_log.size()));
+
+        // Stop the measurements and the loop, and disable the slots
+        load_measuring = 0;
+        reg_write(REG_CTRL, ctrl_shadow | CTRL_ABORT);
+        wait_stream_quiet(40);
+        clear_expectations();
+        reg_write(REG_STATUS, (64'h1 << ST_ABORT) | (64'h1 << ST_DESC_REJECTED));
+        reg_write(REG_SLOT_LO, 64'h0);
+        reg_write(REG_SLOT_HI, 64'h0);
+        for (int target = 0; target < slots; target++) begin
+            reg_write(REG_SLOT_COMMIT, 64'(target));
+        end
     endtask
 
     // Change S between one and two blocks in the cycles around its prefetch at C's start
@@ -343,6 +712,224 @@
             expect_burst(BURST_S);
             run_device_test(BURST_S, 0, 4'hF, 100000.0, "spi/desc_write_at_prefetch: S");
         end
+    endtask
+
+    // Commit the staging register to slots at and above RULE_SLOTS, while idle and while a test streams. Every
+    // such commit is ignored, so it leaves slot_busy at 0 and the next SLOT_LO write is taken.
+    task automatic absent_slot_commit();
+        localparam int BURST_LONG = 8'h37;
+        logic [63:0] data;
+        logic [63:0] status;
+        int slots;
+        int absent[2];
+        string what;
+        reg_read(REG_ID, data);
+        slots = int'(data[15:0]);
+        absent = '{slots, 31};
+        program_desc(BURST_LONG, make_desc(15, BURST_LONG, 35, 0, 1));
+        reg_write(REG_STATUS, 64'h1 << ST_SLOT_REJECTED);
+        for (int streaming = 0; streaming < 2; streaming++) begin
+            foreach (absent[index]) begin
+                what = $sformatf("spi/absent_slot_commit: SLOT_COMMIT %0d with RULE_SLOTS %0d", absent[index],
+                                 slots);
+                what = {what, streaming ? ", while a test streams" : ", while idle"};
+                note(what);
+                if (streaming) begin
+                    clear_expectations();
+                    expect_burst(BURST_LONG);
+                    start_test(BURST_LONG, 0);
+                    wait_vectors(1, 50000.0, what);
+                end
+
+                // Commit to the absent slot, then stage a new low word
+                reg_write(REG_SLOT_COMMIT, 64'(absent[index]));
+                read_status(status);
+                if (status[ST_SLOT_BUSY]) begin
+                    error($sformatf("%s: slot_busy is 1 after the commit (STATUS %h)", what, status));
+                end
+                reg_write(REG_SLOT_LO, 64'h0);
+                read_status(status);
+                if (status[ST_SLOT_REJECTED] || status[ST_SLOT_BUSY]) begin
+                    error($sformatf("%s: STATUS %h after the SLOT_LO write, expected slot_busy and slot_rejected 0",
+                                    what, status));
+                end
+                if (streaming && !status[ST_RUNNING]) begin
+                    error($sformatf("%s: the test ended before the last STATUS read, so the case was not tested",
+                                    what));
+                end
+                reg_write(REG_STATUS, 64'h1 << ST_SLOT_REJECTED);
+                if (streaming) begin
+                    finish_spi_test(BURST_LONG, what);
+                end
+            end
+        end
+    endtask
+
+    // Write two unrelated descriptors while the engine waits, then the waiting burst's own descriptor. The
+    // unrelated writes must apply at once, and only the own write is held.
+    task automatic writes_during_wait(input int own, input int round, input string what);
+        localparam int BURST_FREE0 = 40;
+        localparam int BURST_FREE1 = 41;
+        logic [63:0] status;
+        logic [63:0] word;
+        word = make_desc(0, BURST_FREE0, round, 0, 1);
+        program_desc(BURST_FREE0, word);
+        read_status(status);
+        if (!status[ST_RUNNING]) begin
+            error($sformatf("%s: the test is not running at the first STATUS read, so the case was not tested", what));
+        end
+        if (status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: desc_busy is 1 after a write of unrelated burst %0d (STATUS %h)", what, BURST_FREE0,
+                            status));
+        end
+        expect_reg(REG_DESC + 16'(BURST_FREE0), word, '1, {what, ": unrelated descriptor read back"});
+        word = make_desc(0, BURST_FREE1, round, 0, 1);
+        program_desc(BURST_FREE1, word);
+        read_status(status);
+        if (status[ST_DESC_REJECTED] || status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: STATUS %h after a second unrelated write, expected desc_busy and desc_rejected 0",
+                            what, status));
+        end
+        expect_reg(REG_DESC + 16'(BURST_FREE1), word, '1, {what, ": second unrelated descriptor read back"});
+
+        // Set the reserved bit of the waiting burst's own descriptor, which must stay pending
+        program_desc(own, u_tester.desc[own] ^ (64'h1 << 63));
+        read_status(status);
+        if (!status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: desc_busy is 0 after a write of the waiting burst %0d (STATUS %h)", what, own,
+                            status));
+        end
+        if (!status[ST_RUNNING]) begin
+            error($sformatf("%s: the test ended before the own write, so the case was not tested", what));
+        end
+    endtask
+
+    // Descriptor writes while a test waits for a missed first burst, for a missed pick, and on a full record queue
+    task automatic desc_write_during_wait();
+        localparam int BURST_START = 30;
+        localparam int BURST_START_NEXT = 31;
+        localparam int BURST_SOURCE = 32;
+        localparam int BURST_SOURCE_NEXT = 33;
+        localparam int BURST_PICKED = 34;
+        localparam int BURST_CHAIN = 8'hE0;
+        localparam int CHAIN = 10;
+        localparam int BURST_FREE0 = 40;
+        localparam int BURST_FREE1 = 41;
+        logic [63:0] status;
+        logic [63:0] word;
+        real deadline;
+        int count;
+        string what;
+        program_desc(BURST_START, make_desc(100, BURST_START_NEXT, 0, 1, 0));
+        program_desc(BURST_START_NEXT, make_desc(0, BURST_START_NEXT, 0, 0, 1));
+        program_desc(BURST_SOURCE, make_desc(0, BURST_SOURCE_NEXT, 0, 1, 0));
+        program_desc(BURST_SOURCE_NEXT, make_desc(0, BURST_SOURCE_NEXT, 0, 0, 1));
+        program_desc(BURST_PICKED, make_desc(3, BURST_PICKED, 0, 0, 1));
+        for (int index = 0; index < CHAIN; index++) begin
+            program_desc(BURST_CHAIN + index, make_desc(0, BURST_CHAIN + (index + 1) % CHAIN, 0, 0, index == CHAIN - 1));
+        end
+
+        // Hold the fill of the uncached first burst
+        what = "spi/desc_write_during_wait: first burst missed, fill held";
+        note(what);
+        clear_expectations();
+        expect_burst(BURST_START);
+        expect_burst(BURST_START_NEXT);
+        u_tester.fill_hold = 1;
+        start_test(BURST_START, 0);
+        deadline = $realtime + 50000.0;
+        while (u_tester.fill_requests[BURST_START] == 0 && $realtime < deadline) begin
+            @(posedge clk_link);
+        end
+        link_cycles(60);
+        writes_during_wait(BURST_START, 1, what);
+        u_tester.fill_hold = 0;
+        finish_spi_test(BURST_START, what);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        expect_reg(REG_DESC + 16'(BURST_START), u_tester.desc[BURST_START], '1, {what, ": own write applied"});
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
+
+        // Cache the source, then free the picked burst so that the pick misses and waits for its held fill
+        what = "spi/desc_write_during_wait: picked burst missed, fill held";
+        note(what);
+        program_slot(1, make_slot(BURST_SOURCE, ACTION_JUMP, BURST_PICKED));
+        clear_expectations();
+        expect_burst(BURST_SOURCE);
+        expect_burst(BURST_PICKED);
+        run_device_test(BURST_SOURCE, 0, 4'hF, 100000.0, {what, ", first fill"});
+        program_desc(BURST_PICKED, u_tester.desc[BURST_PICKED]);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        clear_expectations();
+        expect_burst(BURST_SOURCE);
+        expect_burst(BURST_PICKED);
+        u_tester.fill_hold = 1;
+        start_test(BURST_SOURCE, 0);
+        wait_vectors(2, 50000.0, what);
+        link_cycles(u_tester.result_latency + 60);
+        if (u_tester.vector_count != 2) begin
+            error($sformatf("%s: %0d vectors before the fill was released, expected the source's 2", what,
+                            u_tester.vector_count));
+        end
+        writes_during_wait(BURST_PICKED, 2, what);
+        u_tester.fill_hold = 0;
+        finish_spi_test(BURST_SOURCE, what);
+        wait_status_clear(ST_DESC_BUSY, 50000.0, what);
+        expect_reg(REG_DESC + 16'(BURST_PICKED), u_tester.desc[BURST_PICKED], '1, {what, ": own write applied"});
+        program_slot(1, 96'h0);
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
+
+        // Cache the chain, then return results 400 link cycles late so that it stalls on the record queue after
+        // four bursts. The test starts from hnd_start inside the first write's frame, so that the write's request
+        // and the next one's both reach the core during the stall.
+        what = "spi/desc_write_during_wait: chain of 1-line bursts stalled on the record queue";
+        note(what);
+        clear_expectations();
+        for (int index = 0; index < CHAIN; index++) begin
+            expect_burst(BURST_CHAIN + index);
+        end
+        run_device_test(BURST_CHAIN, 0, 4'hF, 100000.0, {what, ", first fill"});
+        reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(BURST_CHAIN) << 8));
+        clear_expectations();
+        for (int index = 0; index < CHAIN; index++) begin
+            expect_burst(BURST_CHAIN + index);
+        end
+        u_tester.result_latency = 400;
+        rises_at_start = u_tester.done_rises;
+        u_tester.begin_test();
+        u_tester.checking = 1;
+        word = make_desc(0, BURST_FREE0, 3, 0, 1);
+        fork
+            program_desc(BURST_FREE0, word);
+            begin
+                #(25.0 + 79.0 * SPI_PERIOD_NS - 1500.0);
+                pulse_hnd_start();
+            end
+        join
+        program_desc(BURST_FREE1, make_desc(0, BURST_FREE1, 3, 0, 1));
+
+        // Count the vectors at the read's 16th edge, where STATUS is sampled
+        fork
+            read_status(status);
+            begin
+                #(25.0 + 15.0 * SPI_PERIOD_NS);
+                count = u_tester.vector_count;
+            end
+        join
+        note($sformatf("%s: %0d vectors at the STATUS read's request", what, count));
+        if (count != 8) begin
+            error($sformatf("%s: %0d vectors by the STATUS read's request, expected 8 from the four bursts before the stall",
+                            what, count));
+        end
+        if (status[ST_DESC_REJECTED] || status[ST_DESC_BUSY]) begin
+            error($sformatf("%s: STATUS %h after two unrelated writes, expected desc_busy and desc_rejected 0", what,
+                            status));
+        end
+        finish_spi_test(BURST_CHAIN, what);
+        u_tester.result_latency = 6;
+        expect_reg(REG_DESC + 16'(BURST_FREE0), word, '1, {what, ": first unrelated descriptor read back"});
+        expect_reg(REG_DESC + 16'(BURST_FREE1), make_desc(0, BURST_FREE1, 3, 0, 1), '1,
+                   {what, ": second unrelated descriptor read back"});
+        reg_write(REG_STATUS, 64'h1 << ST_DESC_REJECTED);
     endtask
 
     // Wait for a test started earlier, and check its stream
@@ -395,8 +982,13 @@
         assert_cycle = u_tester.cycle;
         #(5.0 + 2.5 * phase);
         at_assert = u_tester.vector_count;
-        u_tester.results_on = 0;
-        u_tester.clear_results();
+        // A tester answers every vector sent before a link reset (interface,
+        // Fail results); a tester that resets the core or the whole chip
+        // forgets what it owed.
+        if (kind != KIND_LINK) begin
+            u_tester.results_on = 0;
+            u_tester.clear_results();
+        end
 
         // Put a fail beat on the first capture edge after the release
         u_tester.fail_ring[(assert_cycle + 8) % 4096] = {1'b1, 4'h5};
@@ -645,6 +1237,7 @@
             end
             u_tester.flush_fill();
         end
+        link_reset_cases();
     endtask
 
     // evict
@@ -1343,6 +1936,7 @@
         expect_reg(REG_SITE_FAILS, 64'h0001_0001_0001_0001, '1, "handler: SITE_FAILS");
         start_held_across_reset();
         request_delay();
+        abort_cases();
     endtask
 
     // Hold hnd_start high across a minimum-length core reset. The level must start no test, and the next
@@ -1477,6 +2071,318 @@
                             longest - shortest));
         end
         reg_write(REG_CTRL, CTRL_FILL_ARM | (64'h40 << 8));
+    endtask
+
+    // abort
+
+    localparam int ABORT_FIRST = 8'hCD;
+    localparam int ABORT_NEXT = 8'hCE;
+
+    localparam int ENDED_BY_ABORT = 0;
+    localparam int ENDED_BY_LINK_RESET = 1;
+
+    localparam int RESTART_NONE = 0;
+    localparam int RESTART_AT_RISE = 1;
+    localparam int RESTART_AFTER_QUIET = 2;
+
+    // Load burst 205 (300 lines, wait, next 206) and burst 206 (4 lines, end), and cache both with one whole test
+    task automatic abort_setup(input string what);
+        reg_write(REG_STATUS, 64'h1 << ST_ABORT);
+        program_desc(ABORT_FIRST, make_desc(299, ABORT_NEXT, 0, 1, 0));
+        program_desc(ABORT_NEXT, make_desc(3, ABORT_NEXT, 0, 0, 1));
+        u_tester.flush_fill();
+        reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
+        u_tester.fail_burst = -1;
+        u_tester.result_latency = 4;
+        clear_expectations();
+        expect_burst(ABORT_FIRST);
+        expect_burst(ABORT_NEXT);
+        run_device_test(ABORT_FIRST, 0, 4'hF, 200000.0, {what, ": fill both bursts"});
+        u_tester.result_latency = 6;
+    endtask
+
+    // Wait for hnd_done high, returning at the time it rises
+    task automatic wait_done_rise(input real timeout_ns, output bit rose);
+        real deadline;
+        deadline = $realtime + timeout_ns;
+        while (hnd_done !== 1'b1 && $realtime < deadline) begin
+            @(hnd_done or posedge clk_link);
+        end
+        rose = hnd_done === 1'b1;
+    endtask
+
+    // Start a test at 206 from hnd_start after a delay
+    task automatic restart_next(input real delay_ns);
+        clear_expectations();
+        expect_burst(ABORT_NEXT);
+        u_tester.begin_test();
+        u_tester.checking = 1;
+        #(delay_ns);
+        hnd_start = 1'b1;
+        hnd_start_time = $realtime;
+        #60.0;
+        hnd_start = 1'b0;
+    endtask
+
+    // Stream burst 205 and end the test by CTRL.abort (written as 0xCE12) or by a link reset once lead vectors have
+    // left. No vector may follow the rise of hnd_done. A test at 206 that the handler starts after that rise must
+    // end with 1111 after its own eight results, while the tester still answers 205's vectors, failing every site
+    // when fail_first is set. The run that the abort or reset ended writes back no history, and every result of
+    // its vectors that arrives later counts in COUNTERS.dropped.
+    task automatic abort_case(input int kind, input int lead, input real offset_ns, input int latency,
+                              input bit fail_first, input int restart, input string what);
+        logic [63:0] data;
+        logic [63:0] history_first;
+        logic [63:0] history_next;
+        real vector_ns[$];
+        real end_ns;
+        real rise_ns;
+        real start_ns;
+        real capture_ns;
+        real low_from_ns;
+        real high_from_ns;
+        int at_end;
+        int at_rise;
+        int after_rise;
+        int falls;
+        int dropped_low;
+        int dropped_high;
+        logic [3:0] pass_at_rise;
+        bit rose;
+        bit fell;
+        real deadline;
+
+        note(what);
+        if (fail_first) begin
+            reg_read(REG_HIST + 16'(ABORT_FIRST), history_first);
+            reg_read(REG_HIST + 16'(ABORT_NEXT), history_next);
+        end
+        reg_write(REG_COUNTERS, 64'h0);
+        u_tester.result_latency = latency;
+        u_tester.fail_burst = fail_first ? ABORT_FIRST : -1;
+
+        // Start at 205 from CTRL and wait for lead vectors, or for a negative lead set up a start from hnd_start
+        falls = u_tester.done_falls;
+        clear_expectations();
+        expect_burst(ABORT_FIRST);
+        expect_burst(ABORT_NEXT);
+        if (lead >= 0) begin
+            start_test(ABORT_FIRST, 0);
+            if (kind == ENDED_BY_LINK_RESET) begin
+                reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
+            end
+            wait_vectors(lead, 100000.0, what);
+            if (u_tester.done_falls == falls || hnd_done !== 1'b0) begin
+                error($sformatf("%s: hnd_done did not fall when the test started", what));
+                clear_expectations();
+                return;
+            end
+        end else begin
+            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
+        end
+
+        // End the test, and catch the rise of hnd_done that reports it
+        rise_ns = 0.0;
+        at_rise = 0;
+        rose = 0;
+        fork
+            begin
+                if (kind == ENDED_BY_ABORT) begin
+                    #(offset_ns);
+                    reg_write(REG_CTRL, CTRL_ABORT | CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
+                    end_ns = $realtime - u_spi.close_ns - u_spi.gap_ns;
+                end else begin
+                    @(posedge clk_link);
+                    #(offset_ns);
+                    pulse_link_reset(LINK_RESET_MIN_NS);
+                    end_ns = $realtime;
+                    u_tester.flush_fill();
+                end
+            end
+            begin
+                // Raise hnd_start -lead link cycles ahead of the abort's 80th SPI edge, and wait for the fall
+                if (lead < 0) begin
+                    #(offset_ns + 79.0 * SPI_PERIOD_NS + SPI_PERIOD_NS / 2.0 + lead * LINK_PERIOD_NS - 7.3);
+                    start_test(ABORT_FIRST, 1);
+                    deadline = $realtime + 2000.0;
+                    while (u_tester.done_falls == falls && $realtime < deadline) begin
+                        @(posedge clk_link);
+                    end
+                    if (u_tester.done_falls == falls) begin
+                        error($sformatf("%s: hnd_done did not fall when the test started", what));
+                    end
+                end
+                if (kind == ENDED_BY_LINK_RESET) begin
+                    wait (rst_link_n === 1'b0);
+                    wait (rst_link_n === 1'b1);
+                end
+                wait_done_rise(20000.0, rose);
+                rise_ns = $realtime;
+                at_rise = u_tester.vector_count;
+                pass_at_rise = hnd_pass;
+                if (rose && restart == RESTART_AT_RISE) begin
+                    vector_ns = u_tester.vector_time;
+                    restart_next(1.0);
+                end
+            end
+        join
+        if (!rose) begin
+            error($sformatf("%s: hnd_done did not rise within 20 us of the end", what));
+            clear_expectations();
+            u_tester.result_latency = 6;
+            u_tester.fail_burst = -1;
+            return;
+        end
+        if (pass_at_rise !== 4'b0000) begin
+            error($sformatf("%s: hnd_pass %b when hnd_done rose after the end, expected 0000", what, pass_at_rise));
+        end
+
+        // Count the vectors that left after the rise, with no new test started
+        if (restart == RESTART_NONE) begin
+            link_cycles(40);
+        end else if (restart == RESTART_AFTER_QUIET) begin
+            wait_stream_quiet(30);
+        end
+        if (restart != RESTART_AT_RISE) begin
+            after_rise = u_tester.vector_count - at_rise;
+            vector_ns = u_tester.vector_time;
+            if (after_rise != 0) begin
+                error($sformatf("%s: %0d vectors left the pattern port after hnd_done rose to report the end", what,
+                                after_rise));
+            end
+        end
+        at_end = 0;
+        foreach (vector_ns[index]) begin
+            if (vector_ns[index] < end_ns) begin
+                at_end++;
+            end
+        end
+        note($sformatf("%s: ended after %0d vectors, hnd_done rose %0.1f ns later with %0d vectors sent", what,
+                       at_end, rise_ns - end_ns, at_rise));
+
+        // Start at 206 from hnd_start once pat_valid has been low for 30 link cycles
+        if (restart == RESTART_AFTER_QUIET) begin
+            restart_next(0.0);
+        end
+
+        // Wait for the new test to end, and judge it on its own results
+        if (restart != RESTART_NONE) begin
+            start_ns = hnd_start_time;
+            deadline = $realtime + 2000.0;
+            while (hnd_done !== 1'b0 && $realtime < deadline) begin
+                @(posedge clk_link);
+            end
+            fell = hnd_done === 1'b0;
+            if (!fell) begin
+                error($sformatf("%s: hnd_done did not fall after the start at 206", what));
+            end else begin
+                wait_done_rise(50000.0, rose);
+                if (!rose) begin
+                    error($sformatf("%s: the test at 206 did not end", what));
+                end else begin
+                    note($sformatf("%s: test at 206 ended %0.1f ns after hnd_start with hnd_pass %b, %0d vectors",
+                                   what, $realtime - start_ns, hnd_pass, u_tester.vector_count));
+                    if (hnd_pass !== 4'b1111) begin
+                        error($sformatf("%s: the test at 206 ended with hnd_pass %b, expected 1111", what, hnd_pass));
+                    end
+                    if (u_tester.vector_count < 8) begin
+                        error($sformatf("%s: the test at 206 ended after %0d of its 8 vectors", what,
+                                        u_tester.vector_count));
+                    end else begin
+                        capture_ns = u_tester.vector_time[7] + (latency + 1) * LINK_PERIOD_NS;
+                        if (capture_ns > $realtime) begin
+                            error($sformatf("%s: the test at 206 ended %0.1f ns before its last result was captured",
+                                            what, capture_ns - $realtime));
+                        end
+                    end
+                end
+            end
+            link_cycles(12);
+            check_stream_complete({what, ", test at 206"});
+            expect_reg(REG_SITE_FAILS, 64'h0, '1, {what, ": SITE_FAILS after the test at 206"});
+        end
+        clear_expectations();
+        link_cycles(latency + 20);
+
+        // Bound the late results: those captured after the abort must be counted, and those captured a few
+        // cycles before it may be. After a link reset only beats from the third link edge on are taken.
+        if (kind == ENDED_BY_ABORT) begin
+            low_from_ns = end_ns + 60.0;
+            high_from_ns = end_ns - 100.0;
+        end else begin
+            low_from_ns = end_ns + 4.0 * LINK_PERIOD_NS;
+            high_from_ns = end_ns + 2.0 * LINK_PERIOD_NS + 0.001;
+        end
+        dropped_low = 0;
+        dropped_high = 0;
+        foreach (vector_ns[index]) begin
+            capture_ns = vector_ns[index] + (latency + 1) * LINK_PERIOD_NS;
+            if (capture_ns >= low_from_ns) begin
+                dropped_low++;
+            end
+            if (capture_ns >= high_from_ns) begin
+                dropped_high++;
+            end
+        end
+        reg_read(REG_COUNTERS, data);
+        note($sformatf("%s: COUNTERS.dropped %0d, expected %0d to %0d", what, data[15:0], dropped_low,
+                       dropped_high));
+        if (data[15:0] < dropped_low || data[15:0] > dropped_high) begin
+            error($sformatf("%s: COUNTERS.dropped is %0d, expected %0d to %0d late results of the ended test", what,
+                            data[15:0], dropped_low, dropped_high));
+        end
+
+        // Check the history words: the ended run writes back none, and 206 passed
+        if (fail_first) begin
+            expect_reg(REG_HIST + 16'(ABORT_FIRST), history_first, '1, {what, ": HIST of 205"});
+            expect_reg(REG_HIST + 16'(ABORT_NEXT), history_next, '1, {what, ": HIST of 206"});
+        end
+        read_status(data);
+        if (data[ST_RUNNING] || !data[ST_ABORT]) begin
+            error($sformatf("%s: STATUS %h, expected running 0 and abort 1", what, data));
+        end
+        reg_write(REG_STATUS, 64'h1 << ST_ABORT);
+        if (kind == ENDED_BY_LINK_RESET) begin
+            reg_write(REG_CTRL, CTRL_FILL_ARM | (64'(ABORT_FIRST) << 8));
+        end
+        u_tester.result_latency = 6;
+        u_tester.fail_burst = -1;
+    endtask
+
+    // Abort at many points of 205 and of the pick to 206, then restart at the rise and after a quiet port
+    task automatic abort_cases();
+        int leads[15] = '{-6, -14, -26, 2, 47, 93, 139, 186, 232, 279, 325, 371, 398, 404, 410};
+        string what;
+        abort_setup("handler/abort");
+        foreach (leads[step]) begin
+            if (leads[step] < 0) begin
+                what = $sformatf("handler/abort_vectors: CTRL.abort %0d link cycles after hnd_start", -leads[step]);
+            end else begin
+                what = $sformatf("handler/abort_vectors: CTRL.abort written from vector %0d", leads[step]);
+            end
+            abort_case(ENDED_BY_ABORT, leads[step], 2.3 * step, 4, 0, RESTART_NONE,
+                       {what, ", results 4 link cycles late"});
+        end
+        foreach (leads[step]) begin
+            if (step % 4 == 0 && step > 0) begin
+                abort_case(ENDED_BY_ABORT, leads[step], 3.1 * step, 4, 1, RESTART_AT_RISE,
+                           $sformatf("handler/abort_restart: CTRL.abort written from vector %0d, hnd_start 1 ns after hnd_done",
+                                     leads[step]));
+            end
+        end
+        abort_case(ENDED_BY_ABORT, 100, 0.0, 100, 1, RESTART_AFTER_QUIET,
+                   "handler/abort_late_results: CTRL.abort near vector 300, results 100 link cycles late");
+    endtask
+
+    // End a test at 205 by a link reset, and restart at the rise of hnd_done or after a quiet port
+    task automatic link_reset_cases();
+        abort_setup("resets/link_abort");
+        abort_case(ENDED_BY_LINK_RESET, 250, 7.5, 4, 1, RESTART_AT_RISE,
+                   "resets/link_abort_restart: link reset at vector 250, hnd_start 1 ns after hnd_done");
+        abort_case(ENDED_BY_LINK_RESET, 350, 11.0, 100, 1, RESTART_AT_RISE,
+                   "resets/link_abort_late_results: link reset at vector 350, results 100 link cycles late");
+        abort_case(ENDED_BY_LINK_RESET, 480, 4.0, 100, 1, RESTART_AFTER_QUIET,
+                   "resets/link_abort_quiet: link reset at vector 480, results 100 link cycles late");
     endtask
 
     // bist
