@@ -300,9 +300,9 @@ the nets into the pads stay short (see the back-end guide, Balancing).
 Every constant input then gets a
 tie cell beside it, because one tie cell for the whole design would drive
 over 3,000 pins, mostly the SRAMs' byte masks. Each tie cell then takes
-over the pins of its neighbours within 20 um, up to eight pins (the kit's
+over the pins of its neighbours within 40 um, up to eight pins (the kit's
 fanout limit), because one tie cell for each pin took 22,000 um2 (run 029).
-This leaves about 1,070 tie cells of about 3,050. ``repair_design``
+This leaves 566 tie cells for 3,130 pins (run 063). ``repair_design``
 buffers long and heavily loaded nets, and the cells are legalized. The
 clock-tree stage repairs slew and capacitance again with a 20% margin, once
 the tree's buffers stand. The

@@ -83,8 +83,9 @@ if {$moved_muxes != 18} {
 }
 
 # Give every constant input a tie cell beside it, then let each tie cell
-# take over the pins of its neighbours within 20 um, up to eight pins (the
-# kit's fanout limit). One tie cell for each pin took 22,000 um2.
+# take over the pins of its neighbours within 40 um, up to eight pins (the
+# kit's fanout limit). One tie cell for each pin took 22,000 um2, and a
+# reach of 20 um left 1,146 tie cells for 3,130 pins.
 repair_tie_fanout -separation 5 */[lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 */[lindex $tie_low 0]/[lindex $tie_low 1]
 proc share_tie_cells {master_name pin_name max_pins reach_um} {
@@ -154,8 +155,8 @@ proc share_tie_cells {master_name pin_name max_pins reach_um} {
     }
     puts "place: $master_name cells cut to $kept, each with at most $max_pins pins within $reach_um um"
 }
-share_tie_cells {*}$tie_high 8 20.0
-share_tie_cells {*}$tie_low 8 20.0
+share_tie_cells {*}$tie_high 8 40.0
+share_tie_cells {*}$tie_low 8 40.0
 
 # Repair slew, capacitance and fanout, then legalize. Margin is left to
 # the repair after the clock tree, since the buffers that it adds here count

@@ -132,7 +132,7 @@ been laid out (runs/062 and the commits named).
 | Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 50 picks | `check-retarget` |
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
-| Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
+| Utilization after the scan stage | at most 55% (floorplan check) | 54.6%; *current RTL*: 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063) | `check-floorplan` in CI |
 | Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
 | Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
