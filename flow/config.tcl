@@ -171,10 +171,8 @@ set pad_strap_min_width 12.0
 set place_density 0.60
 set signal_layers Metal2-Metal5
 
-# Global route. The netlist with the abort drain and the owed-result
-# count left 16 overflows at the east mouth of the cache channel after 30
-# iterations, all of them used, and none after 100; more than this means
-# the floorplan needs fixing.
+# Global route. A placement that routes clears its overflow well inside
+# this; one that needs all of them needs a floorplan change (runs/064).
 set groute_iterations 100
 
 # Layer resistance (kohm/um) and capacitance (pF/um) for estimates, fitted
