@@ -189,12 +189,16 @@ tree (runs/062):
 | An SPI descriptor read that has waited eight cycles goes ahead of all but a burst start, so every read is back by edge 17 | `check-desc-read-wait` |
 | Scan capture (`test_mode` 1, `scan_en` 0) is timed as mode `capture` at every corner, and the clock tree, repair and fix stages repair its hold | sign-off's timing in mode `capture`; the clock tree stage's capture session |
 
-The flow's global route also gets up to 100 congestion iterations, since
-the new netlist left 16 overflows after 30. The documents give the new
-behaviour. No new layout has been made from these commits and signed off
-yet, so release 1.6 remains the latest release; every flow stage and fix
-stage of release 1.6 is still used, so no earlier ECO script was set
-aside.
+The documents give the new behaviour. The repairs add 85 flops and 844
+cells at synthesis, so the placement now shares tie cells within 40 um,
+and the scan stage's utilization is 54.9% against the floorplan check's
+55% (runs/063). The global route may take up to 100 congestion
+iterations. The first flow run of the repaired netlist stopped in the
+routing stage's global route, which had not cleared its overflow in the
+descriptor SRAM's band after 174 iterations (runs/064), so no new layout
+has been made and signed off yet, and release 1.6 remains the latest
+release. Every flow stage and fix stage of release 1.6 is still used, so
+no earlier ECO script was set aside.
 
 ## Release 1.6
 
@@ -351,8 +355,11 @@ Figures are from run 061 (the same as run 056) unless stated.
 
 - The repairs after release 1.6 have no layout yet: the new netlist has
   not been taken through the flow to a signed-off GDS, so mode `capture`
-  has been timed only at the clock tree stage, and the layout figures
-  above are release 1.6's.
+  has been timed only at the clock tree stage (hold +0.030 ns at the fast
+  corner after its repair, runs/064), and the layout figures above are
+  release 1.6's. The routing stage's global route did not converge on the
+  first placement of the repaired netlist (runs/064); the band of the
+  descriptor SRAM and the stream engine's zone below it need relief.
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
