@@ -132,7 +132,7 @@ been laid out (runs/062 and the commits named).
 | Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 50 picks | `check-retarget` |
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
-| Utilization after the scan stage | at most 55% (floorplan check) | 54.6% | `check-floorplan` in CI |
+| Utilization after the scan stage | at most 55% (floorplan check) | 54.6%; *current RTL*: 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063) | `check-floorplan` in CI |
 | Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
 | Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
@@ -189,12 +189,16 @@ tree (runs/062):
 | An SPI descriptor read that has waited eight cycles goes ahead of all but a burst start, so every read is back by edge 17 | `check-desc-read-wait` |
 | Scan capture (`test_mode` 1, `scan_en` 0) is timed as mode `capture` at every corner, and the clock tree, repair and fix stages repair its hold | sign-off's timing in mode `capture`; the clock tree stage's capture session |
 
-The flow's global route also gets up to 100 congestion iterations, since
-the new netlist left 16 overflows after 30. The documents give the new
-behaviour. No new layout has been made from these commits and signed off
-yet, so release 1.6 remains the latest release; every flow stage and fix
-stage of release 1.6 is still used, so no earlier ECO script was set
-aside.
+The documents give the new behaviour. The repairs add 85 flops and 844
+cells at synthesis, so the placement now shares tie cells within 40 um,
+and the scan stage's utilization is 54.9% against the floorplan check's
+55% (runs/063). The global route may take up to 100 congestion
+iterations. The first flow run of the repaired netlist stopped in the
+routing stage's global route, which had not cleared its overflow in the
+descriptor SRAM's band after 174 iterations (runs/064), so no new layout
+has been made and signed off yet, and release 1.6 remains the latest
+release. Every flow stage and fix stage of release 1.6 is still used, so
+no earlier ECO script was set aside.
 
 ## Release 1.6
 
@@ -351,8 +355,11 @@ Figures are from run 061 (the same as run 056) unless stated.
 
 - The repairs after release 1.6 have no layout yet: the new netlist has
   not been taken through the flow to a signed-off GDS, so mode `capture`
-  has been timed only at the clock tree stage, and the layout figures
-  above are release 1.6's.
+  has been timed only at the clock tree stage (hold +0.030 ns at the fast
+  corner after its repair, runs/064), and the layout figures above are
+  release 1.6's. The routing stage's global route did not converge on the
+  first placement of the repaired netlist (runs/064); the band of the
+  descriptor SRAM and the stream engine's zone below it need relief.
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
