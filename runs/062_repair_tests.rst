@@ -79,6 +79,18 @@ With the fill controller's real spacing, release 1.6's longest wait in the
 unit testbench was 5 cycles, so its reads most likely met the bound in the
 chip by that spacing, not by its own arbitration.
 
+The mutants check on commit ae3c66e (``make mutants``, 90% and 90%) left
+two survivors in the read's wait counter, since no chip-level case makes
+a read wait eight cycles. Applied by hand to copies of
+``rtl/ats_stream.sv``, both fail the unit testbench of commit 0ec33f1::
+
+    counter never counts (+ 1'b0):
+        DESC READ WAIT FAIL: 10 errors, 2514 reads, longest wait 402 cycles (bound 9)
+    counter restarts at 1:
+        read of DESC[105] took the SRAM after 7 cycles ahead of the fill read, against the late
+            read priority (other users first until a read has waited 8 cycles)
+        DESC READ WAIT FAIL: 698 errors, 3315 reads, longest wait 8 cycles (bound 9)
+
 Scan capture hold
 -----------------
 
