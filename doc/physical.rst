@@ -149,13 +149,15 @@ there could reach the rest of the design only through the two ends of the
 gap, and placement fills it with bank registers and BIST compares whose
 nets then crowd the west edge (Run 015 in ``runs/``).
 
-Soft blockages at 30% keep the mouths of the fill and cache channels light,
+Soft blockages at 15% keep the mouths of the fill and cache channels light,
 so that the nets that turn there find tracks. At the middle corridor they
 reach 40 um into the channel and 20 um into the corridor, and at the west
 edge 40 um into the channel, where the fill data pads' nets come in from
 the core margin. The middle corridor is kept light in the same way for
 40 um below the top of bank 1, where it passes the corner of
-``u_param_hi_ram`` (Run 018).
+``u_param_hi_ram`` (Run 018), and from the top of bank 3 down to the foot
+of ``u_desc_ram``, where the read data of banks 0 and 1 pass the cache
+channel's mouth on their way to the stream engine (run 065).
 
 Metal1 to Metal4 are blocked over the macros and Metal5 runs east and west,
 so a net whose pins lie above and below a macro's band crosses it on Metal2
@@ -318,11 +320,11 @@ on the cells' grid, and routes signals and clocks on Metal2 to Metal5, never
 on TopMetal1 or TopMetal2. Each layer is derated for the global router as
 detailed routing needs it: Metal2 by 0.65, Metal3 by 0.45, Metal4 by 0.15
 and Metal5 by 0.10. Metal3 and Metal5 were derated by 0.5 and 0.15 until
-the cache channel's east mouth overflowed by 14 (run 033). The router may take 30 extra iterations
+the cache channel's east mouth overflowed by 14 (run 033). The router may take 100 extra iterations
 (``groute_iterations`` in ``flow/config.tcl``). A placement that routes
-needs far fewer, so a run that uses them all points at the floorplan, not
-at the router's settings. At this revision the route still uses all 30 and
-ends with 80 overflow (Run 019 in ``runs/``), so the stage fails.
+needs far fewer (36 in the routing stage of run 065), so a run that uses
+them all points at the floorplan, not at the router's settings (run
+064).
 
 The stage writes its database, the route guides and ``congestion.rpt``
 under ``build/ats_chip/groute/``, prints the ten worst g-cells with their

@@ -346,22 +346,25 @@ puts [format "floorplan: gap between u_cache_bank3 and u_cache_bank0 (%.1f um) b
 # Keep the channel mouths light, so that the nets that turn there between
 # a channel and a corridor or the core margin find tracks. The middle
 # corridor is also kept light below the corner of bank 1, where it meets
-# the result-counter channel across from u_param_hi_ram, and where it meets
-# the cache channel above u_desc_ram, which is the crossing of the bank
-# read data, the tag table and the stream engine.
+# the result-counter channel across from u_param_hi_ram, and from the top
+# of bank 3 down to the foot of u_desc_ram, where the read data of the
+# upper banks pass the cache channel's mouth on their way to the stream
+# engine (runs/065).
 lassign [dict get $macro_box u_cache_bank1] - mouth_fill_y1 - corner_y0
 lassign [dict get $macro_box u_cache_bank0] - - mouth_x mouth_fill_y0
-lassign [dict get $macro_box u_cache_bank3] - mouth_cache_y1 - -
+lassign [dict get $macro_box u_cache_bank3] - mouth_cache_y1 - bank3_top
 lassign [dict get $macro_box u_cache_bank2] - - - mouth_cache_y0
 lassign [dict get $macro_box u_param_hi_ram] corner_x1 - - -
-lassign [dict get $macro_box u_desc_ram] - - - desc_top
+lassign [dict get $macro_box u_desc_ram] - desc_bottom - desc_top
 set mouths [list \
     "fill channel, east" [list [expr {$mouth_x - $mouth_depth}] $mouth_fill_y0 [expr {$mouth_x + $mouth_reach}] $mouth_fill_y1] \
     "cache channel, east" [list [expr {$mouth_x - $mouth_depth}] $mouth_cache_y0 [expr {$mouth_x + $mouth_reach}] $mouth_cache_y1] \
     "fill channel, west" [list $core_x0 $mouth_fill_y0 [expr {$core_x0 + $mouth_depth}] $mouth_fill_y1] \
     "cache channel, west" [list $core_x0 $mouth_cache_y0 [expr {$core_x0 + $mouth_depth}] $mouth_cache_y1] \
     "middle corridor" [list $mouth_x [expr {$corner_y0 - $mouth_depth}] $corner_x1 $corner_y0] \
-    "corridor over desc" [list $mouth_x $desc_top $corner_x1 $mouth_cache_y1]]
+    "corridor over desc" [list $mouth_x $desc_top $corner_x1 $mouth_cache_y1] \
+    "corridor beside desc" [list $mouth_x $desc_bottom $corner_x1 $desc_top] \
+    "corridor beside bank 3" [list $mouth_x $mouth_cache_y1 $corner_x1 $bank3_top]]
 foreach {mouth box} $mouths {
     lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
