@@ -60,7 +60,7 @@ and +0.024 ns (fast), and capture hold to +0.071 ns (slow) and +0.030 ns
 Not run
 -------
 
-The trials' repair on the global routes, detailed routing, the repair and
-fix stages, the finishing stage and sign-off had not been judged when this
-record was written; the run of record of the repaired netlist is still to
-be made.
+Trials E and F were stopped together during their repair on the global
+routes, so neither reached detailed routing. The repair and fix stages,
+the finishing stage and sign-off have not been run on this floorplan; the
+run of record of the repaired netlist is still to be made.

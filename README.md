@@ -195,7 +195,9 @@ and the scan stage's utilization is 54.9% against the floorplan check's
 55% (runs/063). The global route may take up to 100 congestion
 iterations. The first flow run of the repaired netlist stopped in the
 routing stage's global route, which had not cleared its overflow in the
-descriptor SRAM's band after 174 iterations (runs/064), so no new layout
+descriptor SRAM's band after 174 iterations (runs/064). With the middle
+corridor kept light from the top of bank 3 to the foot of the descriptor
+SRAM, a trial's global route cleared it in 36 (runs/065). No new layout
 has been made and signed off yet, and release 1.6 remains the latest
 release. Every flow stage and fix stage of release 1.6 is still used, so
 no earlier ECO script was set aside.
@@ -358,8 +360,9 @@ Figures are from run 061 (the same as run 056) unless stated.
   has been timed only at the clock tree stage (hold +0.030 ns at the fast
   corner after its repair, runs/064), and the layout figures above are
   release 1.6's. The routing stage's global route did not converge on the
-  first placement of the repaired netlist (runs/064); the band of the
-  descriptor SRAM and the stream engine's zone below it need relief.
+  first placement of the repaired netlist (runs/064); with the middle
+  corridor kept light it did (runs/065), but detailed routing, the repair
+  and fix stages and sign-off have not yet run on that floorplan.
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
