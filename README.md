@@ -177,7 +177,8 @@ been laid out (runs/062 and the commits named).
 The commits after release 1.6 (0540b64) mend the RTL, constraints and flow
 where release 1.6 broke rules of the specification and the interface. Each
 mend has a test that fails on release 1.6's RTL or flow and passes on this
-tree (runs/062):
+tree (runs/062), except that sign-off's timing of mode `capture` has not
+yet run on a layout of this tree:
 
 | Repair | Test |
 |---|---|
