@@ -61,6 +61,28 @@ Not run
 -------
 
 Trials E and F were stopped together during their repair on the global
-routes, so neither reached detailed routing. The repair and fix stages,
+routes, so neither reached detailed routing.
+
+The committed floorplan at eight threads
+----------------------------------------
+
+``make gds views THREADS=8`` then ran on a clean clone of commit 4a0233a,
+which has trial E's blockages. Every stage up to the global route gave
+trial E's figures again (36 congestion iterations, overflow 0, setup
+-7.013 ns before repair). The routing stage's repair on the global routes
+then went on as follows, and the run was still in the stage's last
+incremental global route when it was stopped with the session::
+
+    repair_design:  Inserted 420 buffers in 404 nets.
+    setup repair:   final WNS -0.823 ns, TNS -26.2 ns, 99 endpoints (slow corner, global routes)
+    hold repair:    Inserted 5 hold buffers, final WNS -0.024 ns
+    route: incremental global route overflow 13
+    route: every net routed globally again, overflow 0
+    route: incremental global route overflow 4
+
+Setup on the global routes is 0.8 ns short before detailed routing, where
+release 1.6's flow reached the repair stage with the routes extracted; the
+repair and fix stages are expected to take it from there, as in runs 054
+and 056, but that has not been shown for this netlist. The repair and fix stages,
 the finishing stage and sign-off have not been run on this floorplan; the
 run of record of the repaired netlist is still to be made.
