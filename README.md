@@ -198,8 +198,13 @@ iterations. The first flow run of the repaired netlist stopped in the
 routing stage's global route, which had not cleared its overflow in the
 descriptor SRAM's band after 174 iterations (runs/064). With the middle
 corridor kept light from the top of bank 3 to the foot of the descriptor
-SRAM, a trial's global route cleared it in 36 (runs/065). No new layout
-has been made and signed off yet, and release 1.6 remains the latest
+SRAM, a trial's global route cleared it in 36 (runs/065). Run 066, the
+run of record of this tree (`make signoff` on a clean checkout of
+65c9dfa), routed the repaired netlist with no violation and took it
+through the repair stage and the first fix stage (setup -0.406 ns, hold
+-0.136 ns on the first fix stage's extraction), but it was stopped before the remaining
+fix stages, the finishing stage and sign-off (runs/066). No new
+layout has been signed off yet, and release 1.6 remains the latest
 release. Every flow stage and fix stage of release 1.6 is still used, so
 no earlier ECO script was set aside.
 
@@ -356,14 +361,16 @@ and was not signed off.
 
 Figures are from run 061 (the same as run 056) unless stated.
 
-- The repairs after release 1.6 have no layout yet: the new netlist has
-  not been taken through the flow to a signed-off GDS, so mode `capture`
-  has been timed only at the clock tree stage (hold +0.030 ns at the fast
-  corner after its repair, runs/064), and the layout figures above are
-  release 1.6's. The routing stage's global route did not converge on the
-  first placement of the repaired netlist (runs/064); with the middle
-  corridor kept light it did (runs/065), but detailed routing, the repair
-  and fix stages and sign-off have not yet run on that floorplan.
+- The repairs after release 1.6 have no signed-off layout yet, so the
+  layout figures above are release 1.6's. Run 066 (runs/066) routed the
+  repaired netlist on the floorplan of run 065 with no violation and no
+  antenna net after the repair stage and the first fix stage, whose
+  extraction read setup -0.406 ns (TNS -1.5 ns) and hold -0.136 ns at the
+  slow corner; the other four fix stages have not run. Sign-off, with its
+  timing of mode `capture`, and the own checks have not run on it. The
+  flow took much longer than on release 1.6's netlist (routing stage
+  9,911 s against 3,529 s, repair stage 5,767 s against 2,196 s), so a
+  whole run now takes about eight hours at eight threads.
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
