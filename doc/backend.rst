@@ -1,28 +1,30 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through ten more stages, each a
+The back end takes the placed database through twelve more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
-=========== ===================== ==================================== ==================================================
-Target      Runs                  Reads                                Result
-=========== ===================== ==================================== ==================================================
-``scan``    ``flow/scan.tcl``     ``place/ats_chip.odb``               ``scan/ats_chip.odb``, netlist and ``chains.txt``
-``cts``     ``flow/cts.tcl``      ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
-``route``   ``flow/route.tcl``    ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
-``eco``     ``flow/eco.tcl``      ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
-``fix1``    ``flow/eco.tcl``      ``eco/ats_chip.odb``                 ``fix1/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
-``fix2``    ``flow/eco.tcl``      ``fix1/ats_chip.odb``                ``fix2/ats_chip.odb`` and SPEF, the same again
-``fix3``    ``flow/eco.tcl``      ``fix2/ats_chip.odb``                ``fix3/ats_chip.odb`` and SPEF, the same again
-``fix4``    ``flow/eco.tcl``      ``fix3/ats_chip.odb``                ``fix4/ats_chip.odb`` and SPEF, the same again
-``fix5``    ``flow/eco.tcl``      ``fix4/ats_chip.odb``                ``fix5/ats_chip.odb`` and SPEF, the same again with the clock tree kept as it is
-``finish``  ``flow/finish.tcl``   ``fix5/ats_chip.odb``                ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``   ``fix5/ats_chip.odb``                ``final/ats_chip.gds`` with seal ring and metal fill
-``views``   ``flow/views.tcl``    ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
-=========== ===================== ==================================== ==================================================
+=========== ========================= ==================================== ==================================================
+Target      Runs                      Reads                                Result
+=========== ========================= ==================================== ==================================================
+``scan``    ``flow/scan.tcl``         ``place/ats_chip.odb``               ``scan/ats_chip.odb``, netlist and ``chains.txt``
+``cts``     ``flow/cts.tcl``          ``scan/ats_chip.odb``                ``cts/ats_chip.odb``: trunk, trees, timing repair
+``route``   ``flow/route.tcl``        ``cts/ats_chip.odb``                 ``route/ats_chip.odb``, DEF, SPEF, DRC and antenna reports
+``eco``     ``flow/eco.tcl``          ``route/ats_chip.odb``               ``eco/ats_chip.odb`` and SPEF after timing and antenna repairs (with ``flow/eco_route.tcl``)
+``fix1``    ``flow/eco.tcl``          ``eco/ats_chip.odb``                 ``fix1/ats_chip.odb`` and SPEF after the last repairs, with only the touched nets routed again
+``fix2``    ``flow/eco.tcl``          ``fix1/ats_chip.odb``                ``fix2/ats_chip.odb`` and SPEF, the same again
+``fix3``    ``flow/eco.tcl``          ``fix2/ats_chip.odb``                ``fix3/ats_chip.odb`` and SPEF, the same again
+``fix4``    ``flow/eco.tcl``          ``fix3/ats_chip.odb``                ``fix4/ats_chip.odb`` and SPEF, the same again
+``fix5``    ``flow/eco.tcl``          ``fix4/ats_chip.odb``                ``fix5/ats_chip.odb`` and SPEF, the same again with the clock tree kept as it is
+``resize``  ``flow/resize.tcl``       ``fix5/ats_chip.odb``                ``resize/fix5/ats_chip.odb`` and SPEF, the fifth stage's sessions again with setup repaired by sizing only
+``gates``   ``flow/gate_buffers.tcl`` ``resize/fix5/ats_chip.odb``         ``gates/fix5/ats_chip.odb`` and SPEF, heavily loaded clock gates buffered, then the resize stage's repairs again
+``finish``  ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``          ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``          ``final/ats_chip.gds`` with seal ring and metal fill
+``views``   ``flow/views.tcl``        ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
+=========== ========================= ==================================== ==================================================
 
-``finish`` and ``gds`` are made by one run of ``flow/finish.tcl``. Every
+``finish`` and ``gds`` are made by     one run of ``flow/finish.tcl``. Every
 stage from here on loads the slow and the fast corner together, so that
 hold is repaired at both while setup is kept at the slow corner.
 
@@ -518,8 +520,38 @@ later (sign-off hold -0.0009 ns), and its route gave a new ``sg13g2_buf_1``
 clock tree as it is: it splits no leaf, so its small route moves no clock
 arrival after its repair. On run 052's build it changed 54 cells, its
 route moved hold by 1 ps (slow) and 18 ps (fast), and sign-off's slack,
-electrical, clocks, routing, antenna, DRC and LVS checks passed (runs/053). Its own
-route is still not measured by a later stage.
+electrical, clocks, routing, antenna, DRC and LVS checks passed (runs/053).
+
+The resize stage (``make resize``, ``flow/resize.tcl``) runs the fifth
+stage's sessions once more on its database, with ``repair_timing
+-setup`` limited to sizing and pin swaps: it neither buffers, clones nor
+removes buffers for setup, so it makes no new net whose wires the repair
+can only estimate. Slew, capacitance and hold are repaired as in the fix
+stages, and the drivers of slow nets are strengthened as in them. It
+works in a folder of its own (``build/ats_chip/resize``), in which
+``fix4`` is a link to the fifth stage's folder and ``fix5`` is its own
+output, so that the fix stages' scripts serve it unchanged. In run 066
+the second to fourth fix stages each left new ``sg13g2_buf_1`` buffers on
+long summarizer and BIST address nets, driving 0.24 to 0.56 pF (1.3 to
+3.1 ns each), and their extractions read -0.312, -0.991 and -1.134 ns of
+setup where their repairs had read it positive; the fifth stage ended at
+-0.012 ns, and the resize stage at -0.020 ns on the same endpoint
+(``u_param.squares_low[23]``, a path whose two hold delay cells take
+1.36 ns), though its repair had read +0.163 ns.
+
+The gates stage (``make gates``, ``flow/gate_buffers.tcl``) takes the
+clock gates. A gate (``sg13g2_slgcp_1``, the kit's only size) drives its
+gated subtree's net itself, and no stage before it repairs that net: the
+leaf split takes only leaves driven by a buffer, ``strengthen_drivers``
+leaves clock nets alone, and ``repair_design`` leaves them to the clock
+tree. Every gate whose output net holds more than 90% of the pin's
+300 fF at the slow corner on the extraction gets a ``sg13g2_buf_8``
+beside its output pin, which then drives the net; the margin is for the
+stage's own route of it. The resize stage's sessions then run once more,
+in the stage's own folder, on the resize stage's database. In run 066
+sign-off's electrical check had failed the resize stage's layout on two
+pattern FIFO entry gates at 330.1 and 306.7 fF. The last stage's own
+route is not measured by a later stage of the flow; sign-off reads it.
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -1,5 +1,5 @@
-Run 066: run of record of the repaired netlist, through the first fix stage
-===========================================================================
+Run 066: run of record of the repaired netlist, to a sign-off that failed one check
+===================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` started on a clean clone
 of 65c9dfa with an empty build folder. Commit 65c9dfa holds every repair
@@ -116,14 +116,66 @@ database again and routed only the 3,944 nets that its changes touched::
 Setup TNS fell from -34.0 ns to -1.5 ns, and the worst endpoint from
 -0.749 ns to -0.406 ns.
 
+Second and third parts
+----------------------
+
+The make was started again on the same clone and build folder; the
+digests of the finished stages matched and it went on from the second fix
+stage (times at eight threads)::
+
+    fix2 1,836 s   repaired -> extracted setup +0.060 -> -0.312 ns, hold +0.100 ns (slow)
+    fix3 1,567 s   repaired -> extracted setup +0.153 -> -0.991 ns, hold +0.044 ns
+    fix4 1,624 s   repaired -> extracted setup +0.159 -> -1.134 ns, hold +0.076 ns
+    fix5 1,886 s   repaired -> extracted setup +0.110 -> -0.012 ns, hold +0.075 ns
+
+Every stage ended with 0 violations and 0 antenna nets. The paths read
+after fix2, fix3 and fix4 (``report_checks`` in a separate session, a short
+script outside the repository) had new ``sg13g2_buf_1`` buffers of the
+stage itself on long summarizer and BIST address nets, 0.24 to 0.56 pF,
+1.3 to 3.1 ns each. The fifth stage's worst endpoint is
+``u_param.squares_low[23]``, whose path holds two hold delay cells
+(1.36 ns). The make was stopped in the finishing stage, and commit 44d0b02
+added the resize stage (``flow/resize.tcl``): the fifth stage's sessions
+again with setup repaired by sizing and pin swaps only. A trial of those
+sessions on fix4's database gave fix5's figures exactly. On the clone
+pulled to 44d0b02 the resize stage (1,623 s) read +0.163 ns on its repair
+and -0.020 ns setup, +0.075 ns hold on its extraction.
+
+Sign-off of the resize stage's layout
+-------------------------------------
+
+Finishing (563 s), views (130 s) and ``signoff run`` followed on 44d0b02::
+
+    SIGNOFF FAIL ats_chip (not signed off): 27 passed; failed: electrical
+    FAIL  electrical   33 of 37 items passed
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_core.u_pat_tx.u_pat_fifo.gen_entry[15].u_clock_gate.u_gate/GCLK 330.1 fF (at most 300), u_core.u_pat_tx.u_pat_fifo.gen_entry[8].u_clock_gate.u_gate/GCLK 306.7 fF (at most 300)
+    PASS  slack        72 of 72 items passed
+
+Slack, clocks, bench, routing, grid, coverage, power, IR, LVS, gate
+simulation, mutants, RTL and DRC passed. The own checks that followed
+failed ``check-floorplan-final`` and ``check-clocks`` (pending rows),
+``check-em`` and ``check-views`` (its ``netlist`` item); the causes of the
+last two were not read before this record was written. No figure of this
+layout is signed off, and ``runs/signoff.csv`` from its ``--record`` was
+not taken.
+
+The gates stage
+---------------
+
+Commit 0fe59ea added the gates stage (``flow/gate_buffers.tcl``): every
+clock gate over 90% of its 300 fF limit on the extraction gets a
+``sg13g2_buf_8`` beside its output, then the resize stage's sessions run
+again. ``make gates THREADS=8`` on the clone (2,249 s) buffered the two
+pattern FIFO entry gates (331.2 and 307.8 fF on the flow's extraction),
+changed 22 cells in func mode and 289 in shift mode (hold), and its
+extraction read setup +0.023 ns, hold +0.085 ns (slow) and +0.060 ns
+(fast).
+
 Not run
 -------
 
-The second to fifth fix stages, the finishing stage (fill, GDS with seal
-ring and metal fill), the hand-off views, sign-off in every mode and
-corner (with mode ``capture``), the project's own checks and
-``--record`` did not run, so this run has no verdict and no layout figure
-of the repaired netlist is signed off. The stage databases and digests from
-synthesis to the first fix stage are kept in the run's build folder. Whether the remaining fix stages close setup and hold is
-not known; if they do not, a scripted repair on the routed database
-follows them.
+The finishing stage, views, sign-off and the own checks have not run on
+the gates stage's database, so this run has no verdict. The stage
+databases up to the gates stage are kept on the machine in the clone's
+build folder; ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` there goes
+on from the finishing stage.

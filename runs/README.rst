@@ -75,7 +75,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 063_tie_reach               scan      -0.168   n/a      n/a       n/a      n/a    728,721 um2   95c8a33 and tie reach 40 um
 064_route_not_converging    groute    -4.769   -790.7   -0.441    2,996    n/a    n/a           95c8a33, stopped
 065_corridor_relief         groute    -7.013   -1084.4  -1.448    0        n/a    729,501 um2   4d166c6 and trial E's floorplan
-066_run_of_record           fix1      -0.406   -1.5     -0.136    0        0      n/a           65c9dfa, stopped in fix2
+066_run_of_record           gates     +0.023   0.0      +0.060    0        0      n/a           65c9dfa to 0fe59ea, in parts
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -200,10 +200,16 @@ descriptor SRAM's band after 174 iterations (runs/064). With the middle
 corridor kept light from the top of bank 3 to the foot of the descriptor
 SRAM, a trial's global route cleared it in 36 (runs/065). Run 066, the
 run of record of this tree (`make signoff` on a clean checkout of
-65c9dfa), routed the repaired netlist with no violation and took it
-through the repair stage and the first fix stage (setup -0.406 ns, hold
--0.136 ns on the first fix stage's extraction), but it was stopped before the remaining
-fix stages, the finishing stage and sign-off (runs/066). No new
+65c9dfa, made in parts on one build folder), routed the repaired netlist
+with no violation; its fix stages ended at setup -0.312, -0.991, -1.134
+and -0.012 ns on their extractions. Two stages were added after them: the
+resize stage (`flow/resize.tcl`, setup repaired by sizing only; -0.020 ns)
+and the gates stage (`flow/gate_buffers.tcl`, clock gates over 90% of their
+capacitance limit buffered; setup +0.023 ns, hold +0.060 ns on its
+extraction). Sign-off of the resize stage's layout gave `SIGNOFF FAIL` (27
+passed, slack included; electrical failed on two clock gates at 330.1 and
+306.7 fF against 300 fF), which the gates stage mends; the gates stage's
+layout has not been finished or signed off (runs/066). No new
 layout has been signed off yet, and release 1.6 remains the latest
 release. Every flow stage and fix stage of release 1.6 is still used, so
 no earlier ECO script was set aside.
@@ -362,15 +368,14 @@ and was not signed off.
 Figures are from run 061 (the same as run 056) unless stated.
 
 - The repairs after release 1.6 have no signed-off layout yet, so the
-  layout figures above are release 1.6's. Run 066 (runs/066) routed the
-  repaired netlist on the floorplan of run 065 with no violation and no
-  antenna net after the repair stage and the first fix stage, whose
-  extraction read setup -0.406 ns (TNS -1.5 ns) and hold -0.136 ns at the
-  slow corner; the other four fix stages have not run. Sign-off, with its
-  timing of mode `capture`, and the own checks have not run on it. The
-  flow took much longer than on release 1.6's netlist (routing stage
-  9,911 s against 3,529 s, repair stage 5,767 s against 2,196 s), so a
-  whole run now takes about eight hours at eight threads.
+  layout figures above are release 1.6's. Run 066 (runs/066) took the
+  repaired netlist through the fix stages and the new resize and gates
+  stages (setup +0.023 ns, hold +0.085 / +0.060 ns on the gates stage's
+  extraction); finishing, sign-off and the own checks have not run on
+  that database. On the resize stage's layout sign-off failed only its
+  electrical check (two clock gates over 300 fF), and the own checks
+  `check-em` and `check-views` failed there for causes not yet read. A
+  whole run now takes about nine hours at eight threads.
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
