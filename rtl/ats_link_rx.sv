@@ -145,16 +145,24 @@ module ats_link_rx (
         end
     end
 
-    // Sample the sent vector, the fail beat and the link reset in flops
-    // that the link reset leaves alone. Each of them alone decides in which
-    // cycle an asynchronous reset is seen, so the counts below never take a
-    // partly updated sum.
+    // The counts of results owed are cleared only while the core and the
+    // link reset are both active, as at power-up, and so are kept through
+    // a reset of either alone
+    wire count_rst_n;
+
+    assign count_rst_n = link_rst_n | core_rst_link_n;
+
+    // Sample the sent vector, the fail beat and both resets in flops that
+    // only a reset of both the core and the link clears. Each of them alone
+    // decides in which cycle an asynchronous reset is seen, so the counts
+    // below never take a partly updated sum.
     logic vector_counted;
     logic result_seen;
     logic link_rst_sync_data;
+    logic core_rst_sync_data;
 
-    always_ff @(posedge clk_link_root or negedge core_rst_link_n) begin
-        if (!core_rst_link_n) begin
+    always_ff @(posedge clk_link_root or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             vector_counted <= 1'b0;
             result_seen <= 1'b0;
         end else begin
@@ -165,12 +173,14 @@ module ats_link_rx (
 
     always_ff @(posedge clk_link_root) begin
         link_rst_sync_data <= link_rst_n;
+        core_rst_sync_data <= core_rst_link_n;
     end
 
-    // Count the results owed for vectors sent, through link resets. While
-    // the link is in reset, the count is copied to the results still owed
-    // for vectors sent before the reset, and after it that many beats are
-    // marked stale, because the tester still returns them.
+    // Count the results owed for vectors sent, through resets of the core
+    // or the link alone. While either is in reset, the count is copied to
+    // the results still owed for vectors sent before the reset, and after
+    // it that many beats are marked stale, because the tester still
+    // returns them.
     logic [15:0] results_owed;
     logic [15:0] stale_results;
     wire  [15:0] owed_next;
@@ -179,13 +189,13 @@ module ats_link_rx (
     assign owed_next = results_owed + 16'(vector_counted) - 16'(result_seen & (results_owed != 16'd0));
     assign stale = stale_results != 16'd0;
 
-    always_ff @(posedge clk_link_root or negedge core_rst_link_n) begin
-        if (!core_rst_link_n) begin
+    always_ff @(posedge clk_link_root or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             results_owed <= '0;
             stale_results <= '0;
         end else begin
             results_owed <= owed_next;
-            if (!link_rst_sync_data) begin
+            if (!link_rst_sync_data || !core_rst_sync_data) begin
                 stale_results <= owed_next;
             end else if (result_seen && stale) begin
                 stale_results <= stale_results - 1'b1;

@@ -154,8 +154,8 @@ module ats_results (
     // Count the results owed for vectors sent. A flush ends the test that
     // every one of them belongs to, because no vector is pushed after it, so
     // exactly that many later results are dropped. The count is reset with
-    // the link, which empties both FIFOs, and the link receiver then marks
-    // the results of vectors sent before the reset as stale.
+    // the core or the link, which empties both FIFOs, and the link receiver
+    // then marks the results of vectors sent before the reset as stale.
     assign owed_next = owed + 16'(vector_push) - 16'(pop_owed & (owed != 16'd0));
 
     always_ff @(posedge clk or negedge owed_rst_n) begin
