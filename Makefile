@@ -199,7 +199,9 @@ check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
 # A run of record writes runs/signoff.csv: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS ?=
 
-signoff: gds views
+# Synthesis is named, since sign-off proves the final netlist against it
+# also when the layout is kept from an earlier commit (KEEP_LAYOUT)
+signoff: synth gds views
 	@failed=""; \
 	echo "make: signoff run"; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
