@@ -64,9 +64,10 @@ Allocation and requests
    freed.
 2. A request is issued only while ``fill_arm`` is 1, the outstanding queue
    has room and enough blocks are free. A burst is never outstanding twice.
-3. Prefetches are issued in the order ``N``, ``S``, slot targets by slot
-   number, pending resume burst (*choice*). A member that is cached or
-   filling is skipped.
+3. Prefetches are issued at each burst start and again after a discarded
+   return (rule 8), in the order ``N``, ``S``, slot targets by slot number,
+   pending resume burst (*choice*). A member that is cached or filling is
+   skipped.
 
 Eviction
 ~~~~~~~~
@@ -94,9 +95,11 @@ Returns
    written into the burst's blocks in chain order.
 8. A line beyond the burst's length is not written, and its return is
    marked bad. At the end of return a bad return or one with too few lines
-   frees its blocks and counts in ``COUNTERS.fill_errors``. The request is
-   sent again, at the tail of the queue, only if its burst is still wanted:
-   a member of the current protected set, or ``P`` after a miss (*choice*).
+   frees its blocks and counts in ``COUNTERS.fill_errors``. The protected
+   set is then formed again, with the slot targets from the slot table as
+   it then stands, and prefetched as at a burst start, or ``P`` is requested
+   again after a miss. The burst is thus sent again, at the tail of the
+   queue, only while it is still wanted (*choice*).
 9. When a stream read and a fill write meet on one bank, the read goes
    first and the write waits one cycle in a one-entry write buffer. The
    capture decodes no beat while the buffer is full. A beat is first taken

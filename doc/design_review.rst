@@ -288,7 +288,7 @@ from WT-10 on.
    * - WT-14
      - Whether a skip destination freed before the pick is fetched again before the pick was not stated.
      - should fix
-     - No change. Prefetches are issued at the burst start only, and the missed pick is requested once (section Protected set and eviction).
+     - No change. Prefetches are issued at the burst start and again after a discarded return, never when a burst is freed, and the missed pick is requested again only after a discarded return (section Protected set and eviction).
      - ``evict``/``victim_at_last_result`` (one request of S per applied step)
    * - WT-15
      - The interface guide used "re-targeting freeze" without defining it and left the rule to the specification.

@@ -64,10 +64,12 @@ arrives while no burst is waiting for results is dropped and counted in
 ``COUNTERS.dropped``.
 
 A vector is sent when ``pat_valid`` is high for its whole link cycle, so a
-vector that a link reset cuts short is not sent and gets no beat. The tester
-must also return the beats of vectors sent before an abort or a link reset,
-however late they come. The chip drops them and never counts them for a
-later test (Foothill-ATS specification, Device test flow).
+vector that a reset cuts short is not sent and gets no beat. The tester
+must also return the beats of vectors sent before an abort, a core reset or
+a link reset, however late they come. The chip drops them and never counts
+them for a later test (Foothill-ATS specification, Device test flow).
+After a reset in which the core and link resets are both active, as at
+power-up, the tester returns no beat for a vector sent before it.
 
 Measurements
 ~~~~~~~~~~~~

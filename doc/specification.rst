@@ -171,11 +171,15 @@ the link outputs are held low until then.
 
 The run of the burst that an abort or a link reset ends writes back no
 history, and ``SITE_FAILS`` keeps the counts of the last burst that ended
-normally. The chip counts the results owed for the vectors it has sent, so
-the results of the ended test's vectors are dropped whenever they arrive,
-and a test started as soon as ``hnd_done`` rises counts only its own. The
-dropped results are counted in ``COUNTERS.dropped``, except those that
-arrive while the link is in reset. Which vectors the tester must answer is
+normally. A core reset also ends a running test (section Resets). The chip
+counts the results owed for the vectors it has sent, through an abort and
+through a reset of the core or of the link alone, so the results of the
+ended test's vectors are dropped whenever they arrive, and the next test
+counts only its own, also when it starts as soon as ``hnd_done`` rises or
+as soon as the core reset has ended. The dropped results are counted in
+``COUNTERS.dropped``, except those that arrive while the core or the link
+is in reset. A reset in which the core and the link reset are both active,
+as at power-up, clears the count. Which vectors the tester must answer is
 given in the Foothill-ATS interface (Fail results).
 
 Bursts and descriptors
@@ -423,9 +427,10 @@ bits first. A header is the first valid beat after an idle cycle, with
 capture drops beats until a header matches the oldest outstanding request.
 The return ends at the next idle cycle. If it held exactly the burst's
 lines, the burst's blocks become valid. Otherwise its blocks are freed and
-``COUNTERS.fill_errors`` is increased, and the burst is requested again only
-if it is still wanted (a member of the protected set, or the picked burst
-after a miss).
+``COUNTERS.fill_errors`` is increased, and the fill controller then forms
+the protected set again and prefetches it, or requests the missed burst
+again after a miss (section Protected set and eviction). The burst is thus
+requested again only while it is still wanted.
 
 A line that finds no filling block for it is dropped and counted in
 ``COUNTERS.fill_errors``. This is not expected to happen, because the blocks
@@ -438,13 +443,19 @@ requests, so that an old return can't be taken for a new one.
 Protected set and eviction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each burst start the fill controller forms the protected set from these
-bursts:
+At each burst start, and again after a discarded return unless a missed
+burst waits, the fill controller forms the protected set from these bursts:
 
 * ``N``, which is the pending resume burst when a reorder left one,
 * ``S``,
 * the target of every enabled slot whose ``source`` is the streaming burst,
   whatever the slot's action.
+
+The slot targets are taken from the slot table as it stands at that time.
+During a test the table changes only at a burst start, because a slot
+commit made during a test is applied when the test ends. A set formed after
+a discarded return while no test runs can therefore hold targets that the
+last burst start did not.
 
 It prefetches each member that is neither cached nor filling, in the order
 ``N``, ``S``, then the slot targets in slot order. When free blocks are
@@ -745,7 +756,10 @@ resolves late).
   are disabled and the register file returns to its reset values, with
   ``CTRL.fill_arm`` cleared. SRAM contents are kept. ``STATUS.abort`` reads
   1 after a core reset. ``hnd_done`` and ``hnd_pass`` stay low until a
-  device test ends, also when the reset ended a running test.
+  device test ends, also when the reset ended a running test. The link
+  receiver keeps its count of results owed, so the results of vectors sent
+  before the core reset are dropped when they arrive after it (section
+  Device test flow).
 
 ``rst_link_n`` alone
   Clears the link logic and empties the five FIFOs. ``pat_valid``,
@@ -756,9 +770,9 @@ resolves late).
   filling are dropped, a running device test ends, the sequencer returns
   to idle and sets ``STATUS.abort``, and
   ``CTRL.fill_arm`` is cleared. Cached bursts stay valid. The link
-  receiver's count of results owed is cleared only by the core reset, so
-  the results of vectors sent before the link reset are dropped when they
-  arrive after it (section Device test flow). The parametric
+  receiver keeps its count of results owed, so the results of vectors sent
+  before the link reset are dropped when they arrive after it (section
+  Device test flow). The parametric
   summarizer is reset by the core reset and by the link reset, so its
   measurement count restarts with the link's count, the latest measurements
   read 0, and a running ``CTRL.clear`` stops where it is.

@@ -101,7 +101,7 @@ not confused with the pads ``meas_data`` and ``fill_data``.
 Signal               Width Meaning
 ==================== ===== ================================================================
 ``fail_empty``       1     no fail result waiting
-``fail_fifo_data``   9     ``{stale, meas_count[3:0], fail_site[3:0]}``, where ``stale`` marks a result owed from before a link reset
+``fail_fifo_data``   9     ``{stale, meas_count[3:0], fail_site[3:0]}``, where ``stale`` marks a result owed from before a core or link reset
 ``fail_pop``         1     take the head entry
 ``meas_empty``       1     no measurement waiting
 ``meas_fifo_data``   25    ``{error, site[1:0], test[5:0], value[15:0]}``, where ``error`` marks a dropped frame
