@@ -7,7 +7,8 @@
 #
 #   count_rst_n = link_rst_n | core_rst_link_n clears results_owed,
 #   stale_results, vector_counted and result_seen
-#   core_rst_sync_data, a new flop, copies core_rst_link_n on clk_link_root
+#   core_rst_sync_data, a new scan flop after link_rst_sync_data on its
+#   chain, copies core_rst_link_n on clk_link_root
 #   the stale count loads while link_rst_sync_data & core_rst_sync_data is
 #   low, so the logic that read link_rst_sync_data reads that AND instead
 #
@@ -126,17 +127,32 @@ proc relink_counts {} {
     set core_rst [find_net u_core.core_rst_link_n]
     lassign [$link_sync getLocation] sync_x sync_y
 
-    # Copy the core reset beside the link reset's copy
+    # Copy the core reset beside the link reset's copy, as a scan flop that
+    # follows it on its chain. Both are on clk_link_root, so the chain needs
+    # no lockup latch.
+    set scan_next {}
+    foreach iterm [$link_sync_q getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend scan_next $iterm
+        }
+    }
+    if {[llength $scan_next] != 1} {
+        error "owed_eco: link_rst_sync_data feeds [llength $scan_next] scan inputs, 1 expected"
+    }
+    set scan_next [lindex $scan_next 0]
     set core_sync_q [odb::dbNet_create $block $prefix.core_rst_sync_data]
-    new_cell sg13g2_dfrbpq_1 $prefix.core_rst_sync_data_sg13g2_dfrbpq_1_Q $sync_x $sync_y \
-        [dict create CLK $clock D $core_rst RESET_B $tie_high Q $core_sync_q]
+    set core_sync [new_cell sg13g2_sdfrbpq_1 $prefix.core_rst_sync_data_sg13g2_dfrbpq_1_Q $sync_x $sync_y \
+        [dict create CLK $clock D $core_rst RESET_B $tie_high Q $core_sync_q \
+            SCD $link_sync_q SCE [pin_net $link_sync SCE]]]
+    $scan_next disconnect
+    $scan_next connect $core_sync_q
+    puts "owed_eco: core_rst_sync_data put on the scan chain between link_rst_sync_data and [plain_name [$scan_next getInst]]"
 
-    # Move the logic loads of link_rst_sync_data to the AND of both copies.
-    # The scan path (SCD) stays on the flop.
+    # Move the logic loads of link_rst_sync_data to the AND of both copies
     set both [odb::dbNet_create $block $prefix.core_rst_sync_data_sg13g2_and2_1_A_X]
     set moved 0
     foreach iterm [$link_sync_q getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $core_sync} {
             continue
         }
         $iterm disconnect
