@@ -1238,6 +1238,7 @@
             u_tester.flush_fill();
         end
         link_reset_cases();
+        core_reset_cases();
     endtask
 
     // evict
@@ -2077,13 +2078,16 @@
 
     localparam int ABORT_FIRST = 8'hCD;
     localparam int ABORT_NEXT = 8'hCE;
+    localparam int ABORT_LAST = 8'hCF;
 
     localparam int ENDED_BY_ABORT = 0;
     localparam int ENDED_BY_LINK_RESET = 1;
+    localparam int ENDED_BY_CORE_RESET = 2;
 
     localparam int RESTART_NONE = 0;
     localparam int RESTART_AT_RISE = 1;
     localparam int RESTART_AFTER_QUIET = 2;
+    localparam int RESTART_AT_RELEASE = 3;
 
     // Load burst 205 (300 lines, wait, next 206) and burst 206 (4 lines, end), and cache both with one whole test
     task automatic abort_setup(input string what);
@@ -2124,11 +2128,12 @@
         hnd_start = 1'b0;
     endtask
 
-    // Stream burst 205 and end the test by CTRL.abort (written as 0xCE12) or by a link reset once lead vectors have
-    // left. No vector may follow the rise of hnd_done. A test at 206 that the handler starts after that rise must
-    // end with 1111 after its own eight results, while the tester still answers 205's vectors, failing every site
-    // when fail_first is set. The run that the abort or reset ended writes back no history, and every result of
-    // its vectors that arrives later counts in COUNTERS.dropped.
+    // Stream burst 205 and end the test by CTRL.abort (written as 0xCE12), by a link reset or by a core reset once
+    // lead vectors have left. No vector may follow the rise of hnd_done. A test at 206 that the handler starts after
+    // that rise must end with 1111 after its own eight results, while the tester still answers 205's vectors, failing
+    // every site when fail_first is set. A core reset reports no end, so hnd_done stays low and 206 is started from
+    // CTRL as soon as the reset has ended. The run that the abort or reset ended writes back no history, and every
+    // result of its vectors that arrives later counts in COUNTERS.dropped.
     task automatic abort_case(input int kind, input int lead, input real offset_ns, input int latency,
                               input bit fail_first, input int restart, input string what);
         logic [63:0] data;
@@ -2147,6 +2152,7 @@
         int falls;
         int dropped_low;
         int dropped_high;
+        int rises_at_release;
         logic [3:0] pass_at_rise;
         bit rose;
         bit fell;
@@ -2191,10 +2197,16 @@
                     #(offset_ns);
                     reg_write(REG_CTRL, CTRL_ABORT | CTRL_FILL_ARM | (64'(ABORT_NEXT) << 8));
                     end_ns = $realtime - u_spi.close_ns - u_spi.gap_ns;
-                end else begin
+                end else if (kind == ENDED_BY_LINK_RESET) begin
                     @(posedge clk_link);
                     #(offset_ns);
                     pulse_link_reset(LINK_RESET_MIN_NS);
+                    end_ns = $realtime;
+                    u_tester.flush_fill();
+                end else begin
+                    @(posedge clk_link);
+                    #(offset_ns);
+                    pulse_core_reset(CORE_RESET_MIN_NS);
                     end_ns = $realtime;
                     u_tester.flush_fill();
                 end
@@ -2216,24 +2228,41 @@
                     wait (rst_link_n === 1'b0);
                     wait (rst_link_n === 1'b1);
                 end
-                wait_done_rise(20000.0, rose);
-                rise_ns = $realtime;
-                at_rise = u_tester.vector_count;
-                pass_at_rise = hnd_pass;
-                if (rose && restart == RESTART_AT_RISE) begin
+                if (kind == ENDED_BY_CORE_RESET) begin
+                    wait (rst_core_n === 1'b0);
+                    wait (rst_core_n === 1'b1);
+                    rise_ns = $realtime;
+                    at_rise = u_tester.vector_count;
+                    rises_at_release = u_tester.done_rises;
                     vector_ns = u_tester.vector_time;
-                    restart_next(1.0);
+
+                    // Start 206 with the first frame after the release
+                    clear_expectations();
+                    expect_burst(ABORT_NEXT);
+                    u_tester.begin_test();
+                    u_tester.checking = 1;
+                    reg_write(REG_CTRL, CTRL_FILL_ARM | CTRL_START | (64'(ABORT_NEXT) << 8));
+                    start_ns = $realtime - u_spi.close_ns - u_spi.gap_ns;
+                end else begin
+                    wait_done_rise(20000.0, rose);
+                    rise_ns = $realtime;
+                    at_rise = u_tester.vector_count;
+                    pass_at_rise = hnd_pass;
+                    if (rose && restart == RESTART_AT_RISE) begin
+                        vector_ns = u_tester.vector_time;
+                        restart_next(1.0);
+                    end
                 end
             end
         join
-        if (!rose) begin
+        if (!rose && kind != ENDED_BY_CORE_RESET) begin
             error($sformatf("%s: hnd_done did not rise within 20 us of the end", what));
             clear_expectations();
             u_tester.result_latency = 6;
             u_tester.fail_burst = -1;
             return;
         end
-        if (pass_at_rise !== 4'b0000) begin
+        if (rose && pass_at_rise !== 4'b0000) begin
             error($sformatf("%s: hnd_pass %b when hnd_done rose after the end, expected 0000", what, pass_at_rise));
         end
 
@@ -2243,7 +2272,7 @@
         end else if (restart == RESTART_AFTER_QUIET) begin
             wait_stream_quiet(30);
         end
-        if (restart != RESTART_AT_RISE) begin
+        if (restart != RESTART_AT_RISE && restart != RESTART_AT_RELEASE) begin
             after_rise = u_tester.vector_count - at_rise;
             vector_ns = u_tester.vector_time;
             if (after_rise != 0) begin
@@ -2257,8 +2286,13 @@
                 at_end++;
             end
         end
-        note($sformatf("%s: ended after %0d vectors, hnd_done rose %0.1f ns later with %0d vectors sent", what,
-                       at_end, rise_ns - end_ns, at_rise));
+        if (kind == ENDED_BY_CORE_RESET) begin
+            note($sformatf("%s: ended after %0d vectors, CTRL.start for 206 written %0.1f ns after the release", what,
+                           at_end, start_ns - end_ns));
+        end else begin
+            note($sformatf("%s: ended after %0d vectors, hnd_done rose %0.1f ns later with %0d vectors sent", what,
+                           at_end, rise_ns - end_ns, at_rise));
+        end
 
         // Start at 206 from hnd_start once pat_valid has been low for 30 link cycles
         if (restart == RESTART_AFTER_QUIET) begin
@@ -2267,7 +2301,9 @@
 
         // Wait for the new test to end, and judge it on its own results
         if (restart != RESTART_NONE) begin
-            start_ns = hnd_start_time;
+            if (restart != RESTART_AT_RELEASE) begin
+                start_ns = hnd_start_time;
+            end
             deadline = $realtime + 2000.0;
             while (hnd_done !== 1'b0 && $realtime < deadline) begin
                 @(posedge clk_link);
@@ -2280,7 +2316,7 @@
                 if (!rose) begin
                     error($sformatf("%s: the test at 206 did not end", what));
                 end else begin
-                    note($sformatf("%s: test at 206 ended %0.1f ns after hnd_start with hnd_pass %b, %0d vectors",
+                    note($sformatf("%s: test at 206 ended %0.1f ns after its start with hnd_pass %b, %0d vectors",
                                    what, $realtime - start_ns, hnd_pass, u_tester.vector_count));
                     if (hnd_pass !== 4'b1111) begin
                         error($sformatf("%s: the test at 206 ended with hnd_pass %b, expected 1111", what, hnd_pass));
@@ -2298,6 +2334,10 @@
                 end
             end
             link_cycles(12);
+            if (kind == ENDED_BY_CORE_RESET && u_tester.done_rises != rises_at_release + 1) begin
+                error($sformatf("%s: hnd_done rose %0d times after the core reset, expected once at the end of 206",
+                                what, u_tester.done_rises - rises_at_release));
+            end
             check_stream_complete({what, ", test at 206"});
             expect_reg(REG_SITE_FAILS, 64'h0, '1, {what, ": SITE_FAILS after the test at 206"});
         end
@@ -2305,7 +2345,7 @@
         link_cycles(latency + 20);
 
         // Bound the late results: those captured after the abort must be counted, and those captured a few
-        // cycles before it may be. After a link reset only beats from the third link edge on are taken.
+        // cycles before it may be. After a link or core reset only beats from the third link edge on are taken.
         if (kind == ENDED_BY_ABORT) begin
             low_from_ns = end_ns + 60.0;
             high_from_ns = end_ns - 100.0;
@@ -2383,6 +2423,19 @@
                    "resets/link_abort_late_results: link reset at vector 350, results 100 link cycles late");
         abort_case(ENDED_BY_LINK_RESET, 480, 4.0, 100, 1, RESTART_AFTER_QUIET,
                    "resets/link_abort_quiet: link reset at vector 480, results 100 link cycles late");
+    endtask
+
+    // End a test at 205 by a core reset alone, while the tester goes on answering 205's vectors 400 link cycles late.
+    // The descriptor writes free the cached blocks, so 205 is fetched at the start, and the reset invalidates the
+    // tags, so 206 is fetched again after it.
+    task automatic core_reset_cases();
+        reg_write(REG_STATUS, 64'h1 << ST_ABORT);
+        program_desc(ABORT_FIRST, make_desc(299, ABORT_NEXT, 0, 1, 0));
+        program_desc(ABORT_NEXT, make_desc(3, ABORT_LAST, 0, 0, 1));
+        program_desc(ABORT_LAST, make_desc(0, ABORT_LAST, 0, 0, 1));
+        u_tester.flush_fill();
+        abort_case(ENDED_BY_CORE_RESET, 500, 6.5, 400, 1, RESTART_AT_RELEASE,
+                   "resets/core_abort_late_results: core reset at vector 500, results 400 link cycles late");
     endtask
 
     // bist
