@@ -982,10 +982,10 @@
         assert_cycle = u_tester.cycle;
         #(5.0 + 2.5 * phase);
         at_assert = u_tester.vector_count;
-        // A tester answers every vector sent before a link reset (interface,
-        // Fail results); a tester that resets the core or the whole chip
-        // forgets what it owed.
-        if (kind != KIND_LINK) begin
+        // A tester answers every vector sent before a core or link reset
+        // alone (interface, Fail results); a tester that resets the whole
+        // chip forgets what it owed.
+        if (kind == KIND_ALL) begin
             u_tester.results_on = 0;
             u_tester.clear_results();
         end
