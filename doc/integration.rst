@@ -81,7 +81,9 @@ fourth if the first stage resolves late). The link inputs take their first beat 
 ``clk_link`` edge after the later of ``rst_core_n`` and ``rst_link_n``
 rises, and every beat before it is dropped. While the link or the core is in
 reset, every link output but ``pat_clk`` is low, and ``pat_clk`` keeps
-running.
+running. Through a core or link reset alone the tester still returns the
+result beats of the vectors sent before it, and after a reset of both it
+returns none (Foothill-ATS interface, Fail results).
 
 Clocks
 ------
