@@ -13,9 +13,11 @@
 #   low, so the logic that read link_rst_sync_data reads that AND instead
 #
 # The new cells take the names that synthesis gives them. Buffers left with
-# no load are removed. The resize stage's sessions (flow/resize.tcl) then
-# buffer, size and legalize the new cells and route the changed nets. On a
-# netlist that already holds core_rst_sync_data the ECO changes nothing.
+# no load are removed, and the new loads of the two reset nets are fed
+# through buffers of their own. The resize stage's sessions
+# (flow/resize.tcl) then buffer, size and legalize the new cells and route
+# the changed nets. On a netlist that already holds core_rst_sync_data the
+# ECO changes nothing.
 #
 # The stage runs like the resize stage, in a build folder of its own, in
 # which fix4 names the gates stage's output and fix5 is this stage's.
@@ -60,6 +62,29 @@ proc new_cell {master_name name x y nets} {
         [$inst findITerm $pin] connect $net
     }
     return $inst
+}
+
+# Give a net's new loads a buffer of their own beside its driver. The
+# repair sessions time an existing net on its old extraction, which lacks
+# the new loads' wires: in run 067 the core reset's o21ai_1 took the two
+# new loads of core_rst_link_n unrepaired to 3.43 ns at the slow corner on
+# sign-off's extraction, against 2.51 ns.
+proc branch_buffer {net name} {
+    set block [ord::get_db_block]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "owed_eco: [plain_name $net] has no driver"
+    }
+    set box [$driver getBBox]
+    set branch [odb::dbNet_create $block ${name}_net]
+    new_cell sg13g2_buf_4 $name [$box xCenter] [$box yCenter] [dict create A $net X $branch]
+    puts "owed_eco: $name beside [plain_name [$driver getInst]] drives the new loads of [plain_name $net]"
+    return $branch
 }
 
 # Remove the buffers whose outputs no longer reach a load, and their nets
@@ -123,8 +148,8 @@ proc relink_counts {} {
     set link_sync_q [pin_net $link_sync Q]
     set clock [pin_net $link_sync CLK]
     set tie_high [pin_net $link_sync RESET_B]
-    set link_rst [find_net u_core.link_rst_n]
-    set core_rst [find_net u_core.core_rst_link_n]
+    set link_rst [branch_buffer [find_net u_core.link_rst_n] owed_eco_link_rst]
+    set core_rst [branch_buffer [find_net u_core.core_rst_link_n] owed_eco_core_rst]
     lassign [$link_sync getLocation] sync_x sync_y
 
     # Copy the core reset beside the link reset's copy, as a scan flop that
