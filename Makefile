@@ -200,7 +200,6 @@ check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
 SIGNOFF_FLAGS ?=
 
 # Synthesis is named, since sign-off proves the final netlist against it
-# also when the layout is kept from an earlier commit (KEEP_LAYOUT)
 signoff: synth gds views
 	@failed=""; \
 	echo "make: signoff run"; \

@@ -1,6 +1,6 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates owed finish gds views clean-backend
+.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates finish gds views clean-backend
 
 # Scan chains stitched on the placement
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -100,34 +100,9 @@ gates: $(BUILD)/gates/fix5/$(DESIGN).odb
 $(BUILD)/gates/inputs.sha256: $(BUILD)/resize/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/gate_buffers.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
-# KEEP_LAYOUT=gates takes the gates stage's database as it stands, made at
-# an earlier commit, and checks no stage before it
-ifeq ($(KEEP_LAYOUT),gates)
-$(BUILD)/gates/fix5/$(DESIGN).odb:
-	@test -f $@ || { echo "make: KEEP_LAYOUT=gates, but $@ is missing"; exit 1; }
-	@echo "make: the gates stage's database is kept as it stands"
-else ifneq ($(KEEP_LAYOUT),)
-$(error KEEP_LAYOUT may only be gates)
-else
 $(BUILD)/gates/fix5/$(DESIGN).odb: $(BUILD)/gates/inputs.sha256
 	$(call stage,gates,ln -sfn ../resize/fix5 $(BUILD)/gates/fix4 \
 		&& export BUILD_DIR=$(BUILD)/gates ECO_STAGE=fix5 && ECO_MODE=func $(OPENROAD) flow/gate_buffers.tcl \
-		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
-endif
-
-# The link receiver's counts of results owed kept through a core reset, by
-# a functional ECO on the gates stage's routes (flow/owed_eco.tcl), then the
-# resize stage's repairs once more, in a folder of its own in which fix4
-# names the gates stage's output. On a netlist of the current RTL it changes
-# nothing but what the repairs change.
-owed: $(BUILD)/owed/fix5/$(DESIGN).odb
-
-$(BUILD)/owed/inputs.sha256: $(BUILD)/gates/fix5/$(DESIGN).odb FORCE
-	$(call digest,$< flow/owed_eco.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
-
-$(BUILD)/owed/fix5/$(DESIGN).odb: $(BUILD)/owed/inputs.sha256
-	$(call stage,owed,ln -sfn ../gates/fix5 $(BUILD)/owed/fix4 \
-		&& export BUILD_DIR=$(BUILD)/owed ECO_STAGE=fix5 && ECO_MODE=func $(OPENROAD) flow/owed_eco.tcl \
 		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
@@ -135,7 +110,7 @@ finish: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/owed/fix5/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/gates/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/finish.tcl flow/metal_fill.py $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
@@ -154,4 +129,4 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 		&& for mode in shift capture bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/resize $(BUILD)/gates $(BUILD)/owed $(BUILD)/final $(BUILD)/views build/check_negative/scan
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/resize $(BUILD)/gates $(BUILD)/final $(BUILD)/views build/check_negative/scan
