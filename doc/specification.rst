@@ -243,10 +243,10 @@ rule slot has one of them as its ``source`` and the skip destination of
 each is cached. Otherwise a full record queue, or the fill controller's
 checks and evictions on the tag port, can hold a burst start. A chain of
 1-line bursts without the ``wait`` flag starts a burst every five core
-cycles at best, about 0.94 vectors a link cycle. A device test whose first
-burst was cached can have one idle cycle after its second vector, because
-the third vector enters the pattern FIFO five core periods (42.4 ns) after
-the first, 2.4 ns later than two link periods.
+cycles at best, about 0.94 vectors a link cycle. A device test can have one
+idle cycle after its second vector, whether its first burst was cached or
+missed, because the third vector enters the pattern FIFO five core periods
+(42.4 ns) after the first, 2.4 ns later than two link periods.
 
 Each half is loaded into its own register half a period before it is shown.
 Bits 15:0 of the vector at the head of the pattern FIFO are loaded on a
@@ -453,9 +453,9 @@ burst waits, the fill controller forms the protected set from these bursts:
 
 The slot targets are taken from the slot table as it stands at that time.
 During a test the table changes only at a burst start, because a slot
-commit made during a test is applied when the test ends. A set formed after
-a discarded return while no test runs can therefore hold targets that the
-last burst start did not.
+commit made during a test is applied at the next burst start. A set formed
+after a discarded return while no test runs can therefore hold targets that
+the last burst start did not.
 
 It prefetches each member that is neither cached nor filling, in the order
 ``N``, ``S``, then the slot targets in slot order. When free blocks are
