@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through thirteen more stages, each a
+The back end takes the placed database through twelve more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -19,13 +19,12 @@ Target      Runs                      Reads                                Resul
 ``fix5``    ``flow/eco.tcl``          ``fix4/ats_chip.odb``                ``fix5/ats_chip.odb`` and SPEF, the same again with the clock tree kept as it is
 ``resize``  ``flow/resize.tcl``       ``fix5/ats_chip.odb``                ``resize/fix5/ats_chip.odb`` and SPEF, the fifth stage's sessions again with setup repaired by sizing only
 ``gates``   ``flow/gate_buffers.tcl`` ``resize/fix5/ats_chip.odb``         ``gates/fix5/ats_chip.odb`` and SPEF, heavily loaded clock gates buffered, then the resize stage's repairs again
-``owed``    ``flow/owed_eco.tcl``     ``gates/fix5/ats_chip.odb``          ``owed/fix5/ats_chip.odb`` and SPEF, the results-owed reset ECO where the netlist lacks it, then the resize stage's repairs again
-``finish``  ``flow/finish.tcl``       ``owed/fix5/ats_chip.odb``           ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``       ``owed/fix5/ats_chip.odb``           ``final/ats_chip.gds`` with seal ring and metal fill
+``finish``  ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``          ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``           ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``        ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ========================= ==================================== ==================================================
 
-``finish`` and ``gds`` are made by     one run of ``flow/finish.tcl``. Every
+``finish`` and ``gds`` are made by one run of ``flow/finish.tcl``. Every
 stage from here on loads the slow and the fast corner together, so that
 hold is repaired at both while setup is kept at the slow corner.
 
@@ -553,21 +552,20 @@ in the stage's own folder, on the resize stage's database. In run 066
 sign-off's electrical check had failed the resize stage's layout on two
 pattern FIFO entry gates at 330.1 and 306.7 fF.
 
-The owed stage (``make owed``, ``flow/owed_eco.tcl``) is a functional ECO
-for a gates stage database made from RTL in which the core reset alone
-cleared the link receiver's counts of results owed. It adds the copy
+The last stage's own route is not measured by a later stage of the flow;
+sign-off reads it.
+
+``flow/owed_eco.tcl`` is not part of the build. It is a functional ECO for
+a gates stage database made from RTL in which the core reset alone
+cleared the link receiver's counts of results owed: it adds the copy
 ``core_rst_sync_data`` as a scan flop after ``link_rst_sync_data`` on its
 chain, feeds the logic that read ``link_rst_sync_data`` from the AND of
 both copies, clears the 34 counting flops from ``count_rst_n`` (an OR of
-the link and the core reset), and removes the reset buffers left with no
-load. The new cells take the names that synthesis gives them, so sign-off
-proves the result against the synthesized netlist of the current RTL.
-The resize stage's sessions then run once more in the stage's own folder.
-On a netlist synthesized from the current RTL the ECO finds
-``core_rst_sync_data`` and changes nothing. ``make ... KEEP_LAYOUT=gates``
-takes the gates stage's database as it stands, for a layout made at an
-earlier commit, and checks no stage before it. The last stage's own route
-is not measured by a later stage of the flow; sign-off reads it.
+the link and the core reset), feeds the new loads of the two reset nets
+through a ``sg13g2_buf_4`` beside each net's driver, and then runs the
+resize stage's sessions. It runs at commit 70ef0dd, whose ``make owed
+KEEP_LAYOUT=gates`` took it as a stage between the gates stage and
+finishing. A layout made from the current RTL already holds the change.
 
 Drivers of detoured nets
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -19,8 +19,11 @@
 # the changed nets. On a netlist that already holds core_rst_sync_data the
 # ECO changes nothing.
 #
-# The stage runs like the resize stage, in a build folder of its own, in
-# which fix4 names the gates stage's output and fix5 is this stage's.
+# The script is not part of the build: a layout made from the current RTL
+# already holds the change. It runs at commit 70ef0dd, whose make rule
+# (make owed KEEP_LAYOUT=gates) ran it like the resize stage, in a build
+# folder of its own in which fix4 names the gates stage's output and fix5
+# is this stage's.
 
 proc plain_name {object} {
     return [string map {\\ {}} [$object getName]]

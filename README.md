@@ -110,7 +110,7 @@ synthesized netlist). It fails at the
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
 stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
-fix3 fix4 fix5 resize gates owed finish gds views`, each rerun only when the
+fix3 fix4 fix5 resize gates finish gds views`, each rerun only when the
 content of an input changes.
 
 ## Targets and results
