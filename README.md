@@ -166,8 +166,8 @@ been laid out (runs/062 and the commits named).
 | Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
-| Line and branch coverage | 90% each | *current RTL* (commit ae3c66e): 99.37% and 97.61% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | *current RTL* (commit ae3c66e): 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
+| Line and branch coverage | 90% each | *current RTL* (commit ae3c66e, and run 070 on e3ed8c8): 99.37% and 97.61% | coverage |
+| Mutants caught | 85% of 30, 70% of 20 | *current RTL* (commit ae3c66e, and run 070 on e3ed8c8): 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
 | SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
@@ -177,13 +177,15 @@ been laid out (runs/062 and the commits named).
 
 The commits after release 1.6 (0540b64) mend the RTL, constraints and flow
 where release 1.6 broke rules of the specification and the interface. Each
-mend has a test that fails on release 1.6's RTL or flow and passes on this
-tree (runs/062), except that sign-off's timing of mode `capture` has not
-yet run on a layout of this tree:
+mend has a test that fails on release 1.6's RTL or flow, or on the commit
+before the mend, and passes on this tree (runs/062, and the bench's resets
+run for the core reset), except that sign-off's timing of mode `capture`
+has not yet run on a layout of this tree:
 
 | Repair | Test |
 |---|---|
-| An abort drains the pattern FIFO before `hnd_done` rises, and the results owed for the ended test's vectors are dropped and counted in `COUNTERS.dropped`, whatever the tester's latency; the owed count survives a link reset, which marks the late results stale | handler `abort_vectors`, `abort_restart`, `abort_late_results`; resets `link_abort_late_results`, `link_abort_quiet` |
+| Results still in flight at a reset of the core or the link alone stay owed: the link receiver's counts of results owed are cleared only by a reset of both, and the late results are marked stale, dropped and counted in `COUNTERS.dropped` | resets `core_abort_late_results` (four errors on the RTL of ba001d8: `hnd_pass` 0000 1,118.5 ns after the next test's start) |
+| An abort drains the pattern FIFO before `hnd_done` rises, and the results owed for the ended test's vectors are dropped and counted in `COUNTERS.dropped`, whatever the tester's latency | handler `abort_vectors`, `abort_restart`, `abort_late_results`; resets `link_abort_late_results`, `link_abort_quiet` |
 | The summarizer takes a measurement at the FIFO head and lets a waiting update go ahead of SPI, so a parametric read no longer delays a cached pick past 11 core cycles | retarget `param_read`, param `read_meets_update` |
 | Descriptor writes of other bursts are applied while a burst waits to start | spi `desc_write_during_wait` |
 | A commit to a slot at or above `RULE_SLOTS` is ignored in every state | spi `absent_slot_commit` |
@@ -191,29 +193,62 @@ yet run on a layout of this tree:
 | An SPI descriptor read that has waited eight cycles goes ahead of all but a burst start, so every read is back by edge 17 | `check-desc-read-wait` |
 | Scan capture (`test_mode` 1, `scan_en` 0) is timed as mode `capture` at every corner, and the clock tree, repair and fix stages repair its hold | sign-off's timing in mode `capture`; the clock tree stage's capture session |
 
-The documents give the new behaviour. The repairs add 85 flops and 844
-cells at synthesis, so the placement now shares tie cells within 40 um,
-and the scan stage's utilization is 54.9% against the floorplan check's
-55% (runs/063). The global route may take up to 100 congestion
-iterations. The first flow run of the repaired netlist stopped in the
-routing stage's global route, which had not cleared its overflow in the
-descriptor SRAM's band after 174 iterations (runs/064). With the middle
-corridor kept light from the top of bank 3 to the foot of the descriptor
-SRAM, a trial's global route cleared it in 36 (runs/065). Run 066, the
-run of record of this tree (`make signoff` on a clean checkout of
-65c9dfa, made in parts on one build folder), routed the repaired netlist
-with no violation; its fix stages ended at setup -0.312, -0.991, -1.134
-and -0.012 ns on their extractions. Two stages were added after them: the
-resize stage (`flow/resize.tcl`, setup repaired by sizing only; -0.020 ns)
-and the gates stage (`flow/gate_buffers.tcl`, clock gates over 90% of their
-capacitance limit buffered; setup +0.023 ns, hold +0.060 ns on its
-extraction). Sign-off of the resize stage's layout gave `SIGNOFF FAIL` (27
-passed, slack included; electrical failed on two clock gates at 330.1 and
-306.7 fF against 300 fF), which the gates stage mends; the gates stage's
-layout has not been finished or signed off (runs/066). No new
-layout has been signed off yet, and release 1.6 remains the latest
-release. Every flow stage and fix stage of release 1.6 is still used, so
-no earlier ECO script was set aside.
+The documents give the new behaviour, including the tester's duty to
+return the result beats of vectors sent before a reset of the core or the
+link alone (Foothill-ATS interface, Fail results).
+
+**No layout of this tree has been finished, so the last finished layout is
+release 1.6's** (commit 51e35c9, run 061). Its RTL and flow still have
+every fault that the table mends:
+
+- results in flight at a core reset alone are counted for the next test,
+  which can end with `hnd_pass` 0000 before its own results;
+- after an abort, vectors of the aborted test are still driven after
+  `hnd_done` rises, and its late results end the next test;
+- reset synchronizer outputs that assert at once are read as data, so a
+  link reset in a `clk_core` setup window can leave STATUS.abort at 0, and
+  an SPI reset near the end of a take can let the core take a partly
+  cleared request (645 faults by `check-reset-data`);
+- a parametric SPI read can delay a cached pick to 12 or 13 core cycles;
+- a descriptor write is held for as long as a missed burst waits or the
+  record queue is full, and the next write is refused;
+- a commit to an absent slot during a test sets STATUS.slot_busy and
+  refuses SLOT_LO writes until the next burst start;
+- an SPI descriptor read can wait without bound behind the stream engine's
+  and the fill controller's accesses, so the read data can change at the
+  24th SPI edge that loads them;
+- its sign-off does not time scan capture (mode `capture`).
+
+The repairs add 85 flops and 844 cells at synthesis, so the placement now
+shares tie cells within 40 um, and the scan stage's utilization is 54.9%
+against the floorplan check's 55% (runs/063). The global route may take up
+to 100 congestion iterations. The first flow run of the repaired netlist
+stopped in the routing stage's global route, which had not cleared its
+overflow in the descriptor SRAM's band after 174 iterations (runs/064).
+With the middle corridor kept light from the top of bank 3 to the foot of
+the descriptor SRAM, the global route cleared it in 36 (runs/065). Run 066
+(`make signoff` on a clean checkout of 65c9dfa, made in parts on one build
+folder, from the RTL before the core reset repair) routed the repaired
+netlist with no violation; its fix stages ended at setup -0.312, -0.991,
+-1.134 and -0.012 ns on their extractions. Two stages were added after
+them: the resize stage (`flow/resize.tcl`, setup repaired by sizing only;
+-0.020 ns) and the gates stage (`flow/gate_buffers.tcl`, clock gates over
+90% of their capacitance limit buffered; setup +0.023 ns, hold +0.060 ns on
+its extraction). Sign-off of the resize stage's layout gave `SIGNOFF FAIL`
+(27 passed, slack included; electrical failed on two clock gates at 330.1
+and 306.7 fF against 300 fF), which the gates stage mends (runs/066). A
+functional ECO on the gates stage's database then put the core reset
+repair into that layout (`flow/owed_eco.tcl`, run 067): its sign-off
+failed only the slew of the core reset net that fed the ECO's new loads,
+3.435 ns against 2.507 ns. With those loads on a buffer of their own (run
+068) the stage's extraction read setup -0.066 ns and hold +0.060 ns
+(fast), but the machine that held that build was replaced before its
+sign-off gave a verdict, and the layout went with it (runs/068).
+
+The flow now makes the layout from the current RTL, and the finishing
+stage reads the gates stage's database. `flow/owed_eco.tcl` stays in the
+tree outside the build and CI; it runs at commit 70ef0dd (`make owed
+KEEP_LAYOUT=gates` on run 066's gates stage database). XXX69
 
 ## Release 1.6
 
@@ -368,15 +403,12 @@ and was not signed off.
 
 Figures are from run 061 (the same as run 056) unless stated.
 
-- The repairs after release 1.6 have no signed-off layout yet, so the
-  layout figures above are release 1.6's. Run 066 (runs/066) took the
-  repaired netlist through the fix stages and the new resize and gates
-  stages (setup +0.023 ns, hold +0.085 / +0.060 ns on the gates stage's
-  extraction); finishing, sign-off and the own checks have not run on
-  that database. On the resize stage's layout sign-off failed only its
-  electrical check (two clock gates over 300 fF), and the own checks
-  `check-em` and `check-views` failed there for causes not yet read. A
-  whole run now takes about nine hours at eight threads.
+- The repairs after release 1.6 have no finished layout, so the layout
+  figures above are release 1.6's. The flow from an empty build folder
+  takes about nine hours at eight threads on the machine that ran runs
+  066 and 069, before sign-off and the own checks, so a run of record of
+  this tree takes longer than the machine that makes it is kept; the
+  layouts of runs 066 to 068 were lost with their build folder. XXX69OPEN
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
