@@ -8,7 +8,7 @@ sign-off's ``record`` check. Run 056 (a clean checkout of 6597e8d) and runs
 058 and 060 (commits 0692350 and 0d1f94d on run 056's stage databases)
 wrote the same file byte for byte. Runs 044 and 054 were signed off before it;
 runs 046, 050 and 052 failed sign-off, and the files that their
-``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
+``--record`` wrote were not taken; no later layout has been signed off. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -76,6 +76,10 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 064_route_not_converging    groute    -4.769   -790.7   -0.441    2,996    n/a    n/a           95c8a33, stopped
 065_corridor_relief         groute    -7.013   -1084.4  -1.448    0        n/a    729,501 um2   4d166c6 and trial E's floorplan
 066_run_of_record           gates     +0.023   0.0      +0.060    0        0      n/a           65c9dfa to 0fe59ea, in parts
+067_owed_eco                signoff   +0.171   n/a      n/a       0        n/a    n/a           3416210 and 833807f on run 066's gates stage
+068_run_of_record           owed      -0.066   -0.1     +0.060    0        0      n/a           70ef0dd on run 066's gates stage, no verdict
+069_current_rtl             fix1      -0.385   -4.8     -0.147    0        0      n/a           e3ed8c8, stopped in fix2
+070_route_trial_checks      signoff   -6.554   n/a      -3.298    0        0      836,654 um2   e3ed8c8, no repair after clock trees
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

@@ -171,7 +171,7 @@ been laid out (runs/062 and the commits named).
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
 | SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
-| Hold in `capture` mode | not negative, every corner | not yet on a layout; release 1.6's clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
+| Hold in `capture` mode | not negative, every corner | **not shown**: no repaired layout of this tree exists; run 070's trial layout, with no repair after the clock trees, missed by -3.298 / -1.789 / -0.935 ns (slow / typical / fast) on the same BIST address path as `func`; release 1.6's clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
 
 ## After release 1.6
 
@@ -248,7 +248,16 @@ sign-off gave a verdict, and the layout went with it (runs/068).
 The flow now makes the layout from the current RTL, and the finishing
 stage reads the gates stage's database. `flow/owed_eco.tcl` stays in the
 tree outside the build and CI; it runs at commit 70ef0dd (`make owed
-KEEP_LAYOUT=gates` on run 066's gates stage database). XXX69
+KEEP_LAYOUT=gates` on run 066's gates stage database). Run 069 started the
+flow from an empty build folder on e3ed8c8: it routed the current RTL with
+no overflow and no violation, and its first fix stage read setup
+-0.385 ns and hold -0.147 ns on its extraction, against run 066's -0.406
+ns after the same stage; it was stopped in the second fix stage, so it has
+no layout (runs/069). Run 070 took the same clock tree database through
+routing alone, finishing, views and sign-off, as a trial with no timing
+repair: everything but the timing, slew, antenna, clock-pin and record
+checks passed, DRC and LVS included, and `check-em` and `check-views`,
+which had failed on run 066's resize stage layout, passed (runs/070).
 
 ## Release 1.6
 
@@ -405,10 +414,20 @@ Figures are from run 061 (the same as run 056) unless stated.
 
 - The repairs after release 1.6 have no finished layout, so the layout
   figures above are release 1.6's. The flow from an empty build folder
-  takes about nine hours at eight threads on the machine that ran runs
-  066 and 069, before sign-off and the own checks, so a run of record of
-  this tree takes longer than the machine that makes it is kept; the
-  layouts of runs 066 to 068 were lost with their build folder. XXX69OPEN
+  takes about 8.3 hours at eight threads before sign-off, and about ten
+  and a half with sign-off and the own checks (run 069's stages and run
+  066's), longer than the eight hours for which a build machine is held;
+  every stage database is lost with the machine, as the layouts of runs
+  066 to 068 were. The flow's time goes mostly to the repair on the global
+  routes, the repair stage's detailed route of every net, and the detailed
+  routes of the fix stages and their antenna rounds, each of which takes 5
+  to 7 minutes over the whole die however few nets it routes (runs/069).
+  The fill controller's `send` path crosses between the fill controller
+  and the tag table twice on long single-load wires and is the worst
+  setup endpoint after the repair stage (-1.65 ns, runs/069).
+- `check-em` and `check-views` failed on run 066's resize stage layout
+  for causes that were not found before that layout was lost; both pass
+  on run 070's trial layout of the current RTL (runs/070).
 - No chip-level case fails on release 1.6 for a descriptor read held past
   the 24th SPI edge, since in the chip the fill controller leaves the
   descriptor SRAM a gap after each of its reads. Only the unit testbench
