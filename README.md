@@ -239,8 +239,9 @@ its extraction). Sign-off of the resize stage's layout gave `SIGNOFF FAIL`
 and 306.7 fF against 300 fF), which the gates stage mends (runs/066). A
 functional ECO on the gates stage's database then put the core reset
 repair into that layout (`flow/owed_eco.tcl`, run 067): its sign-off
-failed only the slew of the core reset net that fed the ECO's new loads,
-3.435 ns against 2.507 ns. With those loads on a buffer of their own (run
+failed the slew of the core reset net that fed the ECO's new loads, 3.435
+ns against 2.507 ns, and every other check that reported passed (DRC had
+not reported when it was stopped). With those loads on a buffer of their own (run
 068) the stage's extraction read setup -0.066 ns and hold +0.060 ns
 (fast), but the machine that held that build was replaced before its
 sign-off gave a verdict, and the layout went with it (runs/068).
@@ -255,8 +256,8 @@ no overflow and no violation, and its first fix stage read setup
 ns after the same stage; it was stopped in the second fix stage, so it has
 no layout (runs/069). Run 070 took the same clock tree database through
 routing alone, finishing, views and sign-off, as a trial with no timing
-repair: everything but the timing, slew, antenna, clock-pin and record
-checks passed, DRC and LVS included, and `check-em` and `check-views`,
+repair: every check but slack, electrical, antenna, clocks and record
+passed, DRC and LVS included, and `check-em` and `check-views`,
 which had failed on run 066's resize stage layout, passed (runs/070).
 
 ## Release 1.6
