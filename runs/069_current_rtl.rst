@@ -8,8 +8,8 @@ clean clone of e3ed8c8 (the RTL of ab546ae and later; the finishing stage
 reads the gates stage's database, with no owed stage) and an empty build
 folder. Run 070 ran beside it from its clock tree database.
 
-It was in the second fix stage when this record was written, about
-4 h 30 min after its start, and it was stopped there; no later stage ran. Its
+It was in the third fix stage when this record was written, about
+5 h after its start, and it was stopped there; no later stage ran. Its
 stages up to then:
 
 =============== ========== ========== ==========
@@ -24,14 +24,15 @@ clock trees     312 s      332 s      141 s
 routing         6,434 s    9,911 s    3,529 s
 repair          5,125 s    5,767 s    2,196 s
 fix stage 1     3,240 s    2,609 s    1,270 s
+fix stage 2     2,228 s    1,836 s    1,211 s
 =============== ========== ========== ==========
 
-Run 066's later stages took 1,836, 1,567, 1,624 and 1,886 s (fix stages 2
+Run 066's later stages took 1,567, 1,624 and 1,886 s (fix stages 3
 to 5), 1,623 s (resize) and 2,249 s (gates), and its finishing 557 s; run
 070's sign-off of a layout of this size took 5,464 s, most of it DRC.
 Taking run 066's times for the later stages, scaled by this run's first
-fix stage against run 066's (1.24), the flow from an empty build folder
-takes about 8.3 hours at eight threads before sign-off, and about ten and
+two fix stages against run 066's (1.24 and 1.21), the flow from an empty build folder
+takes about 8.2 hours at eight threads before sign-off, and about ten and
 a half with sign-off and the own checks.
 
 Placement to clock trees
@@ -82,8 +83,8 @@ wires: 0.285 pF from an ``sg13g2_a21oi_2`` (1.39 ns), 0.296 pF from a
 cache banks' address registers (``addr[4]``, -1.00 to -0.85 ns) and the
 fill controller's ``beat_data`` (-0.99 ns), as in run 066.
 
-First fix stage
----------------
+First and second fix stages
+---------------------------
 
 ::
 
@@ -95,7 +96,16 @@ First fix stage
     eco: extracted: slow corner setup WNS -0.385 ns, TNS -4.8 ns, hold WNS -0.147 ns, TNS -0.3 ns
     eco: extracted: fast corner setup WNS 3.607 ns, TNS 0.0 ns, hold WNS -0.078 ns, TNS -0.3 ns
 
-Run 066's first fix stage read -0.406 ns and TNS -1.5 ns on its extraction. Its 3,240 s went
+Run 066's first fix stage read -0.406 ns and TNS -1.5 ns on its extraction.
+The second fix stage (2,228 s) followed::
+
+    eco: 687 cells new, resized, moved or reconnected in func mode, 1853 nets to route again
+    eco: repaired, func mode: slow corner setup WNS -0.008 ns, TNS -0.0 ns, hold WNS 0.084 ns, TNS 0.0 ns
+    eco: 0 cells new, resized, moved or reconnected in shift mode, 0 nets to route again
+    eco: extracted: slow corner setup WNS -0.232 ns, TNS -2.3 ns, hold WNS -0.064 ns, TNS -0.1 ns
+    eco: extracted: fast corner setup WNS 3.607 ns, TNS 0.0 ns, hold WNS -0.086 ns, TNS -0.3 ns
+
+against -0.312 ns in run 066's second fix stage. Its 3,240 s went
 mostly to detailed routes: each route of the stage, that of the 4,738
 touched nets and that of each antenna round (3 nets in the second), took
 5 to 7 minutes, since the router works over the whole die.
@@ -108,6 +118,6 @@ and the own checks, takes longer than the eight hours for which a build
 machine is held, and every stage database is lost with the machine, so no
 layout of this tree can be made and signed off in one run this way. The
 repair stage's setup on this netlist is 0.9 ns worse than run 066's, and
-the first fix stage brings it to -0.385 ns against run 066's -0.406 ns
-after the same stage (TNS -4.8 against -1.5 ns). Sign-off and the own
+the first two fix stages bring it to -0.385 and -0.232 ns, against run
+066's -0.406 and -0.312 ns after the same stages. Sign-off and the own
 checks did not run.

@@ -78,7 +78,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 066_run_of_record           gates     +0.023   0.0      +0.060    0        0      n/a           65c9dfa to 0fe59ea, in parts
 067_owed_eco                signoff   +0.171   n/a      n/a       0        n/a    n/a           3416210 and 833807f on run 066's gates stage
 068_run_of_record           owed      -0.066   -0.1     +0.060    0        0      n/a           70ef0dd on run 066's gates stage, no verdict
-069_current_rtl             fix1      -0.385   -4.8     -0.147    0        0      n/a           e3ed8c8, stopped in fix2
+069_current_rtl             fix2      -0.232   -2.3     -0.086    0        0      n/a           e3ed8c8, stopped in fix3
 070_route_trial_checks      signoff   -6.554   n/a      -3.298    0        0      836,654 um2   e3ed8c8, no repair after clock trees
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec

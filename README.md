@@ -251,10 +251,11 @@ stage reads the gates stage's database. `flow/owed_eco.tcl` stays in the
 tree outside the build and CI; it runs at commit 70ef0dd (`make owed
 KEEP_LAYOUT=gates` on run 066's gates stage database). Run 069 started the
 flow from an empty build folder on e3ed8c8: it routed the current RTL with
-no overflow and no violation, and its first fix stage read setup
--0.385 ns and hold -0.147 ns on its extraction, against run 066's -0.406
-ns after the same stage; it was stopped in the second fix stage, so it has
-no layout (runs/069). Run 070 took the same clock tree database through
+no overflow and no violation, and its first two fix stages read setup
+-0.385 and -0.232 ns on their extractions, against run 066's -0.406 and
+-0.312 ns after the same stages (hold -0.064 ns slow, -0.086 ns fast after
+the second); it was stopped in the third fix stage, so it has no layout
+(runs/069). Run 070 took the same clock tree database through
 routing alone, finishing, views and sign-off, as a trial with no timing
 repair: every check but slack, electrical, antenna, clocks and record
 passed, DRC and LVS included, and `check-em` and `check-views`,
@@ -415,7 +416,7 @@ Figures are from run 061 (the same as run 056) unless stated.
 
 - The repairs after release 1.6 have no finished layout, so the layout
   figures above are release 1.6's. The flow from an empty build folder
-  takes about 8.3 hours at eight threads before sign-off, and about ten
+  takes about 8.2 hours at eight threads before sign-off, and about ten
   and a half with sign-off and the own checks (run 069's stages and run
   066's), longer than the eight hours for which a build machine is held;
   every stage database is lost with the machine, as the layouts of runs
