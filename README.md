@@ -41,9 +41,10 @@ detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
 **The RTL, constraints and flow in this tree are newer than release 1.6
-and have not been laid out and signed off.** They carry the repairs listed
+and have no finished or signed-off layout.** They carry the repairs listed
 under "After release 1.6" below. Every layout figure in this README is
-release 1.6's (run 061) and belongs to release 1.6's RTL; the figures of
+release 1.6's (run 061) and belongs to release 1.6's RTL, unless it names
+one of the unfinished runs 066 to 070 of the current tree; the figures of
 the bench, coverage, mutants and the RTL-level checks are the current
 tree's, and each names its run or commit.
 
