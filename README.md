@@ -172,7 +172,7 @@ been laid out (runs/062 and the commits named).
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
 | SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
-| Hold in `capture` mode | not negative, every corner | **not shown**: no repaired layout of this tree exists; run 070's trial layout, with no repair after the clock trees, missed by -3.298 / -1.789 / -0.935 ns (slow / typical / fast) on the same BIST address path as `func`; release 1.6's clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
+| Hold in `capture` mode | not negative, every corner | **missed**: not signed off on any layout of this tree, since none has been finished (pending row `ats_chip:slack:hold/capture/*`); run 070's routed trial, with no repair after the clock trees, read -3.298 / -1.789 / -0.935 ns (slow / typical / fast) on the same BIST address path as `func`; release 1.6 does not time the mode, and its clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
 
 ## After release 1.6
 
@@ -428,6 +428,9 @@ Figures are from run 061 (the same as run 056) unless stated.
   The fill controller's `send` path crosses between the fill controller
   and the tag table twice on long single-load wires and is the worst
   setup endpoint after the repair stage (-1.65 ns, runs/069).
+- Scan capture timing (mode `capture`, pending row): no layout of this
+  tree has been signed off, so its hold is a miss at every corner until one
+  is; the clock tree, repair and fix stages repair it.
 - `check-em` and `check-views` failed on run 066's resize stage layout
   for causes that were not found before that layout was lost; both pass
   on run 070's trial layout of the current RTL (runs/070).
