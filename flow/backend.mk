@@ -1,5 +1,15 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
+# A stage database kept in layout/stages (scripts/stage_archive.sh) lets a
+# run on another build machine go on from it:
+#   scripts/stage_archive.sh restore fix3 && make signoff RESUME=fix3 THREADS=14
+# RESUME names that stage, which then has no rule; its archive holds only
+# the database that the flow of this tree makes with the same inputs.
+RESUME ?=
+ifneq ($(filter-out eco fix1 fix2 fix3 fix4 fix5 resize,$(RESUME)),)
+$(error RESUME must be eco, fix1 to fix5 or resize, not $(RESUME))
+endif
+
 .PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates finish gds views clean-backend
 
 # Scan chains stitched on the placement
@@ -48,11 +58,13 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call digest,$< flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
+ifneq ($(RESUME),eco)
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha256
 	$(call stage,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl && ECO_MODE=shift $(OPENROAD) flow/eco.tcl \
 		&& ECO_MODE=capture $(OPENROAD) flow/eco.tcl \
 		&& { $(OPENROAD) flow/eco_route.tcl || { echo "make: eco_route.tcl failed so the route is made again without antenna repair"; \
 		ECO_ANTENNA=0 $(OPENROAD) flow/eco_route.tcl; }; })
+endif
 
 # The last violations, repaired five times on the routed and extracted database:
 # clock leaves split where their pins see a slow edge (not in the fifth
@@ -72,11 +84,14 @@ $$(BUILD)/$(1)/$$(DESIGN).odb: $$(BUILD)/$(1)/inputs.sha256
 		&& ECO_STAGE=$(1) ECO_MODE=capture $$(OPENROAD) flow/eco.tcl && ECO_STAGE=$(1) $$(OPENROAD) flow/eco_route.tcl)
 endef
 
-$(eval $(call fix_stage,fix1,eco))
-$(eval $(call fix_stage,fix2,fix1))
-$(eval $(call fix_stage,fix3,fix2))
-$(eval $(call fix_stage,fix4,fix3))
-$(eval $(call fix_stage,fix5,fix4))
+# A stage restored from its archive (RESUME) keeps its database and has no
+# rule, so that the stages after it start from that database
+resumable_fix_stage = $(if $(filter $(1),$(RESUME)),,$(eval $(call fix_stage,$(1),$(2))))
+$(call resumable_fix_stage,fix1,eco)
+$(call resumable_fix_stage,fix2,fix1)
+$(call resumable_fix_stage,fix3,fix2)
+$(call resumable_fix_stage,fix4,fix3)
+$(call resumable_fix_stage,fix5,fix4)
 
 # The last repair on the routes: the fifth fix stage's sessions once more on
 # its database, with setup repaired by sizing and pin swaps only
@@ -87,10 +102,12 @@ resize: $(BUILD)/resize/fix5/$(DESIGN).odb
 $(BUILD)/resize/inputs.sha256: $(BUILD)/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
+ifneq ($(RESUME),resize)
 $(BUILD)/resize/fix5/$(DESIGN).odb: $(BUILD)/resize/inputs.sha256
 	$(call stage,resize,ln -sfn ../fix5 $(BUILD)/resize/fix4 \
 		&& export BUILD_DIR=$(BUILD)/resize ECO_STAGE=fix5 && ECO_MODE=func $(OPENROAD) flow/resize.tcl \
 		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
+endif
 
 # The clock gates over 90% of their capacitance limit buffered, then the
 # resize stage's repairs once more (flow/gate_buffers.tcl), in a folder of

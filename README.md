@@ -91,7 +91,10 @@ floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
 negative case, the descriptor read testbench (`check-desc-read-wait`, a unit
 testbench of the stream engine's descriptor SRAM arbitration) and its
-negative case, and `signoff run --early` on the scan-stitched database.
+negative case, the check that every stage archive in `layout/stages` was
+made by this tree's flow (`stage-archives`), the stage archive's negative case (`stage-archive-negative`:
+the check of `scripts/stage_archive.sh` must fail on a changed flow script
+and on a damaged archive), and `signoff run --early` on the scan-stitched database.
 The bench, coverage, mutants and the flow run side by side as four groups,
 and the early check follows them. `.ci/run` calls it on a clean clone; it
 took 558 s with the groups side by side, against 1,508 s one step after
