@@ -34,7 +34,7 @@ Stage archives
 The flow from an empty build folder takes longer than a build machine is
 held, and the build folder is not kept. ``scripts/stage_archive.sh save
 STAGE THREADS`` therefore keeps the database of one repair stage (``eco``,
-``fix1`` to ``fix5`` or ``resize``) in ``layout/stages/``, compressed, with
+``fix1`` to ``fix5``, ``resize`` or ``gates``) in ``layout/stages/``, compressed, with
 a manifest that gives its SHA-256, the commit and thread count that made
 it, and the SHA-256 of every input of the stages up to it (the RTL,
 ``design.json``, the constraints and the flow scripts).

@@ -6,8 +6,8 @@
 # RESUME names that stage, which then has no rule; its archive holds only
 # the database that the flow of this tree makes with the same inputs.
 RESUME ?=
-ifneq ($(filter-out eco fix1 fix2 fix3 fix4 fix5 resize,$(RESUME)),)
-$(error RESUME must be eco, fix1 to fix5 or resize, not $(RESUME))
+ifneq ($(filter-out eco fix1 fix2 fix3 fix4 fix5 resize gates,$(RESUME)),)
+$(error RESUME must be eco, fix1 to fix5, resize or gates, not $(RESUME))
 endif
 
 .PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates finish gds views clean-backend
@@ -117,10 +117,12 @@ gates: $(BUILD)/gates/fix5/$(DESIGN).odb
 $(BUILD)/gates/inputs.sha256: $(BUILD)/resize/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/gate_buffers.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
 
+ifneq ($(RESUME),gates)
 $(BUILD)/gates/fix5/$(DESIGN).odb: $(BUILD)/gates/inputs.sha256
 	$(call stage,gates,ln -sfn ../resize/fix5 $(BUILD)/gates/fix4 \
 		&& export BUILD_DIR=$(BUILD)/gates ECO_STAGE=fix5 && ECO_MODE=func $(OPENROAD) flow/gate_buffers.tcl \
 		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
+endif
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb

@@ -10,15 +10,17 @@
 # and STAGE_COMMIT the commit of the checkout that made the database, where
 # that is not this one.
 #
-# STAGE is one of eco, fix1 to fix5 (whose database is STAGE/ats_chip.odb)
-# or resize (resize/fix5/ats_chip.odb). The archive holds the database,
-# compressed, and a manifest with its SHA-256, the commit and thread count
-# that made it, and the SHA-256 of every input of the stages up to it: the
-# RTL, the constraints and the flow scripts. A restore stops unless every
-# one of those inputs is unchanged in the tree, so a restored database is
-# always the one that the tree's own flow makes. It then writes the stage's
-# SPEF again from the database (flow/extract.tcl), which the next stage
-# reads. `make ... RESUME=STAGE` then builds the later stages on it
+# STAGE is one of eco, fix1 to fix5 (whose database is STAGE/ats_chip.odb),
+# resize (resize/fix5/ats_chip.odb) or gates (gates/fix5/ats_chip.odb).
+# The archive holds the database, compressed, and a manifest with its
+# SHA-256, the commit and thread count that made it, and the SHA-256 of
+# every input of the stages up to it: the RTL, the constraints and the flow
+# scripts. A restore stops unless every one of those inputs is unchanged in
+# the tree, so that a restored database is the one that the tree's own flow
+# makes. It then writes the stage's SPEF again from the database
+# (flow/extract.tcl), which the next stage reads; on run 071's repair stage
+# the SPEF so written equalled the stage's own but for the date line.
+# `make ... RESUME=STAGE` then builds the later stages on it
 # (flow/backend.mk).
 
 set -euo pipefail
@@ -38,6 +40,7 @@ stage=$2
 case $stage in
     eco|fix1|fix2|fix3|fix4|fix5) folder=$stage ;;
     resize) folder=resize/fix5 ;;
+    gates) folder=gates/fix5 ;;
     *) echo "stage_archive: no archive for stage '$stage'" >&2; exit 2 ;;
 esac
 odb=$build/$folder/$design.odb
