@@ -80,6 +80,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 068_run_of_record           owed      -0.066   -0.1     +0.060    0        0      n/a           70ef0dd on run 066's gates stage, no verdict
 069_current_rtl             fix2      -0.232   -2.3     -0.086    0        0      n/a           e3ed8c8, stopped in fix3
 070_route_trial_checks      signoff   -6.554   n/a      -3.298    0        0      836,654 um2   e3ed8c8, no repair after clock trees
+071_run_of_record           views     +0.014   n/a      +0.084    0        0      n/a           da3c504, THREADS=14, sign-off unfinished
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

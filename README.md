@@ -40,13 +40,14 @@ detour round the SRAMs (in the first four) and strengthen the drivers of
 detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
-**The RTL, constraints and flow in this tree are newer than release 1.6
-and have no finished or signed-off layout.** They carry the repairs listed
-under "After release 1.6" below. Every layout figure in this README is
-release 1.6's (run 061) and belongs to release 1.6's RTL, unless it names
-one of the unfinished runs 066 to 070 of the current tree; the figures of
-the bench, coverage, mutants and the RTL-level checks are the current
-tree's, and each names its run or commit.
+**The RTL, constraints and flow in this tree are newer than release 1.6,
+and their layout (run 071) is finished but not signed off**, since its
+sign-off did not finish (see "After release 1.6"). They carry the repairs
+listed there. Every layout figure in this README is release 1.6's (run
+061) and belongs to release 1.6's RTL, unless it names run 071 or one of
+the runs 066 to 070 of the current tree; the figures of the bench,
+coverage, mutants and the RTL-level checks are the current tree's, and
+each names its run or commit.
 
 ## Documents
 
@@ -138,18 +139,18 @@ been laid out (runs/062 and the commits named).
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6%; *current RTL*: 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063) | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
+| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55%, *current tree* (run 071) 59.8% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns | slack |
-| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`) | slack |
-| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast) | slack |
-| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow) | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns; *current tree* (run 071, sign-off unfinished): +0.014 ns (`u_core.desc_rdata[23]`) | slack |
+| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`); *current tree* (run 071, sign-off unfinished): +2.189 ns | slack |
+| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast); *current tree* (run 071, sign-off unfinished): +0.122 / +0.114 / +0.084 ns | slack |
+| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow); *current tree* (run 071, sign-off unfinished): outputs +1.397 ns | slack |
 | Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
 | Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner | electrical |
 | Clock-pin slew, typical | at most 150 ps | 109.09 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row) | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row) | `check-clocks` |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row); *current tree* (run 071, sign-off unfinished): 1.830 ns, insertion 4.114 ns | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row); *current tree* (run 071, sign-off unfinished): 1.264 ns and 3.683 ns, `pat_clk` 3.102 ns | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
@@ -175,7 +176,7 @@ been laid out (runs/062 and the commits named).
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
 | SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
-| Hold in `capture` mode | not negative, every corner | **missed**: not signed off on any layout of this tree, since none has been finished (pending row `ats_chip:slack:hold/capture/*`); run 070's routed trial, with no repair after the clock trees, read -3.298 / -1.789 / -0.935 ns (slow / typical / fast) on the same BIST address path as `func`; release 1.6 does not time the mode, and its clock trees missed by 0.008 ns on 36 endpoints before a repair (runs/062) | slack |
+| Hold in `capture` mode | not negative, every corner | **not signed off**: release 1.6 does not time the mode, and no layout of this tree has been signed off; on run 071's layout of this tree sign-off's slack check met it, +0.122 / +0.114 / +0.084 ns (slow / typical / fast), with capture setup +2.370 ns (slow, the pattern port), but that sign-off did not finish | slack |
 
 ## After release 1.6
 
@@ -183,8 +184,8 @@ The commits after release 1.6 (0540b64) mend the RTL, constraints and flow
 where release 1.6 broke rules of the specification and the interface. Each
 mend has a test that fails on release 1.6's RTL or flow, or on the commit
 before the mend, and passes on this tree (runs/062, and the bench's resets
-run for the core reset), except that sign-off's timing of mode `capture`
-has not yet run on a layout of this tree:
+run for the core reset); sign-off's timing of mode `capture` passed on run
+071's layout of this tree, whose sign-off did not finish:
 
 | Repair | Test |
 |---|---|
@@ -201,9 +202,9 @@ The documents give the new behaviour, including the tester's duty to
 return the result beats of vectors sent before a reset of the core or the
 link alone (Foothill-ATS interface, Fail results).
 
-**No layout of this tree has been finished, so the last finished layout is
-release 1.6's** (commit 51e35c9, run 061). Its RTL and flow still have
-every fault that the table mends:
+**No layout of this tree has been signed off, so the last signed-off
+layout is release 1.6's** (commit 51e35c9, run 061). Its RTL and flow still
+have every fault that the table mends:
 
 - results in flight at a core reset alone are counted for the next test,
   which can end with `hnd_pass` 0000 before its own results;
@@ -223,47 +224,44 @@ every fault that the table mends:
   24th SPI edge that loads them;
 - its sign-off does not time scan capture (mode `capture`).
 
-The repairs add 85 flops and 844 cells at synthesis, so the placement now
-shares tie cells within 40 um, and the scan stage's utilization is 54.9%
-against the floorplan check's 55% (runs/063). The global route may take up
-to 100 congestion iterations. The first flow run of the repaired netlist
-stopped in the routing stage's global route, which had not cleared its
-overflow in the descriptor SRAM's band after 174 iterations (runs/064).
-With the middle corridor kept light from the top of bank 3 to the foot of
-the descriptor SRAM, the global route cleared it in 36 (runs/065). Run 066
-(`make signoff` on a clean checkout of 65c9dfa, made in parts on one build
-folder, from the RTL before the core reset repair) routed the repaired
-netlist with no violation; its fix stages ended at setup -0.312, -0.991,
--1.134 and -0.012 ns on their extractions. Two stages were added after
-them: the resize stage (`flow/resize.tcl`, setup repaired by sizing only;
--0.020 ns) and the gates stage (`flow/gate_buffers.tcl`, clock gates over
-90% of their capacitance limit buffered; setup +0.023 ns, hold +0.060 ns on
-its extraction). Sign-off of the resize stage's layout gave `SIGNOFF FAIL`
-(27 passed, slack included; electrical failed on two clock gates at 330.1
-and 306.7 fF against 300 fF), which the gates stage mends (runs/066). A
-functional ECO on the gates stage's database then put the core reset
-repair into that layout (`flow/owed_eco.tcl`, run 067): its sign-off
-failed the slew of the core reset net that fed the ECO's new loads, 3.435
-ns against 2.507 ns, and every other check that reported passed (DRC had
-not reported when it was stopped). With those loads on a buffer of their own (run
-068) the stage's extraction read setup -0.066 ns and hold +0.060 ns
-(fast), but the machine that held that build was replaced before its
-sign-off gave a verdict, and the layout went with it (runs/068).
+The repairs add 85 flops and 844 cells at synthesis. The placement shares
+tie cells within 40 um, so that the scan stage's utilization is 54.9%
+against the floorplan check's 55% (runs/063); the global route may take up
+to 100 congestion iterations, and the middle corridor is kept light from
+the top of bank 3 to the foot of the descriptor SRAM (runs/065). After the
+fifth fix stage, the resize stage repairs setup by sizing and pin swaps
+only (`flow/resize.tcl`), and the gates stage buffers the clock gates over
+90% of their capacitance limit and repairs once more
+(`flow/gate_buffers.tcl`); the finishing stage reads the gates stage's
+database (runs/066). `flow/owed_eco.tcl`, a functional ECO that put the
+core reset repair into a layout of the RTL before it, stays in the tree
+outside the build and CI; it runs at commit 70ef0dd (`make owed
+KEEP_LAYOUT=gates` on that layout's gates stage database).
 
-The flow now makes the layout from the current RTL, and the finishing
-stage reads the gates stage's database. `flow/owed_eco.tcl` stays in the
-tree outside the build and CI; it runs at commit 70ef0dd (`make owed
-KEEP_LAYOUT=gates` on run 066's gates stage database). Run 069 started the
-flow from an empty build folder on e3ed8c8: it routed the current RTL with
-no overflow and no violation, and its first two fix stages read setup
--0.385 and -0.232 ns on their extractions, against run 066's -0.406 and
--0.312 ns after the same stages (hold -0.064 ns slow, -0.086 ns fast after
-the second); it was stopped in the third fix stage, so it has no layout
-(runs/069). Run 070 took the same clock tree database through
-routing alone, finishing, views and sign-off, as a trial with no timing
-repair: every check but slack, electrical, antenna, clocks and record
-passed, DRC and LVS included, and `check-em` and `check-views`,
-which had failed on run 066's resize stage layout, passed (runs/070).
+Run 071 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record` on a clean
+checkout of da3c504, from an empty build folder) made the layout of this
+tree in 4.55 hours, from synthesis to the hand-off views, with every
+detailed route clean and no antenna net (runs/071). Its sign-off (`signoff run signoff/ats_chip.toml --record`, in the
+same run) was stopped with its build machine before `drc`, `rtl`, `goals`,
+`faults`, `record` and the verdict were reported, so that layout is not
+signed off. Every check that reported passed: `design`, `size`,
+`placement`, `structure`, `antenna`, `crossings`, `equiv`, `parasitics`,
+`electrical`, `slack` (72 of 72 items, `capture` included), `corners`,
+`grid`, `macros`, `bench` (17 of 17), `routing`, `constrained`, `clocks`,
+`sdc`, `exceptions`, `coverage`, `power`, `lvs`, `ir`, `gatesim` (24 of
+24) and `mutants`. Of the own checks, `check-scan-shift`,
+`check-scan-capture`, `check-bist-netlist`, `check-reset-x`,
+`check-route-layers`, `check-tm2`, `check-em` (35.3% against 42%),
+`check-ir`, `check-retarget` (200.0 ns, 10 core cycles) and
+`check-reset-data` passed, `check-clocks` and `check-floorplan-final`
+missed as their pending rows say, and `check-views`, which reads the
+sign-off report, did not run.
+The database of its gates stage, the last repair stage, is kept in
+`layout/stages` with a manifest of the inputs that made it, and CI checks
+that those inputs are still the tree's (`make stage-archives`), so that a
+run on another build machine goes on from it:
+`scripts/stage_archive.sh restore gates` and then `make signoff
+RESUME=gates THREADS=14` (the back-end guide, Stage archives).
 
 ## Release 1.6
 
@@ -418,22 +416,27 @@ and was not signed off.
 
 Figures are from run 061 (the same as run 056) unless stated.
 
-- The repairs after release 1.6 have no finished layout, so the layout
-  figures above are release 1.6's. The flow from an empty build folder
-  takes about 8.2 hours at eight threads before sign-off, and about ten
-  and a half with sign-off and the own checks (run 069's stages and run
-  066's), longer than the eight hours for which a build machine is held;
-  every stage database is lost with the machine, as the layouts of runs
-  066 to 068 were. The flow's time goes mostly to the repair on the global
-  routes, the repair stage's detailed route of every net, and the detailed
-  routes of the fix stages and their antenna rounds, each of which takes 5
-  to 7 minutes over the whole die however few nets it routes (runs/069).
+- Run 071's layout of this tree is not signed off, since its sign-off
+  did not finish (DRC, `rtl`, `goals`, `faults` and `record` unreported,
+  `check-views` not run). The flow from an empty build folder takes 4.55
+  hours at fourteen threads to the hand-off views (run 071; about 8.2 at
+  eight, runs/069), and sign-off with the own checks about 1.5 more. The
+  build folder is lost with its machine, so the gates stage's database is
+  kept in `layout/stages`. The flow's time goes mostly to the repair on
+  the global routes (51 minutes on one thread), the repair stage's
+  detailed route of every net (25.5 minutes), and the detailed routes of
+  the fix stages and their antenna rounds, each of which takes 6 to 10
+  minutes over the whole die however few nets it routes (runs/071).
   The fill controller's `send` path crosses between the fill controller
   and the tag table twice on long single-load wires and is the worst
-  setup endpoint after the repair stage (-1.65 ns, runs/069).
-- Scan capture timing (mode `capture`, pending row): no layout of this
-  tree has been signed off, so its hold is a miss at every corner until one
-  is; the clock tree, repair and fix stages repair it.
+  setup endpoint after the repair stage (-1.65 ns, runs/069 and run 071);
+  after the fix stages, sign-off's worst setup endpoint in `func` is
+  `u_core.desc_rdata[23]` at +0.014 ns (slow corner, run 071).
+- Scan capture timing (mode `capture`) is not signed off: sign-off's slack
+  check met its hold on run 071's layout at every corner (+0.122 / +0.114
+  / +0.084 ns, slow / typical / fast), but that layout's sign-off did not
+  finish, and release 1.6 does not time the mode. It has no pending row,
+  since no sign-off item of it fails.
 - `check-em` and `check-views` failed on run 066's resize stage layout
   for causes that were not found before that layout was lost; both pass
   on run 070's trial layout of the current RTL (runs/070).
