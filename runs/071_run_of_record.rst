@@ -74,8 +74,9 @@ Sign-off
 
 ``make signoff`` began ``signoff run signoff/ats_chip.toml --record`` at
 once after the views. It was stopped with the build machine before ``drc``
-(the kit's deck and its extra rules, still running after 40 minutes),
-``rtl``, ``goals``, ``faults``, ``record`` and the verdict reported, so
+(the kit's deck and its extra rules: one extra rule deck still ran on
+one core after 60 minutes), ``goals``, ``faults``, ``record`` and the
+verdict reported, so
 run 071 has no verdict and its layout is not signed off. In that run,
 ``lock`` was not applicable (no locked copy on the build machine), and
 every check that reported passed::
@@ -92,7 +93,7 @@ every check that reported passed::
     PASS  slack        72 of 72      PASS  power        5 of 5
     PASS  corners      18 of 18      PASS  lvs          24 of 24
     PASS  ir           2 of 2        PASS  gatesim      24 of 24
-    PASS  mutants      2 of 2
+    PASS  mutants      2 of 2        PASS  rtl          6 of 6
 
 Worst slack by mode from sign-off's timing tables (``timing/MODE/CORNER/
 sta.tsv``), slow / typical / fast:
@@ -141,7 +142,7 @@ At fourteen threads the flow of the current tree fits in the time a build
 machine is held, with the same figures as at eight up to the second fix
 stage. The layout it made met every timing check of sign-off that
 reported, ``capture`` hold at every corner included. The sign-off still
-owes DRC, ``rtl``, ``goals``, ``faults``, ``record`` and ``check-views``;
+owes DRC, ``goals``, ``faults``, ``record`` and ``check-views``;
 the next run restores the gates stage from ``layout/stages`` and runs
 ``make signoff RESUME=gates THREADS=14 SIGNOFF_FLAGS=--record``, which
 makes the finishing stage, the views and the sign-off again.

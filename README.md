@@ -242,14 +242,14 @@ Run 071 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record` on a clean
 checkout of da3c504, from an empty build folder) made the layout of this
 tree in 4.55 hours, from synthesis to the hand-off views, with every
 detailed route clean and no antenna net (runs/071). Its sign-off (`signoff run signoff/ats_chip.toml --record`, in the
-same run) was stopped with its build machine before `drc`, `rtl`, `goals`,
-`faults`, `record` and the verdict were reported, so that layout is not
+same run) was stopped with its build machine before `drc`, `goals`, `faults`,
+`record` and the verdict were reported, so that layout is not
 signed off. Every check that reported passed: `design`, `size`,
 `placement`, `structure`, `antenna`, `crossings`, `equiv`, `parasitics`,
 `electrical`, `slack` (72 of 72 items, `capture` included), `corners`,
 `grid`, `macros`, `bench` (17 of 17), `routing`, `constrained`, `clocks`,
 `sdc`, `exceptions`, `coverage`, `power`, `lvs`, `ir`, `gatesim` (24 of
-24) and `mutants`. Of the own checks, `check-scan-shift`,
+24), `mutants` and `rtl`. Of the own checks, `check-scan-shift`,
 `check-scan-capture`, `check-bist-netlist`, `check-reset-x`,
 `check-route-layers`, `check-tm2`, `check-em` (35.3% against 42%),
 `check-ir`, `check-retarget` (200.0 ns, 10 core cycles) and
@@ -417,7 +417,7 @@ and was not signed off.
 Figures are from run 061 (the same as run 056) unless stated.
 
 - Run 071's layout of this tree is not signed off, since its sign-off
-  did not finish (DRC, `rtl`, `goals`, `faults` and `record` unreported,
+  did not finish (DRC, `goals`, `faults` and `record` unreported,
   `check-views` not run). The flow from an empty build folder takes 4.55
   hours at fourteen threads to the hand-off views (run 071; about 8.2 at
   eight, runs/069), and sign-off with the own checks about 1.5 more. The
