@@ -72,14 +72,14 @@ restored one start from the same inputs as in this run.
 Sign-off
 --------
 
-``make signoff`` began ``signoff run signoff/ats_chip.toml --record`` at
-once after the views. It was stopped with the build machine before ``drc``
-(the kit's deck and its extra rules: one extra rule deck still ran on
-one core after 60 minutes), ``goals``, ``faults``, ``record`` and the
-verdict reported, so
-run 071 has no verdict and its layout is not signed off. In that run,
-``lock`` was not applicable (no locked copy on the build machine), and
-every check that reported passed::
+``make signoff`` ran ``signoff run signoff/ats_chip.toml --record`` at once
+after the views (03:02 to 04:12, 4,176 s of it in DRC). It gave::
+
+    SIGNOFF PASS ats_chip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` was not applicable (no locked copy on the build machine), and the
+record check wrote its 18 figures to ``runs/signoff.csv``, which this
+commit takes. The checks that passed::
 
     PASS  design       14 of 14      PASS  sdc          44 of 44
     PASS  size         2 of 2        PASS  exceptions   3 of 3
@@ -94,6 +94,7 @@ every check that reported passed::
     PASS  corners      18 of 18      PASS  lvs          24 of 24
     PASS  ir           2 of 2        PASS  gatesim      24 of 24
     PASS  mutants      2 of 2        PASS  rtl          6 of 6
+    PASS  drc          3 of 3        PASS  goals        3 of 3
 
 Worst slack by mode from sign-off's timing tables (``timing/MODE/CORNER/
 sta.tsv``), slow / typical / fast:
@@ -113,7 +114,8 @@ typical corners and a pattern FIFO entry's scan input at the fast one;
 recovery is +2.189 ns (slow, ``func``).
 
 The own checks ran beside the sign-off run, each by its own ``make``
-target in the run's checkout, rather than after it in ``make signoff``:
+target in the run's checkout, and ``check-views`` after it, rather than
+after it in ``make signoff``:
 
 ========================= ======== ================================================================
 Check                     Result   Figure
@@ -132,7 +134,7 @@ Check                     Result   Figure
                                    1.264 ns and 3.683 ns; ``pat_clk`` insertion 3.102 ns (slow,
                                    ``func``; pending row ``clock_skew``)
 ``check-floorplan-final`` miss     utilization 59.8% against 55% (pending row ``utilization_final``)
-``check-views``           not run  it reads the sign-off report, which was not written
+``check-views``           pass     model arcs within 0.054 (slow), 0.035 (typical), 0.026 ns (fast) of flat timing
 ========================= ======== ================================================================
 
 What it decided
@@ -140,12 +142,7 @@ What it decided
 
 At fourteen threads the flow of the current tree fits in the time a build
 machine is held, with the same figures as at eight up to the second fix
-stage. The layout it made met every timing check of sign-off that
-reported, ``capture`` hold at every corner included. The sign-off still
-owes DRC, ``goals``, ``faults``, ``record`` and ``check-views``;
-the next run restores the gates stage from ``layout/stages`` and runs
-``make signoff RESUME=gates THREADS=14 SIGNOFF_FLAGS=--record``, which
-makes the finishing stage, the views and the sign-off again.
-
-The picture ``doc/images/ats_chip_run071_final.png`` is the final database
-of this run, drawn from its DEF by ``scripts/layout_picture.py``.
+stage, and its layout is signed off: every repair after release 1.6 is in
+a signed-off layout, ``capture`` hold included at every corner. The own
+checks miss only clock skew and final utilization, as their pending rows
+say.

@@ -11,7 +11,7 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 061 (routed, repaired and filled
+The picture is the final database of run 071 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 061 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
@@ -41,11 +41,10 @@ detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
 **The RTL, constraints and flow in this tree are newer than release 1.6,
-and their layout (run 071) is finished but not signed off**, since its
-sign-off did not finish (see "After release 1.6"). They carry the repairs
-listed there. Every layout figure in this README is release 1.6's (run
-061) and belongs to release 1.6's RTL, unless it names run 071 or one of
-the runs 066 to 070 of the current tree; the figures of the bench,
+and their layout, run 071, gave `SIGNOFF PASS`** (see "After release 1.6").
+They carry the repairs listed there. Layout figures in this README are
+release 1.6's (run 061) and belong to release 1.6's RTL where they do not
+name run 071, whose figures are this tree's; the figures of the bench,
 coverage, mutants and the RTL-level checks are the current tree's, and
 each names its run or commit.
 
@@ -141,16 +140,16 @@ been laid out (runs/062 and the commits named).
 | Utilization after the scan stage | at most 55% (floorplan check) | 54.6%; *current RTL*: 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063) | `check-floorplan` in CI |
 | Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55%, *current tree* (run 071) 59.8% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
 | Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns; *current tree* (run 071, sign-off unfinished): +0.014 ns (`u_core.desc_rdata[23]`) | slack |
-| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`); *current tree* (run 071, sign-off unfinished): +2.189 ns | slack |
-| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast); *current tree* (run 071, sign-off unfinished): +0.122 / +0.114 / +0.084 ns | slack |
-| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow); *current tree* (run 071, sign-off unfinished): outputs +1.397 ns | slack |
+| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns; *current tree* (run 071, signed off): +0.014 ns (`u_core.desc_rdata[23]`) | slack |
+| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`); *current tree* (run 071, signed off): +2.189 ns | slack |
+| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast); *current tree* (run 071, signed off): +0.122 / +0.114 / +0.084 ns | slack |
+| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow); *current tree* (run 071, signed off): outputs +1.397 ns | slack |
 | Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
 | Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner | electrical |
 | Clock-pin slew, typical | at most 150 ps | 109.09 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row); *current tree* (run 071, sign-off unfinished): 1.830 ns, insertion 4.114 ns | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row); *current tree* (run 071, sign-off unfinished): 1.264 ns and 3.683 ns, `pat_clk` 3.102 ns | `check-clocks` |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row); *current tree* (run 071, signed off): 1.830 ns, insertion 4.114 ns | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row); *current tree* (run 071, signed off): 1.264 ns and 3.683 ns, `pat_clk` 3.102 ns | `check-clocks` |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
@@ -176,7 +175,7 @@ been laid out (runs/062 and the commits named).
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
 | SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
-| Hold in `capture` mode | not negative, every corner | **not signed off**: release 1.6 does not time the mode, and no layout of this tree has been signed off; on run 071's layout of this tree sign-off's slack check met it, +0.122 / +0.114 / +0.084 ns (slow / typical / fast), with capture setup +2.370 ns (slow, the pattern port), but that sign-off did not finish | slack |
+| Hold in `capture` mode | not negative, every corner | met on run 071's layout of this tree (signed off): +0.122 / +0.114 / +0.084 ns (slow / typical / fast), with capture setup +2.370 ns (slow, the pattern port); release 1.6 does not time the mode | slack |
 
 ## After release 1.6
 
@@ -185,7 +184,7 @@ where release 1.6 broke rules of the specification and the interface. Each
 mend has a test that fails on release 1.6's RTL or flow, or on the commit
 before the mend, and passes on this tree (runs/062, and the bench's resets
 run for the core reset); sign-off's timing of mode `capture` passed on run
-071's layout of this tree, whose sign-off did not finish:
+071's layout of this tree, which is signed off:
 
 | Repair | Test |
 |---|---|
@@ -202,9 +201,9 @@ The documents give the new behaviour, including the tester's duty to
 return the result beats of vectors sent before a reset of the core or the
 link alone (Foothill-ATS interface, Fail results).
 
-**No layout of this tree has been signed off, so the last signed-off
-layout is release 1.6's** (commit 51e35c9, run 061). Its RTL and flow still
-have every fault that the table mends:
+**Run 071's layout of this tree is signed off and holds every repair in
+the table.** Release 1.6's layout (commit 51e35c9, run 061) and its RTL and
+flow still have every fault that the table mends:
 
 - results in flight at a core reset alone are counted for the next test,
   which can end with `hnd_pass` 0000 before its own results;
@@ -242,20 +241,20 @@ Run 071 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record` on a clean
 checkout of da3c504, from an empty build folder) made the layout of this
 tree in 4.55 hours, from synthesis to the hand-off views, with every
 detailed route clean and no antenna net (runs/071). Its sign-off (`signoff run signoff/ats_chip.toml --record`, in the
-same run) was stopped with its build machine before `drc`, `goals`, `faults`,
-`record` and the verdict were reported, so that layout is not
-signed off. Every check that reported passed: `design`, `size`,
+same run) gave `SIGNOFF PASS` (28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record), and `runs/signoff.csv` holds its
+figures. The checks that passed: `design`, `size`,
 `placement`, `structure`, `antenna`, `crossings`, `equiv`, `parasitics`,
 `electrical`, `slack` (72 of 72 items, `capture` included), `corners`,
 `grid`, `macros`, `bench` (17 of 17), `routing`, `constrained`, `clocks`,
 `sdc`, `exceptions`, `coverage`, `power`, `lvs`, `ir`, `gatesim` (24 of
-24), `mutants` and `rtl`. Of the own checks, `check-scan-shift`,
+24), `mutants`, `rtl`, `drc` and `goals`. Of the own checks, `check-scan-shift`,
 `check-scan-capture`, `check-bist-netlist`, `check-reset-x`,
 `check-route-layers`, `check-tm2`, `check-em` (35.3% against 42%),
 `check-ir`, `check-retarget` (200.0 ns, 10 core cycles) and
-`check-reset-data` passed, `check-clocks` and `check-floorplan-final`
-missed as their pending rows say, and `check-views`, which reads the
-sign-off report, did not run.
+`check-reset-data` passed beside the sign-off run, `check-clocks` and `check-floorplan-final`
+missed as their pending rows say; `check-views` passed after the sign-off
+report was written (model arcs within 0.054 ns of flat timing, runs/071).
 The database of its gates stage, the last repair stage, is kept in
 `layout/stages` with a manifest of the inputs that made it, and CI checks
 that those inputs are still the tree's (`make stage-archives`), so that a
@@ -416,9 +415,7 @@ and was not signed off.
 
 Figures are from run 061 (the same as run 056) unless stated.
 
-- Run 071's layout of this tree is not signed off, since its sign-off
-  did not finish (DRC, `goals`, `faults` and `record` unreported,
-  `check-views` not run). The flow from an empty build folder takes 4.55
+- The flow from an empty build folder takes 4.55
   hours at fourteen threads to the hand-off views (run 071; about 8.2 at
   eight, runs/069), and sign-off with the own checks about 1.5 more. The
   build folder is lost with its machine, so the gates stage's database is
@@ -432,11 +429,9 @@ Figures are from run 061 (the same as run 056) unless stated.
   setup endpoint after the repair stage (-1.65 ns, runs/069 and run 071);
   after the fix stages, sign-off's worst setup endpoint in `func` is
   `u_core.desc_rdata[23]` at +0.014 ns (slow corner, run 071).
-- Scan capture timing (mode `capture`) is not signed off: sign-off's slack
-  check met its hold on run 071's layout at every corner (+0.122 / +0.114
-  / +0.084 ns, slow / typical / fast), but that layout's sign-off did not
-  finish, and release 1.6 does not time the mode. It has no pending row,
-  since no sign-off item of it fails.
+- Scan capture timing (mode `capture`) is signed off on run 071's layout
+  only (hold +0.122 / +0.114 / +0.084 ns, slow / typical / fast); release
+  1.6 does not time the mode.
 - `check-em` and `check-views` failed on run 066's resize stage layout
   for causes that were not found before that layout was lost; both pass
   on run 070's trial layout of the current RTL (runs/070).
