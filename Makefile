@@ -181,7 +181,7 @@ ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
 	steps() { for target in "$$@"; do echo "make: ci step $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "make: ci step $$target failed"; exit 1; }; done; }; \
-	( steps bench check-desc-read-wait check-desc-read-wait-negative stage-archives stage-archive-negative ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
+	( steps bench check-desc-read-wait check-desc-read-wait-negative stage-archives stage-archive-negative check-antenna-negative ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
 	( steps coverage ) > build/ci/coverage.log 2>&1 & pid_coverage=$$!; \
 	( steps mutants ) > build/ci/mutants.log 2>&1 & pid_mutants=$$!; \
 	( steps place scan check-floorplan check-floorplan-negative floorplan-negative check-chains scan-negative ) \
@@ -205,7 +205,7 @@ ci:
 # project's own checks. Every check runs, and the target fails at the end if
 # any of them failed.
 OWN_CHECKS := check-floorplan-final check-scan-shift check-scan-capture check-bist-netlist check-reset-x \
-	check-em check-ir check-tm2 check-route-layers check-clocks check-retarget check-views check-reset-data
+	check-em check-ir check-tm2 check-route-layers check-antenna check-clocks check-retarget check-views check-reset-data
 
 check-floorplan-final: $(BUILD)/final/$(DESIGN).odb
 	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl

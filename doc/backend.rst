@@ -1,7 +1,7 @@
 Clock trees, routing and finishing
 ----------------------------------
 
-The back end takes the placed database through twelve more stages, each a
+The back end takes the placed database through fourteen more stages, each a
 script in ``flow/`` with its rules in ``flow/backend.mk``. Each stage writes
 its database and log under ``build/ats_chip/`` like the stages before it.
 
@@ -19,8 +19,10 @@ Target      Runs                      Reads                                Resul
 ``fix5``    ``flow/eco.tcl``          ``fix4/ats_chip.odb``                ``fix5/ats_chip.odb`` and SPEF, the same again with the clock tree kept as it is
 ``resize``  ``flow/resize.tcl``       ``fix5/ats_chip.odb``                ``resize/fix5/ats_chip.odb`` and SPEF, the fifth stage's sessions again with setup repaired by sizing only
 ``gates``   ``flow/gate_buffers.tcl`` ``resize/fix5/ats_chip.odb``         ``gates/fix5/ats_chip.odb`` and SPEF, heavily loaded clock gates buffered, then the resize stage's repairs again
-``finish``  ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``          ``final/ats_chip.odb``, DEF and netlist with filler cells
-``gds``     ``flow/finish.tcl``       ``gates/fix5/ats_chip.odb``           ``final/ats_chip.gds`` with seal ring and metal fill
+``diodes``  ``flow/diodes.tcl``       ``gates/fix5/ats_chip.odb``          ``diodes/fix5/ats_chip.odb`` and SPEF, the resize stage's repairs again, then an antenna diode beside each SRAM input
+``settle``  ``flow/diodes.tcl``       ``diodes/fix5/ats_chip.odb``         ``settle/fix5/ats_chip.odb`` and SPEF, the same repairs on the diodes stage's routes, each diode kept on its pin's net
+``finish``  ``flow/finish.tcl``       ``settle/fix5/ats_chip.odb``         ``final/ats_chip.odb``, DEF and netlist with filler cells
+``gds``     ``flow/finish.tcl``       ``settle/fix5/ats_chip.odb``         ``final/ats_chip.gds`` with seal ring and metal fill
 ``views``   ``flow/views.tcl``        ``final/ats_chip.odb``               ``views/``: Liberty and SPEF at three corners, LEF, SDC, netlists, GDS
 =========== ========================= ==================================== ==================================================
 
@@ -570,6 +572,47 @@ stage's own route of it. The resize stage's sessions then run once more,
 in the stage's own folder, on the resize stage's database. In run 066
 sign-off's electrical check had failed the resize stage's layout on two
 pattern FIFO entry gates at 330.1 and 306.7 fF.
+
+The diodes stage (``make diodes``, ``flow/diodes.tcl``) gives each SRAM
+input pin a ``sg13g2_antennanp`` of its own on its net. The gates behind
+an SRAM input and the macro's own wire to them lie inside the macro: its
+LEF gives each input an ``ANTENNAGATEAREA`` and its own cumulative ratio
+(``ANTENNAMAXAREACAR``, up to 70 against the kit's 200, on ``A_ADDR[5]``),
+and ``check_antennas`` judges only the wire outside it. The kit's rule
+counts a diode or a driver only from the metal that joins it, so a net
+that climbs above Metal2 before it reaches its driver leaves the macro's
+gate unprotected on the layers below. The pins are on Metal2 on the
+macro's pin edge. The stage runs the resize stage's sessions in its own
+folder on the gates stage's database; after the func session's repairs
+and just before its legalization, each diode is placed in the first row
+outside the halo beside its pin, named after the SRAM's wrapper and the
+pin (``sram_diode_u_cache_bank0_A_DIN_23``), and the legalization finds
+it a free site. Around each session's legalization every cell that the
+session has not changed is locked, so that only the diodes and the new or
+resized cells move.
+Each diode's net is then routed again with the other touched nets. The
+settle stage (``make settle``) runs the same sessions once more on the
+diodes stage's routes and extraction, so that the repairs see what those
+routes did; it places a diode only where a pin has none.
+
+In both stages every repair runs with the diodes taken off their nets, so
+that no repair counts them as loads (the kit's Liberty counts each as one
+against its fanout limit of 8, which sign-off's electrical check does not)
+or puts a buffer between a diode and its pin, and each diode goes back on
+its pin's net after the repair, behind any buffer that the repair put
+before the pin. Each session stops if a diode is missing or off its pin's
+net, and its log gives the farthest diode's distance from its pin. Before
+the func session's repairs, every sink delay buffer (``clock_delay_*``,
+0.15 ns by its size) whose input edge is slower than 0.8 ns at the slow
+corner is sized down to ``sg13g2_buf_1``: at the far end of a long clock
+wire its input loads that wire's end. On the gates stage's database the
+one before ``u_link_rx.fill_valid_q``'s clock pin sees a 0.97 ns edge and
+takes 0.94 ns, which puts that port register at the edge of sign-off's
+port-skew limit (0.6 ns from the mean arrival of ``clk_link``'s port
+registers), so that a new route of the clock nets can take it over.
+Sized down, it takes about 0.1 ns less. ``make
+check-antenna`` judges the GDS with the macros' own metal and gates (see
+the physical design guide, Metal checks).
 
 The last stage's own route is not measured by a later stage of the flow;
 sign-off reads it.

@@ -576,7 +576,9 @@ Metal checks
 Four layout targets of the specification are not measured by sign-off, so
 the project measures them itself on the final layout: electromigration of
 the supply grid, TM2.bR spacing, the width of the clock trunks and the
-layers of signal wires. The rules are in ``scripts/metal.mk``, and every
+layers of signal wires. A fifth check measures the antenna rules on the
+GDS with the metal and gates inside the SRAMs, which sign-off's antenna
+check does not see. The rules are in ``scripts/metal.mk``, and every
 check prints each item as it goes and fails on a miss or on anything that it
 cannot read.
 
@@ -587,7 +589,9 @@ Target                   Runs                                      Reads
                                                                    ``ir/VSS.current.csv`` in ``METAL_IR``
 ``check-tm2``            ``scripts/check_tm2.py`` (KLayout)        ``METAL_GDS``
 ``check-route-layers``   ``scripts/check_routing_layers.tcl``      ``METAL_ODB`` and the slow corner's Liberty views
-``check-metal``          the three above
+``check-antenna``        ``scripts/check_antenna.py`` (KLayout's   ``METAL_GDS``, and ``METAL_DEF`` with the kit's LEFs
+                         antenna deck, in a stricter copy)         to name the instance of each marked gate
+``check-metal``          the four above
 ``check-ir``             ``scripts/ir_rails.py`` (OpenROAD Python) ``METAL_ODB`` and signoff's ``ir/VDD.voltage.csv``,
                                                                    ``ir/VSS.voltage.csv`` in ``METAL_IR``
 ======================== ========================================= =====================================================
@@ -694,6 +698,26 @@ routed signal net, and it lists the nets with two or more pins but no wire
 (the ports that sit on their pads' pins), whose connection is judged by
 sign-off's routing check.
 
+Antennas on the GDS
+~~~~~~~~~~~~~~~~~~~
+
+The routed database's SRAM views give each input an ``ANTENNAGATEAREA``
+but not the macro's own gates and wire, which ``check_antennas`` in the
+flow and sign-off's antenna check therefore leave out. The kit's KLayout
+deck (``antenna.drc``) measures them in the GDS, but it takes a net as
+protected on every layer once any of its metal joins a diode or a driver.
+``check-antenna`` runs a copy of that deck, written at run time into
+``build/metal/antenna/``, in which a diffusion of more than 0.16 um2 (a
+diode or a driver) counts on a layer only where the metal up to that layer
+joins it: that layer's ratio is then zero, and every net is held to the
+rules without a diode (Ant.b, a cumulative metal ratio of 200, and Ant.d,
+a cumulative via ratio of 20). The check stops unless each of its edits of
+the kit's deck applies exactly once. Every marker is a miss, with its rule,
+the place of its gate, the cumulative ratio and the instance in which the
+gate lies; none is let stand. The deck takes about half an hour on the
+chip. The check fails on any marker, on a deck that ends with an error or
+after three hours, and on a report that lacks a category of the 31 rules.
+
 Failing cases
 ~~~~~~~~~~~~~
 
@@ -709,9 +733,17 @@ Target                          Case                                 The check m
 ``check-route-layers-negative`` ``tests/cases/route_layers_bad.tcl`` a minimum-width segment on the ``clk_core`` pad
                                                                      net, and a TopMetal2 segment on a signal net,
                                                                      each by the net's name
+``check-antenna-negative``      ``tests/cases/antenna_cases.py``     the gate without a diode and the one whose diode
+                                                                     only Metal2 joins, each on all seven metal
+                                                                     layers, and not the gate whose diode its own
+                                                                     Metal1 joins (14 markers)
 =============================== ==================================== ==================================================
 
-The spacing cases are a small GDS of their own. They cover a wide line 3 um
+The antenna cases are a small GDS of their own, and their target also runs
+in CI (``make ci``, beside the bench): three 0.13 um2 gates,
+each with 60 um2 of Metal1 (a ratio of 461.5), one without a diode, one
+whose diode joins through Via1 and Metal2 only, which the kit's own deck
+counts on Metal1 too, and one whose diode is on its Metal1. The spacing cases are a small GDS of their own. They cover a wide line 3 um
 from a narrow one over 100 um and over 40 um, fill 3 um away, 5 um away,
 two 4.8 um and two 5.0 um lines 3 um apart, and two 6 um lines 3 um apart.
 

@@ -10,7 +10,7 @@ ifneq ($(filter-out eco fix1 fix2 fix3 fix4 fix5 resize gates,$(RESUME)),)
 $(error RESUME must be eco, fix1 to fix5, resize or gates, not $(RESUME))
 endif
 
-.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates finish gds views clean-backend
+.PHONY: scan scan-negative cts route eco fix1 fix2 fix3 fix4 fix5 resize gates diodes settle finish gds views clean-backend
 
 # Scan chains stitched on the placement
 scan: $(BUILD)/scan/$(DESIGN).odb
@@ -124,12 +124,37 @@ $(BUILD)/gates/fix5/$(DESIGN).odb: $(BUILD)/gates/inputs.sha256
 		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
 endif
 
+# An antenna diode beside each SRAM input and the resize stage's sessions
+# (flow/diodes.tcl), in a folder of its own in which fix4 names the gates
+# stage's output
+diodes: $(BUILD)/diodes/fix5/$(DESIGN).odb
+
+$(BUILD)/diodes/inputs.sha256: $(BUILD)/gates/fix5/$(DESIGN).odb FORCE
+	$(call digest,$< flow/diodes.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/diodes/fix5/$(DESIGN).odb: $(BUILD)/diodes/inputs.sha256
+	$(call stage,diodes,ln -sfn ../gates/fix5 $(BUILD)/diodes/fix4 \
+		&& export BUILD_DIR=$(BUILD)/diodes ECO_STAGE=fix5 && for mode in func shift capture; do ECO_MODE=$$mode $(OPENROAD) flow/diodes.tcl || exit 1; done \
+		&& $(OPENROAD) flow/eco_route.tcl)
+
+# The same sessions once more on the diodes stage's routes, in a folder of
+# its own in which fix4 names the diodes stage's output
+settle: $(BUILD)/settle/fix5/$(DESIGN).odb
+
+$(BUILD)/settle/inputs.sha256: $(BUILD)/diodes/fix5/$(DESIGN).odb FORCE
+	$(call digest,$< flow/diodes.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+
+$(BUILD)/settle/fix5/$(DESIGN).odb: $(BUILD)/settle/inputs.sha256
+	$(call stage,settle,ln -sfn ../diodes/fix5 $(BUILD)/settle/fix4 \
+		&& export BUILD_DIR=$(BUILD)/settle ECO_STAGE=fix5 && for mode in func shift capture; do ECO_MODE=$$mode $(OPENROAD) flow/diodes.tcl || exit 1; done \
+		&& $(OPENROAD) flow/eco_route.tcl)
+
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/gates/fix5/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/settle/fix5/$(DESIGN).odb FORCE
 	$(call digest,$< flow/finish.tcl flow/metal_fill.py $(FLOW_COMMON))
 
 $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds &: $(BUILD)/final/inputs.sha256
@@ -148,4 +173,4 @@ $(BUILD)/views/$(DESIGN).lef: $(BUILD)/views/inputs.sha256
 		&& for mode in shift capture bist; do VIEW_CORNER=slow VIEW_MODE=$$mode $(OPENROAD) flow/views.tcl || exit 1; done)
 
 clean-backend:
-	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/resize $(BUILD)/gates $(BUILD)/final $(BUILD)/views build/check_negative/scan
+	rm -rf $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/fix1 $(BUILD)/fix2 $(BUILD)/fix3 $(BUILD)/fix4 $(BUILD)/fix5 $(BUILD)/resize $(BUILD)/gates $(BUILD)/diodes $(BUILD)/settle $(BUILD)/final $(BUILD)/views build/check_negative/scan

@@ -5,9 +5,9 @@ source flow/checks.tcl
 set out $build_dir/final
 file mkdir $out
 
-# Read the repaired design: the output of the gates stage, which it writes
+# Read the repaired design: the output of the settle stage, which it writes
 # as fix5 in its own folder
-read_db $build_dir/gates/fix5/$design.odb
+read_db $build_dir/settle/fix5/$design.odb
 set block [ord::get_db_block]
 
 # Fill every empty site with plain filler cells. Decap cells are left out

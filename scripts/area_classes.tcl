@@ -9,7 +9,7 @@ proc setting {name default} {
     return $default
 }
 
-set stages [setting AREA_STAGES {floorplan place scan cts route eco fix1 fix2 fix3 fix4 fix5 resize/fix5 gates/fix5 final}]
+set stages [setting AREA_STAGES {floorplan place scan cts route eco fix1 fix2 fix3 fix4 fix5 resize/fix5 gates/fix5 diodes/fix5 settle/fix5 final}]
 set out [setting AREA_OUT build/handoff/area_classes.rst]
 set layout [setting AREA_LAYOUT "the final layout"]
 set classes {scan clock hold repair diode tie other}

@@ -1,21 +1,27 @@
-# Foothill-ATS metal checks: electromigration, TM2.bR, trunk width and signal layers
+# Foothill-ATS metal checks: electromigration, TM2.bR, trunk width and signal layers,
+# and antennas with the metal and gates inside the SRAMs
 
 SHELL := /bin/bash
 DESIGN ?= ats_chip
 BUILD ?= build/$(DESIGN)
 
-.PHONY: check-metal check-em check-em-negative check-tm2 check-tm2-negative check-route-layers check-route-layers-negative
+.PHONY: check-metal check-em check-em-negative check-tm2 check-tm2-negative check-route-layers check-route-layers-negative \
+	check-antenna check-antenna-negative
 
 METAL_ODB ?= $(BUILD)/final/$(DESIGN).odb
 METAL_GDS ?= $(BUILD)/final/$(DESIGN).gds
 METAL_IR ?= build/signoff/$(DESIGN)/ir
 METAL_OUT ?= build/metal
 METAL_THREADS ?= 4
+METAL_DEF ?= $(BUILD)/final/$(DESIGN).def
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+METAL_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OPENROAD_PYTHON := openroad -exit -no_init -no_splash -python
 OPENROAD_METAL := openroad -exit -no_init -threads $(METAL_THREADS)
 
-check-metal: check-em check-tm2 check-route-layers
+check-metal: check-em check-tm2 check-route-layers check-antenna
 
 # Supply currents of signoff's IR run at 1.25 times the workload's power
 check-em:
@@ -64,4 +70,28 @@ check-route-layers-negative:
 		echo "make: the routing layer check failed the narrow clock wire and the high signal wire, as it should"; \
 	else \
 		echo "make: the routing layer check failed, but not on both bad wires"; exit 1; \
+	fi
+
+# Antenna ratios on the final GDS with the SRAMs' own metal and gates, a
+# diode or driver counted from the metal that joins it (scripts/check_antenna.py)
+check-antenna:
+	@mkdir -p $(METAL_OUT)
+	@set -o pipefail; $(KLAYOUT_PYTHON) scripts/check_antenna.py $(METAL_GDS) --top $(DESIGN) --out $(METAL_OUT)/antenna \
+		--threads $(METAL_THREADS) --def $(METAL_DEF) $(foreach lef,$(METAL_LEFS),--lef $(lef)) | tee $(METAL_OUT)/antenna.log
+
+# Three gates with long Metal1 (tests/cases/antenna_cases.py): the check
+# must mark the one without a diode and the one whose diode only Metal2
+# joins, on every layer, and not the one whose diode is on its Metal1
+check-antenna-negative:
+	@mkdir -p $(METAL_OUT)
+	$(KLAYOUT_PYTHON) tests/cases/antenna_cases.py $(METAL_OUT)/antenna_cases.gds
+	@set -o pipefail; if $(KLAYOUT_PYTHON) scripts/check_antenna.py $(METAL_OUT)/antenna_cases.gds --top antenna_cases \
+			--out $(METAL_OUT)/antenna_cases --threads 2 | tee $(METAL_OUT)/antenna_cases.log; then \
+		echo "make: the antenna check passed a gate without a diode"; exit 1; \
+	elif [ "$$(grep -c 'MISS Ant.b_.* gate at (1.000, 0.500)' $(METAL_OUT)/antenna_cases.log)" = 7 ] \
+			&& [ "$$(grep -c 'MISS Ant.b_.* gate at (301.000, 0.500)' $(METAL_OUT)/antenna_cases.log)" = 7 ] \
+			&& grep -q '^antenna: 31 rules read, 14 markers$$' $(METAL_OUT)/antenna_cases.log; then \
+		echo "make: the antenna check failed the gate without a diode and the one whose diode only Metal2 joins, on every layer, and passed the protected one, as it should"; \
+	else \
+		echo "make: the antenna check failed, but not with the expected fourteen markers"; exit 1; \
 	fi

@@ -94,7 +94,10 @@ testbench of the stream engine's descriptor SRAM arbitration) and its
 negative case, the check that every stage archive in `layout/stages` was
 made by this tree's flow (`stage-archives`), the stage archive's negative case (`stage-archive-negative`:
 the check of `scripts/stage_archive.sh` must fail on a changed flow script
-and on a damaged archive), and `signoff run --early` on the scan-stitched database.
+and on a damaged archive), the antenna check's negative case
+(`check-antenna-negative`: `scripts/check_antenna.py` must mark a gate
+without a diode and one whose diode only Metal2 joins, on a small GDS that
+it draws), and `signoff run --early` on the scan-stitched database.
 The bench, coverage, mutants and the flow run side by side as four groups,
 and the early check follows them. `.ci/run` calls it on a clean clone; it
 took 558 s with the groups side by side, against 1,508 s one step after
@@ -106,7 +109,9 @@ hand-off views (`make views`: Liberty and SPEF at three corners, LEF, SDC
 of each mode, netlists with and without supply pins, GDS), runs `signoff run signoff/ats_chip.toml` in full, and then the
 project's own checks: `check-floorplan-final`, `check-scan-shift`,
 `check-scan-capture`, `check-bist-netlist`, `check-reset-x`, `check-em`,
-`check-ir`, `check-tm2`, `check-route-layers`, `check-clocks`,
+`check-ir`, `check-tm2`, `check-route-layers`, `check-antenna` (the
+antenna rules on the GDS with the SRAMs' own metal and gates, a diode or
+driver counted only from the metal that joins it), `check-clocks`,
 `check-retarget`, `check-views` and `check-reset-data` (no reset pin or
 reset synchronizer output reaches a D input or clock gate enable through
 logic, and the SPI reset does not clear the held SPI request, in the
@@ -114,7 +119,7 @@ synthesized netlist). It fails at the
 end if any of them failed. Each own check has a `-negative` target that
 passes only when the check fails on its bad input (`tests/cases/`). One
 stage at a time: `make synth floorplan pdn place scan cts route eco fix1 fix2
-fix3 fix4 fix5 resize gates finish gds views`, each rerun only when the
+fix3 fix4 fix5 resize gates diodes settle finish gds views`, each rerun only when the
 content of an input changes.
 
 ## Targets and results
