@@ -46,8 +46,11 @@ stage's SPEF again from it with ``flow/extract.tcl``; ``make ...
 RESUME=STAGE`` then takes that stage's database as it is and builds the
 stages after it. A restored database is thus the one that the flow of the
 tree makes, and any change to the flow or the RTL needs the stages to be
-made again. The later stages repeat exactly only at the archive's thread
-count.
+made again. Run 073 made the diodes, settle and finishing stages at
+eight threads on the gates stage that run 071 made at fourteen; the flow
+has repeated itself line for line at a fixed thread count (run 061
+repeated run 056 at eight), but those three stages have not yet been run
+twice.
 
 Scan chains
 ~~~~~~~~~~~

@@ -718,6 +718,12 @@ gate lies; none is let stand. The deck takes about half an hour on the
 chip. The check fails on any marker, on a deck that ends with an error or
 after three hours, and on a report that lacks a category of the 31 rules.
 
+On run 071's GDS the check marked two gates inside ``u_hist_ram``, next
+to its ``A_ADDR[1]`` pin, at 209.8 on Metal3 and 226.8 from Metal4 up, ten
+markers in all (runs/072); the kit's own deck marked nothing there. Since
+the diodes stage gives each SRAM input a diode of its own (the back-end
+guide), the check marked nothing on run 073's GDS (runs/073).
+
 Failing cases
 ~~~~~~~~~~~~~
 

@@ -11,7 +11,7 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 071 (routed, repaired and filled
+The picture is the final database of run 073 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 061 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
@@ -41,12 +41,10 @@ detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
 **The RTL, constraints and flow in this tree are newer than release 1.6,
-and their layout, run 071, gave `SIGNOFF PASS`** (see "After release 1.6").
-They carry the repairs listed there. Layout figures in this README are
-release 1.6's (run 061) and belong to release 1.6's RTL where they do not
-name run 071, whose figures are this tree's; the figures of the bench,
-coverage, mutants and the RTL-level checks are the current tree's, and
-each names its run or commit.
+and their layout, run 073, gave `SIGNOFF PASS`** (see "After release 1.6").
+They carry the repairs listed there, and an antenna diode beside each SRAM
+input. The targets table gives run 073's figures; the release sections
+give each release's.
 
 ## Documents
 
@@ -124,63 +122,65 @@ content of an input changes.
 
 ## Targets and results
 
-Layout, timing and netlist figures come from run 061
-(`runs/061_run_of_record.rst`), the run of record on commit 51e35c9 of
-release 1.6: sign-off in every mode and corner, and the own checks on its
-final layout and netlist, unless another run is named. Run 061 repeated
-every flow stage of run 056 (commit 6597e8d) to the same layout. Rows
-marked *current RTL* were measured on the RTL of this tree, which has not
-been laid out (runs/062 and the commits named).
+Layout, timing and netlist figures come from run 073
+(`runs/073_run_of_record.rst`), the run of record on commit b61bd9e: `make
+signoff RESUME=gates THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout
+after `scripts/stage_archive.sh restore gates`, that is the flow of this
+tree from run 071's gates stage (commit da3c504, the same stage inputs, 14
+threads) through the diodes, settle and finishing stages, the hand-off
+views, sign-off in every mode and corner, and the own checks on its final
+layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Logic cells at the first synthesis | nearest 31,000 by `RULE_SLOTS` (8 to 24) | 31,286 at 14 slots | runs/001 |
-| Standard cells synthesized | at most 62,000 x 1.5 | 34,493 | size |
+| Standard cells synthesized | at most 62,000 x 1.5 | 33,489, buffers and ties aside (35,292 in all) | size |
 | Vectors per link cycle, workload | at least 1.0 | 1.0 | bench |
 | Peak condition held by the workload | random vectors, fill writing, every site failing, a measurement every third link cycle | 16.07 of 32 bits change per vector, fill pause at most 1 link cycle, every site failing each cycle, one measurement in 3.00 cycles (RTL) | runs/040 |
-| Re-targeting, core cycles | at most 11 | *current RTL*: 10, worst of 25 parametric SPI reads whose 16th edge comes 4 cycles before to 2 after the capture that the pick waits for (`retarget/param_read`, runs/062); release 1.6's RTL gave 13 | bench |
-| Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 50 picks | `check-retarget` |
+| Re-targeting, core cycles | at most 11 | 10, worst of 25 parametric SPI reads whose 16th edge comes 4 cycles before to 2 after the capture that the pick waits for (`retarget/param_read`, runs/062) | bench, goals |
+| Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 76 picks (`retarget`), 160.0 ns of 2 (`workload`) | `check-retarget` |
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
-| Utilization after the scan stage | at most 55% (floorplan check) | 54.6%; *current RTL*: 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063) | `check-floorplan` in CI |
-| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 59.4% on the final layout against the check's 55%, *current tree* (run 071) 59.8% (pending row; area by class in runs/048, runs/050, runs/052, runs/054, runs/056 and runs/061) | `check-floorplan-final` |
-| Global route overflow | 0 | 0 before repair; 9 after repair on the global routes, cleared by the detailed router | routing stage |
-| Setup, slow corner, `func` and `bist` | not negative | +0.234 ns; *current tree* (run 071, signed off): +0.014 ns (`u_core.desc_rdata[23]`) | slack |
-| Recovery, every mode | not negative | met (+1.944 ns, slow, `func`); *current tree* (run 071, signed off): +2.189 ns | slack |
-| Hold, every mode and corner | not negative | met: +0.172 ns (slow), +0.138 ns (typical), +0.071 ns (fast); *current tree* (run 071, signed off): +0.122 / +0.114 / +0.084 ns | slack |
-| Setup and recovery, `shift` | not negative | met (outputs +1.389 ns, slow); *current tree* (run 071, signed off): outputs +1.397 ns | slack |
-| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.511 / +0.652 / +0.769 ns, hold side +0.583 / +0.883 / +1.088 ns (slow / typical / fast) | slack |
+| Utilization after the scan stage | at most 55% (floorplan check) | 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063); CI on b61bd9e | `check-floorplan` in CI |
+| Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 60.2% on the final layout against the check's 55% (pending row; area by class in runs/048 and runs/061) | `check-floorplan-final` |
+| Global route overflow | 0 | 0 (the routing stage of run 069, which run 071 repeated up to the second fix stage) | routing stage |
+| Setup, slow corner, `func` and `bist` | not negative | +0.036 ns (`u_core.probe_burst[3]`, from `u_fill_ctrl.demand_seen`) | slack |
+| Recovery, every mode | not negative | met (+2.004 ns, slow, `func`) | slack |
+| Hold, every mode and corner | not negative | met: +0.121 ns (slow), +0.116 ns (typical), +0.085 ns (fast) | slack |
+| Setup and recovery, `shift` | not negative | met (outputs +1.356 ns, slow) | slack |
+| Pattern data within 2 ns of each `pat_clk` edge | every corner | met: setup side +0.543 / +0.672 / +0.780 ns, hold side +0.606 / +0.898 / +1.097 ns (slow / typical / fast) | slack |
 | Port budgets in the SDC | specification's, from the pad edge | pass | sdc |
-| Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner | electrical |
-| Clock-pin slew, typical | at most 150 ps | 109.09 ps, 0 of 6,311 pins over | clocks |
-| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.235 ns, insertion 3.663 ns (best 0.791 ns in run 030; pending row); *current tree* (run 071, signed off): 1.830 ns, insertion 4.114 ns | `check-clocks` |
-| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.662 ns and 4.194 ns; `pat_clk` insertion 3.340 ns (pending row); *current tree* (run 071, signed off): 1.264 ns and 3.683 ns, `pat_clk` 3.102 ns | `check-clocks` |
+| Slew, capacitance, fanout | Liberty and SDC | met: 0 pins over in every mode and corner (sign-off counts an antenna diode as capacitance, not as fanout) | electrical |
+| Clock-pin slew, typical | at most 150 ps | 120.71 ps, 0 of 6,397 pins over | clocks |
+| Clock skew, `clk_core` | at most 0.35 ns (project target) | **missed**: 1.764 ns, insertion 4.046 ns (best 0.791 ns in run 030; pending row) | `check-clocks` |
+| Clock skew and insertion, `clk_link` | at most 0.60 ns and 3.0 ns | **missed**: 1.222 ns and 3.646 ns; `pat_clk` insertion 3.105 ns (pending row); sign-off's port skew of `clk_link` passes (0.448 ns at `u_link_rx.fill_valid_q` against 0.6 ns) | `check-clocks`, clocks |
 | Routing: opens, shorts, rules | none | none | routing |
 | DRC, the kit's deck with density | no marker | pass | drc |
 | LVS | clean | clean | lvs |
-| Antennas | none | none | antenna |
+| Antennas on the routed wires | none | none | antenna |
+| Antennas on the GDS, with the SRAMs' own metal and gates | no gate at a cumulative ratio of 200 or more, a diode or driver counted only from the metal that joins it | 0 markers of 31 rules; each of the 2,264 SRAM inputs has a diode of its own | `check-antenna` |
 | Equivalence and RTL match of the final netlist | proved | pass | equiv, rtl |
-| Power at the workload's peak window | reported | 110.74 mW | power |
-| Static IR drop at the workload | at most 1.6% | 0.24% | ir |
-| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.335%, VSS 0.283% of 1.08 V, at 1.25 times 39.40 mW of core power | `check-ir` |
-| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 34.2% (Metal1 rail), pad junctions at most 3.4%, beside the keep-out at most 0.8% | `check-em` |
+| Power at the workload's peak window | reported | 111.3 mW | power |
+| Static IR drop at the workload | at most 1.6% | VDD 0.283%, VSS 0.228% | ir |
+| Static IR drop at 1.25 x peak power, each rail | under 2% | VDD 0.393%, VSS 0.317% of 1.08 V, at 1.25 times 40.00 mW of core power | `check-ir` |
+| Electromigration at 1.25 x peak | under 42% of the LEF's DC limit | worst 35.2% (Metal1 rail of VDD), pad junctions at most 3.4%, beside the keep-out at most 0.9% | `check-em` |
 | TM2.bR | no marker | 0 | `check-tm2` |
 | Clock trunk at twice minimum width | every segment | pass | `check-route-layers` |
-| Signals on Metal1 to Metal5 | every signal net but the trunk | met: 0 nets above their layers (run 054: `net19932` on TopMetal1, routed again by the fourth fix stage since runs/055) | `check-route-layers`, `check-floorplan-final` |
-| Scan | 4 chains within one flop, full scan | 1,576 / 1,576 / 1,576 / 1,575, all 6,303 flops | `check-scan-shift` |
-| Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,164 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
+| Signals on Metal1 to Metal5 | every signal net but the trunk | met: 0 nets above their layers | `check-route-layers`, `check-floorplan-final` |
+| Scan | 4 chains within one flop, full scan | 1,598 / 1,597 / 1,597 / 1,597, all 6,389 flops | `check-scan-shift` |
+| Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,508 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | pass at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` after run 061 |
-| Crossings | every crossing listed with its scheme | 12 of 12 items | crossings |
+| Reset with the layout's cell delays | no control output unknown | not run on run 073's layout; passed on release 1.6's (run 061) at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` |
+| Crossings | every crossing listed with its scheme | 15 of 15 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
-| Line and branch coverage | 90% each | *current RTL* (commit ae3c66e, and run 070 on e3ed8c8): 99.37% and 97.61% | coverage |
-| Mutants caught | 85% of 30, 70% of 20 | *current RTL* (commit ae3c66e, and run 070 on e3ed8c8): 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
+| Line and branch coverage | 90% each | 99.37% and 97.61% | coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
-| Reset assertions used as data | none through logic; SPI reset leaves the held request | *current RTL*: pass, 14 reset sources (synthesized netlist of commit 95c8a33); 645 faults on release 1.6's RTL (runs/062) | `check-reset-data` |
-| SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | *current RTL*: longest wait 9 cycles over 3,287 reads; release 1.6's stream engine waited 402 cycles under back-to-back fill reads (runs/062) | `check-desc-read-wait` |
-| Hold in `capture` mode | not negative, every corner | met on run 071's layout of this tree (signed off): +0.122 / +0.114 / +0.084 ns (slow / typical / fast), with capture setup +2.370 ns (slow, the pattern port); release 1.6 does not time the mode | slack |
+| Reset assertions used as data | none through logic; SPI reset leaves the held request | pass, 14 reset sources in the synthesized netlist | `check-reset-data` |
+| SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | longest wait 9 cycles over 3,287 reads (CI on b61bd9e) | `check-desc-read-wait` |
+| Hold in `capture` mode | not negative, every corner | met: +0.121 / +0.116 / +0.085 ns (slow / typical / fast), with capture setup +2.391 ns (slow, the pattern port) | slack |
 
 ## After release 1.6
 
@@ -189,7 +189,7 @@ where release 1.6 broke rules of the specification and the interface. Each
 mend has a test that fails on release 1.6's RTL or flow, or on the commit
 before the mend, and passes on this tree (runs/062, and the bench's resets
 run for the core reset); sign-off's timing of mode `capture` passed on run
-071's layout of this tree, which is signed off:
+073's layout of this tree, which is signed off:
 
 | Repair | Test |
 |---|---|
@@ -206,7 +206,7 @@ The documents give the new behaviour, including the tester's duty to
 return the result beats of vectors sent before a reset of the core or the
 link alone (Foothill-ATS interface, Fail results).
 
-**Run 071's layout of this tree is signed off and holds every repair in
+**Run 073's layout of this tree is signed off and holds every repair in
 the table.** Release 1.6's layout (commit 51e35c9, run 061) and its RTL and
 flow still have every fault that the table mends:
 
@@ -236,36 +236,44 @@ the top of bank 3 to the foot of the descriptor SRAM (runs/065). After the
 fifth fix stage, the resize stage repairs setup by sizing and pin swaps
 only (`flow/resize.tcl`), and the gates stage buffers the clock gates over
 90% of their capacitance limit and repairs once more
-(`flow/gate_buffers.tcl`); the finishing stage reads the gates stage's
-database (runs/066). `flow/owed_eco.tcl`, a functional ECO that put the
+(`flow/gate_buffers.tcl`). The diodes stage then gives each of the 2,264
+SRAM inputs an antenna diode of its own beside its pin, and the settle
+stage repairs once more on the diodes stage's routes (`flow/diodes.tcl`);
+the finishing stage reads the settle stage's database. `flow/owed_eco.tcl`, a functional ECO that put the
 core reset repair into a layout of the RTL before it, stays in the tree
 outside the build and CI; it runs at commit 70ef0dd (`make owed
 KEEP_LAYOUT=gates` on that layout's gates stage database).
 
-Run 071 (`make signoff THREADS=14 SIGNOFF_FLAGS=--record` on a clean
-checkout of da3c504, from an empty build folder) made the layout of this
-tree in 4.55 hours, from synthesis to the hand-off views, with every
-detailed route clean and no antenna net (runs/071). Its sign-off (`signoff run signoff/ats_chip.toml --record`, in the
-same run) gave `SIGNOFF PASS` (28 passed; not applicable: lock, frozen,
-rebuilt, levels, faults, record), and `runs/signoff.csv` holds its
-figures. The checks that passed: `design`, `size`,
-`placement`, `structure`, `antenna`, `crossings`, `equiv`, `parasitics`,
-`electrical`, `slack` (72 of 72 items, `capture` included), `corners`,
-`grid`, `macros`, `bench` (17 of 17), `routing`, `constrained`, `clocks`,
-`sdc`, `exceptions`, `coverage`, `power`, `lvs`, `ir`, `gatesim` (24 of
-24), `mutants`, `rtl`, `drc` and `goals`. Of the own checks, `check-scan-shift`,
-`check-scan-capture`, `check-bist-netlist`, `check-reset-x`,
-`check-route-layers`, `check-tm2`, `check-em` (35.3% against 42%),
-`check-ir`, `check-retarget` (200.0 ns, 10 core cycles) and
-`check-reset-data` passed beside the sign-off run, `check-clocks` and `check-floorplan-final`
-missed as their pending rows say; `check-views` passed after the sign-off
-report was written (model arcs within 0.054 ns of flat timing, runs/071).
-The database of its gates stage, the last repair stage, is kept in
-`layout/stages` with a manifest of the inputs that made it, and CI checks
-that those inputs are still the tree's (`make stage-archives`), so that a
-run on another build machine goes on from it:
-`scripts/stage_archive.sh restore gates` and then `make signoff
-RESUME=gates THREADS=14` (the back-end guide, Stage archives).
+Run 073 (`make signoff RESUME=gates THREADS=8 SIGNOFF_FLAGS=--record` on
+a clean checkout of b61bd9e, after `scripts/stage_archive.sh restore
+gates`) made the layout of this tree from run 071's gates stage, which
+`layout/stages` keeps: run 071 (`make signoff THREADS=14` on da3c504 from
+an empty build folder, 4.55 hours to the hand-off views) ran every stage
+up to it with the same inputs. The diodes, settle and finishing stages and
+the views took 24 minutes, with every detailed route clean and no antenna
+net (runs/073). Its sign-off (`signoff run signoff/ats_chip.toml
+--record`, in the same run) gave `SIGNOFF PASS` (28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record), and
+`runs/signoff.csv` holds its figures. The checks that passed: `design`,
+`size`, `placement`, `structure`, `antenna`, `equiv`, `grid`,
+`parasitics`, `electrical`, `slack` (72 of 72 items, `capture` included),
+`corners`, `routing`, `crossings`, `macros`, `coverage`, `constrained`,
+`clocks`, `sdc`, `exceptions`, `bench` (17 of 17), `power`, `ir`, `lvs`,
+`gatesim` (24 of 24), `mutants`, `rtl`, `drc` and `goals`. Of the own
+checks, `check-scan-shift`, `check-scan-capture`, `check-bist-netlist`,
+`check-reset-x`, `check-em` (35.2% against 42%), `check-ir`, `check-tm2`,
+`check-route-layers`, `check-antenna` (0 markers), `check-retarget` (200.0
+ns, 10 core cycles), `check-views` (model arcs within 0.054 ns of flat
+timing) and `check-reset-data` passed, and `check-clocks` and `check-floorplan-final`
+missed as their pending rows say. `check-antenna` found no marker on its
+GDS; on run 071's GDS it had marked two gates inside `u_hist_ram`, at
+209.8 on Metal3 and 226.8 from Metal4 up against 200 (runs/072). The
+database of run 071's gates stage is kept in `layout/stages` with a
+manifest of the inputs that made it, and CI checks that those inputs are
+still the tree's (`make stage-archives`), so that a run on another build
+machine goes on from it: `scripts/stage_archive.sh restore gates` and then
+`make signoff RESUME=gates THREADS=8`, the thread count at which run 073
+made the later stages (the back-end guide, Stage archives).
 
 ## Release 1.6
 
@@ -418,13 +426,14 @@ and was not signed off.
 
 ## Open
 
-Figures are from run 061 (the same as run 056) unless stated.
+Figures are from run 073 unless stated.
 
 - The flow from an empty build folder takes 4.55
-  hours at fourteen threads to the hand-off views (run 071; about 8.2 at
-  eight, runs/069), and sign-off with the own checks about 1.5 more. The
-  build folder is lost with its machine, so the gates stage's database is
-  kept in `layout/stages`. The flow's time goes mostly to the repair on
+  hours at fourteen threads to the gates stage and the hand-off views (run
+  071; about 8.2 at eight, runs/069), the diodes and settle stages about 18
+  minutes more at eight (run 073), and sign-off with the own checks about
+  1.5 hours more. The build folder is lost with its machine, so the gates
+  stage's database is kept in `layout/stages`. The flow's time goes mostly to the repair on
   the global routes (51 minutes on one thread), the repair stage's
   detailed route of every net (25.5 minutes), and the detailed routes of
   the fix stages and their antenna rounds, each of which takes 6 to 10
@@ -432,11 +441,25 @@ Figures are from run 061 (the same as run 056) unless stated.
   The fill controller's `send` path crosses between the fill controller
   and the tag table twice on long single-load wires and is the worst
   setup endpoint after the repair stage (-1.65 ns, runs/069 and run 071);
-  after the fix stages, sign-off's worst setup endpoint in `func` is
-  `u_core.desc_rdata[23]` at +0.014 ns (slow corner, run 071).
-- Scan capture timing (mode `capture`) is signed off on run 071's layout
-  only (hold +0.122 / +0.114 / +0.084 ns, slow / typical / fast); release
+  after the settle stage, sign-off's worst setup endpoint in `func` is
+  `u_core.probe_burst[3]` at +0.036 ns (slow corner).
+- Scan capture timing (mode `capture`) is signed off on run 073's layout
+  (hold +0.121 / +0.116 / +0.085 ns, slow / typical / fast); release
   1.6 does not time the mode.
+- The antenna rule on the GDS (`check-antenna`) is judged on the final
+  layout only; the flow's own antenna repair reads `check_antennas`, which
+  on the one gate where the two differed counted no Metal1, while the GDS
+  holds the cell's own Metal1 on the pin (3.87 of the ratio). In run 073,
+  `check_antennas` read ten standard-cell gates at 95% to 98.2% of the
+  limit of 200 (`fanout21451/A` at 196.5 on Metal3), and `check-antenna`
+  marked none of them. In a trial of the diodes and settle stages
+  (runs/072) it marked one, `hold20745/A` at 201.1 from Metal3 up, which
+  `check_antennas` had read at 197.3, so a new route can leave a gate over
+  the rule that only `check-antenna` shows.
+- 356 of the 2,264 SRAM diodes stand more than 20 um from their pins, the
+  farthest 55.9 um (`u_cache_bank2`'s `A_BIST_CLK`), where the
+  legalization found no free site nearer; `check-antenna` finds no marker
+  on those inputs.
 - `check-em` and `check-views` failed on run 066's resize stage layout
   for causes that were not found before that layout was lost; both pass
   on run 070's trial layout of the current RTL (runs/070).
@@ -453,10 +476,10 @@ Figures are from run 061 (the same as run 056) unless stated.
   edge, but the copy itself can resolve late; no metastability analysis of
   it was made.
 
-- Clocks (`check-clocks`, pending row): routed skew is 1.235 ns on
+- Clocks (`check-clocks`, pending row): routed skew is 1.764 ns on
   `clk_core` (against 0.35 ns; best 0.791 ns in run 030 after three
-  attempts) and 1.662 ns on `clk_link` (against 0.60 ns), with insertion
-  3.663 ns and 4.194 ns and `pat_clk` insertion 3.340 ns (against 3.0 ns),
+  attempts) and 1.222 ns on `clk_link` (against 0.60 ns), with insertion
+  4.046 ns and 3.646 ns and `pat_clk` insertion 3.105 ns (against 3.0 ns),
   at the slow corner. The gated subtrees and the SRAM clock pins are not balanced with
   the trunk's taps once routed, and the fix stages split or buffer slow
   leaves for slew without balancing the tree; the buffers amid far leaf
@@ -465,12 +488,13 @@ Figures are from run 061 (the same as run 056) unless stated.
   root in the fill FIFO (1.5 to 1.7 ns edges at the slow corner, runs/052),
   which makes those arrivals late and sensitive to neighbouring routes.
   Sign-off's port skew passes.
-- The fifth fix stage's own route is not measured by a later stage of the
-  flow; sign-off reads it (run 056: hold +0.172 ns at the slow corner
-  where the stage's extraction read +0.138 ns).
-- Utilization of the final layout 59.4% against the floorplan check's 55%
-  (`check-floorplan-final`): the trees, repairs and fix stages take the
-  core from 54.6% after the scan stage, and the die is frozen at 2,540 um.
+- The settle stage's own route is not measured by a later stage of the
+  flow; sign-off reads it (hold +0.121 ns at the slow corner where the
+  stage's extraction read +0.047 ns).
+- Utilization of the final layout 60.2% against the floorplan check's 55%
+  (`check-floorplan-final`): the trees, repairs, fix stages and SRAM
+  diodes take the core from 54.9% after the scan stage, and the die is
+  frozen at 2,540 um.
   At 55% the cells may add 54,305 um2 to the floorplan's netlist, while the
   placement stage's repair buffers (most for the kit's fanout limit of 8),
   scan, ties and diodes alone add 64,395 um2 and the smallest clock trees
