@@ -124,30 +124,24 @@ $(BUILD)/gates/fix5/$(DESIGN).odb: $(BUILD)/gates/inputs.sha256
 		&& ECO_MODE=shift $(OPENROAD) flow/eco.tcl && ECO_MODE=capture $(OPENROAD) flow/eco.tcl && $(OPENROAD) flow/eco_route.tcl)
 endif
 
-# An antenna diode beside each SRAM input and the resize stage's sessions
-# (flow/diodes.tcl), in a folder of its own in which fix4 names the gates
-# stage's output
-diodes: $(BUILD)/diodes/fix5/$(DESIGN).odb
+# The diodes stage places an antenna diode beside each SRAM input and runs
+# the resize stage's sessions (flow/diodes.tcl) on the gates stage's
+# database; the settle stage runs the same sessions once more on the
+# diodes stage's routes. Each works in a folder of its own, in which fix4
+# names the stage before it and fix5 is the stage's own.
+define diode_stage
+$(1): $$(BUILD)/$(1)/fix5/$$(DESIGN).odb
 
-$(BUILD)/diodes/inputs.sha256: $(BUILD)/gates/fix5/$(DESIGN).odb FORCE
-	$(call digest,$< flow/diodes.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
+$$(BUILD)/$(1)/inputs.sha256: $$(BUILD)/$(2)/fix5/$$(DESIGN).odb FORCE
+	$$(call digest,$$< flow/diodes.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $$(FLOW_COMMON) $$(CONSTRAINTS))
 
-$(BUILD)/diodes/fix5/$(DESIGN).odb: $(BUILD)/diodes/inputs.sha256
-	$(call stage,diodes,ln -sfn ../gates/fix5 $(BUILD)/diodes/fix4 \
-		&& export BUILD_DIR=$(BUILD)/diodes ECO_STAGE=fix5 && for mode in func shift capture; do ECO_MODE=$$mode $(OPENROAD) flow/diodes.tcl || exit 1; done \
-		&& $(OPENROAD) flow/eco_route.tcl)
-
-# The same sessions once more on the diodes stage's routes, in a folder of
-# its own in which fix4 names the diodes stage's output
-settle: $(BUILD)/settle/fix5/$(DESIGN).odb
-
-$(BUILD)/settle/inputs.sha256: $(BUILD)/diodes/fix5/$(DESIGN).odb FORCE
-	$(call digest,$< flow/diodes.tcl flow/resize.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_leaves.tcl flow/drivers.tcl flow/trunk.tcl $(FLOW_COMMON) $(CONSTRAINTS))
-
-$(BUILD)/settle/fix5/$(DESIGN).odb: $(BUILD)/settle/inputs.sha256
-	$(call stage,settle,ln -sfn ../diodes/fix5 $(BUILD)/settle/fix4 \
-		&& export BUILD_DIR=$(BUILD)/settle ECO_STAGE=fix5 && for mode in func shift capture; do ECO_MODE=$$mode $(OPENROAD) flow/diodes.tcl || exit 1; done \
-		&& $(OPENROAD) flow/eco_route.tcl)
+$$(BUILD)/$(1)/fix5/$$(DESIGN).odb: $$(BUILD)/$(1)/inputs.sha256
+	$$(call stage,$(1),ln -sfn ../$(2)/fix5 $$(BUILD)/$(1)/fix4 \
+		&& export BUILD_DIR=$$(BUILD)/$(1) ECO_STAGE=fix5 && for mode in func shift capture; do ECO_MODE=$$$$mode $$(OPENROAD) flow/diodes.tcl || exit 1; done \
+		&& $$(OPENROAD) flow/eco_route.tcl)
+endef
+$(eval $(call diode_stage,diodes,gates))
+$(eval $(call diode_stage,settle,diodes))
 
 # Filler cells, the final database, and the GDS with seal ring and metal fill
 finish: $(BUILD)/final/$(DESIGN).odb
