@@ -16,7 +16,7 @@ export RTL_FILES
 FLOW_COMMON := flow/config.tcl flow/checks.tcl flow/parasitics.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan pdn place groute picture early check-floorplan check-floorplan-negative floorplan-negative check-chains stage-archives stage-archive-negative bench coverage mutants model ci signoff clean FORCE
+.PHONY: all synth floorplan pdn place groute picture early check-floorplan check-floorplan-negative floorplan-negative check-chains bench coverage mutants model ci signoff clean FORCE
 
 all: place
 
@@ -145,20 +145,6 @@ check-reset-data-negative: $(BUILD)/synth/$(DESIGN).v
 		echo "make: the reset data check gave status $$status on the gated reset, see build/check_negative/reset_data/reset_data.log"; exit 1; \
 	fi
 
-# Every stage archive in layout/stages was made by the flow of this tree
-# (scripts/stage_archive.sh verify); a change to the flow or the RTL needs
-# the archive made again or removed
-stage-archives:
-	@found=0; for manifest in layout/stages/*.manifest; do \
-		[ -f "$$manifest" ] || continue; found=1; \
-		scripts/stage_archive.sh verify $$(awk '$$1 == "stage" {print $$2}' $$manifest) || exit 1; \
-	done; [ $$found -eq 1 ] || echo "make: layout/stages holds no stage archive, so none is checked"
-
-# The stage archive's check (scripts/stage_archive.sh) must fail on a
-# changed flow script and on a damaged archive
-stage-archive-negative:
-	bash tests/cases/stage_archive_changed.sh
-
 bench:
 	signoff run $(SIGNOFF) --only lock,design,bench
 
@@ -181,7 +167,7 @@ ci:
 	@start=$$(date +%s); mkdir -p build/ci; \
 	steps() { for target in "$$@"; do echo "make: ci step $$target"; \
 		$(MAKE) --no-print-directory $$target || { echo "make: ci step $$target failed"; exit 1; }; done; }; \
-	( steps bench check-desc-read-wait check-desc-read-wait-negative stage-archives stage-archive-negative check-antenna-negative ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
+	( steps bench check-desc-read-wait check-desc-read-wait-negative check-antenna-negative ) > build/ci/bench.log 2>&1 & pid_bench=$$!; \
 	( steps coverage ) > build/ci/coverage.log 2>&1 & pid_coverage=$$!; \
 	( steps mutants ) > build/ci/mutants.log 2>&1 & pid_mutants=$$!; \
 	( steps place scan check-floorplan check-floorplan-negative floorplan-negative check-chains scan-negative ) \

@@ -1,7 +1,7 @@
 # Foothill-ATS back end: scan chains, clock trees, routing and finishing
 
-# A stage database kept in layout/stages (scripts/stage_archive.sh) lets a
-# run on another build machine go on from it:
+# A stage database kept on the build machine (scripts/stage_archive.sh) lets
+# a later run go on from it:
 #   scripts/stage_archive.sh restore fix3 && make signoff RESUME=fix3 THREADS=14
 # RESUME names that stage, which then has no rule; its archive holds only
 # the database that the flow of this tree makes with the same inputs.

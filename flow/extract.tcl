@@ -2,7 +2,7 @@
 #
 # A repair stage reads the database of the stage before it and the SPEF of
 # each corner that its routing session wrote after write_db. A stage
-# database restored from layout/stages (scripts/stage_archive.sh) comes
+# database restored from its archive (scripts/stage_archive.sh) comes
 # without its SPEF, which this session writes again from the database:
 # EXTRACT_DIR names the stage's folder, and the files are written where
 # the routing session writes them.

@@ -1,10 +1,10 @@
 #!/bin/bash
-# Foothill-ATS stage archive: keep one repair stage's routed database in the
-# repository, so that a later run on another build machine goes on from it.
+# Foothill-ATS stage archive: keep one repair stage's routed database on a
+# build machine, outside the repository, so that a later run goes on from it.
 #
-#   scripts/stage_archive.sh save STAGE THREADS   build/ats_chip/STAGE -> layout/stages
+#   scripts/stage_archive.sh save STAGE THREADS   build/ats_chip/STAGE -> build/stages
 #   scripts/stage_archive.sh verify STAGE         the archive against the tree's inputs
-#   scripts/stage_archive.sh restore STAGE        layout/stages -> build/ats_chip/STAGE
+#   scripts/stage_archive.sh restore STAGE        build/stages -> build/ats_chip/STAGE
 #
 # BUILD_DIR names another build folder, STAGE_STORE another archive folder,
 # and STAGE_COMMIT the commit of the checkout that made the database, where
@@ -27,7 +27,7 @@ set -euo pipefail
 
 design=ats_chip
 build=${BUILD_DIR:-build/$design}
-store=${STAGE_STORE:-layout/stages}
+store=${STAGE_STORE:-build/stages}
 
 usage() {
     echo "usage: $0 save STAGE THREADS | verify STAGE | restore STAGE" >&2

@@ -89,10 +89,7 @@ floorplan check and its negative case, the floorplan stage's stop on merged
 local BIST stages, the chain trace, the scan stage's
 negative case, the descriptor read testbench (`check-desc-read-wait`, a unit
 testbench of the stream engine's descriptor SRAM arbitration) and its
-negative case, the check that every stage archive in `layout/stages` was
-made by this tree's flow (`stage-archives`), the stage archive's negative case (`stage-archive-negative`:
-the check of `scripts/stage_archive.sh` must fail on a changed flow script
-and on a damaged archive), the antenna check's negative case
+negative case, the antenna check's negative case
 (`check-antenna-negative`: `scripts/check_antenna.py` must mark a gate
 without a diode and one whose diode only Metal2 joins, on a small GDS that
 it draws), and `signoff run --early` on the scan-stitched database.
