@@ -15,8 +15,8 @@ The picture is the final database of run 073 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 061 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
-passed, commit 51e35c9), and release 1.6 is made from it. It is the latest
-run of record: one `make signoff` on a clean checkout, from an empty build
+passed, commit 51e35c9), and release 1.6 is made from it. It is release
+1.6's run of record: one `make signoff` on a clean checkout, from an empty build
 folder to the GDS, the hand-off views, the sign-off command in every mode
 and corner, and the project's own checks (runs/061). Commit 51e35c9 has the
 RTL, constraints and flow of run 056 (commit 6597e8d, release 1.3) and the
