@@ -33,24 +33,20 @@ hold is repaired at both while setup is kept at the slow corner.
 Stage archives
 ~~~~~~~~~~~~~~
 
-The flow from an empty build folder takes longer than a build machine is
-held, and the build folder is not kept. ``scripts/stage_archive.sh save
-STAGE THREADS`` therefore keeps the database of one repair stage (``eco``,
-``fix1`` to ``fix5``, ``resize`` or ``gates``) in ``layout/stages/``, compressed, with
-a manifest that gives its SHA-256, the commit and thread count that made
-it, and the SHA-256 of every input of the stages up to it (the RTL,
-``design.json``, the constraints and the flow scripts).
+The repository holds no stage database: ``make signoff`` builds every
+stage from an empty build folder. On a build machine,
+``scripts/stage_archive.sh save STAGE THREADS`` keeps the database of one
+repair stage (``eco``, ``fix1`` to ``fix5``, ``resize`` or ``gates``) in
+``build/stages/`` (or ``STAGE_STORE``), outside the repository,
+compressed, with a manifest that gives its SHA-256, the commit and thread
+count that made it, and the SHA-256 of every input of the stages up to it
+(the RTL, ``design.json``, the constraints and the flow scripts).
 ``scripts/stage_archive.sh restore STAGE`` puts the database back into the
 build folder only if every one of those inputs is unchanged, and writes the
 stage's SPEF again from it with ``flow/extract.tcl``; ``make ...
 RESUME=STAGE`` then takes that stage's database as it is and builds the
-stages after it. A restored database is thus the one that the flow of the
-tree makes, and any change to the flow or the RTL needs the stages to be
-made again. Run 073 made the diodes, settle and finishing stages at
-eight threads on the gates stage that run 071 made at fourteen; the flow
-has repeated itself line for line at a fixed thread count (run 061
-repeated run 056 at eight), but those three stages have not yet been run
-twice.
+stages after it, for work on the later stages. A run of record is not
+made that way.
 
 Scan chains
 ~~~~~~~~~~~

@@ -722,7 +722,7 @@ On run 071's GDS the check marked two gates inside ``u_hist_ram``, next
 to its ``A_ADDR[1]`` pin, at 209.8 on Metal3 and 226.8 from Metal4 up, ten
 markers in all (runs/072); the kit's own deck marked nothing there. Since
 the diodes stage gives each SRAM input a diode of its own (the back-end
-guide), the check marked nothing on run 073's GDS (runs/073).
+guide), the check marked nothing on run 074's GDS (runs/074).
 
 Failing cases
 ~~~~~~~~~~~~~

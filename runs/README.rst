@@ -1,15 +1,15 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the main figures of run 073, the latest run of
-record, which sign-off signed off, written by ``make signoff RESUME=gates
-THREADS=8 SIGNOFF_FLAGS=--record`` on a clean checkout of b61bd9e after
-``scripts/stage_archive.sh restore gates`` and compared by sign-off's
-``record`` check. Before it the file held run 071's figures (da3c504) and
-run 061's (51e35c9), which runs 056, 058 and 060 had written byte for
-byte; runs 044 and 054 were signed off before those, and runs 046, 050
-and 052 failed sign-off, so the files that their ``--record`` wrote were
-not taken. Each row is one run that decided something. Its record is the file named in
+``runs/signoff.csv`` holds the main figures of run 074, the latest run of
+record, which sign-off signed off, written by ``make signoff THREADS=14
+METAL_THREADS=14 SIGNOFF_FLAGS=--record`` on a clean checkout of 9f146c6
+with an empty build folder and compared by sign-off's ``record`` check
+(run 073's file, on b61bd9e, was the same byte for byte). Before those
+the file held run 071's figures (da3c504) and run 061's (51e35c9), which runs 056, 058 and
+060 had written byte for byte; runs 044 and 054 were signed off before
+those, and runs 046, 050 and 052 failed sign-off, so the files that their
+``--record`` wrote were not taken. Each row is one run that decided something. Its record is the file named in
 the first column. Timing is at the slow corner with 5% derate and the
 specification's uncertainties; WNS and TNS are for ``clk_core`` unless noted.
 The sign-off rows give the worst setup slack of ``func`` at the slow corner
@@ -84,6 +84,7 @@ Run                         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC  
 071_run_of_record           signoff   +0.014   n/a      +0.084    0        0      879,048 um2   da3c504, THREADS=14
 072_sram_diode_trials       signoff   +0.032   n/a      +0.082    n/a      n/a    n/a           working tree on 7475c00, timing group only
 073_run_of_record           signoff   +0.036   n/a      +0.085    n/a      0      892,104 um2   b61bd9e, from 071's gates stage, THREADS=8
+074_run_of_record           signoff   +0.036   n/a      +0.085    0        0      892,104 um2   9f146c6, empty build folder, THREADS=14
 100_clock_taps              cts       +0.006   0.0      +0.030    n/a      n/a    n/a           67a49ec
 101_route_trial             groute    -4.03    -250.3   -0.78     12,993   n/a    n/a           67a49ec
 102_finish_density          finish    n/a      n/a      n/a       n/a      n/a    n/a           67a49ec

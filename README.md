@@ -11,7 +11,7 @@ an 87-pad ring.
 
 ![Routed layout](doc/images/ats_chip_routed.png)
 
-The picture is the final database of run 073 (routed, repaired and filled
+The picture is the final database of run 074 (routed, repaired and filled
 with filler cells), drawn from its DEF by `scripts/layout_picture.py`.
 
 **Run 061 is signed off by the sign-off command** (`SIGNOFF PASS`, 29
@@ -41,10 +41,11 @@ detoured nets. Against run 036, setup went from -0.246 ns to +0.234 ns
 (runs 054 and 056).
 
 **The RTL, constraints and flow in this tree are newer than release 1.6,
-and their layout, run 073, gave `SIGNOFF PASS`** (see "After release 1.6").
-They carry the repairs listed there, and an antenna diode beside each SRAM
-input. The targets table gives run 073's figures; the release sections
-give each release's.
+and their layout, run 074, gave `SIGNOFF PASS`**: one `make signoff` on a
+clean checkout of 9f146c6 from an empty build folder, every stage at
+fourteen threads (see "After release 1.6"). They carry the repairs listed
+there, and an antenna diode beside each SRAM input. The targets table
+gives run 074's figures; the release sections give each release's.
 
 ## Documents
 
@@ -119,13 +120,12 @@ content of an input changes.
 
 ## Targets and results
 
-Layout, timing and netlist figures come from run 073
-(`runs/073_run_of_record.rst`), the run of record on commit b61bd9e: `make
-signoff RESUME=gates THREADS=8 SIGNOFF_FLAGS=--record` on a clean checkout
-after `scripts/stage_archive.sh restore gates`, that is the flow of this
-tree from run 071's gates stage (commit da3c504, the same stage inputs, 14
-threads) through the diodes, settle and finishing stages, the hand-off
-views, sign-off in every mode and corner, and the own checks on its final
+Layout, timing and netlist figures come from run 074
+(`runs/074_run_of_record.rst`), the run of record on commit 9f146c6: `make
+signoff THREADS=14 METAL_THREADS=14 SIGNOFF_FLAGS=--record` on a clean
+checkout with an empty build folder, that is every stage of the flow of
+this tree from synthesis to the hand-off views at fourteen threads, the
+sign-off command in every mode and corner, and the own checks on its final
 layout and netlist, unless another run is named.
 
 | Target | Required | Measured | Source |
@@ -138,9 +138,9 @@ layout and netlist, unless another run is named.
 | Re-targeting at the ports, final netlist | at most 201.7 ns (derived bound) | 200.0 ns worst of 76 picks (`retarget`), 160.0 ns of 2 (`workload`) | `check-retarget` |
 | Die | square, larger of pad ring and 53% utilization at freeze | 2,540 um, frozen (ring 2,460, utilization 2,535.9 at freeze) | goals |
 | Utilization at RTL freeze (plan's definition) | 53% | 52.9% at freeze; 53.2% with the RTL after run 028 | floorplan logs |
-| Utilization after the scan stage | at most 55% (floorplan check) | 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063); CI on b61bd9e | `check-floorplan` in CI |
+| Utilization after the scan stage | at most 55% (floorplan check) | 54.9% with tie cells shared within 40 um (55.04% within 20 um, runs/063); CI on cb4abc6 | `check-floorplan` in CI |
 | Keep-out, pin sides, SRAM orientation | specification | pass; **missed**: utilization 60.2% on the final layout against the check's 55% (pending row; area by class in runs/048 and runs/061) | `check-floorplan-final` |
-| Global route overflow | 0 | 0 (the routing stage of run 069, which run 071 repeated up to the second fix stage) | routing stage |
+| Global route overflow | 0 | 0 (the routing stage) | routing stage |
 | Setup, slow corner, `func` and `bist` | not negative | +0.036 ns (`u_core.probe_burst[3]`, from `u_fill_ctrl.demand_seen`) | slack |
 | Recovery, every mode | not negative | met (+2.004 ns, slow, `func`) | slack |
 | Hold, every mode and corner | not negative | met: +0.121 ns (slow), +0.116 ns (typical), +0.085 ns (fast) | slack |
@@ -168,7 +168,7 @@ layout and netlist, unless another run is named.
 | Scan capture on the final netlist | every unloaded bit as the netlist predicts | 23,508 bits of 4 patterns, 0 mismatches, 2,048 masked behind SRAM outputs | `check-scan-capture` |
 | Memory BIST on the final netlist | pass, and fail on a bad word | pass; fails on a flipped bit in a cache bank and in `u_param_hi_ram` | `check-bist-netlist` |
 | No unknown control output after reset | four-state | pass | `check-reset-x` |
-| Reset with the layout's cell delays | no control output unknown | not run on run 073's layout; passed on release 1.6's (run 061) at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` |
+| Reset with the layout's cell delays | no control output unknown | not run on run 074's layout; passed on release 1.6's (run 061) at the slow and fast corners (cell delays only; Icarus takes no SRAM or wire delay and checks no timing) | `check-sims-sdf` |
 | Crossings | every crossing listed with its scheme | 15 of 15 items | crossings |
 | Hand-off views used once | LEF and netlist link, model arcs near flat timing, netlist is the one signed | pass; arcs within 0.054 ns (slow), 0.035 ns (typical), 0.026 ns (fast) | `check-views` |
 | Pad order | every pad with side, place, cell and domain | 87 pads | `make pad-order` |
@@ -176,7 +176,7 @@ layout and netlist, unless another run is named.
 | Mutants caught | 85% of 30, 70% of 20 | 90% and 90%; survivors 10 (proved equivalent, runs/047), 24 and 25 (the SPI read's wait counter, which no chip-level case can make wait; the descriptor read testbench fails both), control 90 (pending row) and control 92 (proved equivalent, runs/047) | mutants, `check-desc-read-wait` |
 | Gate simulation, synthesized and final netlists | every run passes | 24 of 24 | gatesim |
 | Reset assertions used as data | none through logic; SPI reset leaves the held request | pass, 14 reset sources in the synthesized netlist | `check-reset-data` |
-| SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | longest wait 9 cycles over 3,287 reads (CI on b61bd9e) | `check-desc-read-wait` |
+| SPI descriptor read by edge 17 | every read, whatever the other users of the descriptor SRAM do | longest wait 9 cycles over 3,287 reads (CI on cb4abc6) | `check-desc-read-wait` |
 | Hold in `capture` mode | not negative, every corner | met: +0.121 / +0.116 / +0.085 ns (slow / typical / fast), with capture setup +2.391 ns (slow, the pattern port) | slack |
 
 ## After release 1.6
@@ -186,7 +186,7 @@ where release 1.6 broke rules of the specification and the interface. Each
 mend has a test that fails on release 1.6's RTL or flow, or on the commit
 before the mend, and passes on this tree (runs/062, and the bench's resets
 run for the core reset); sign-off's timing of mode `capture` passed on run
-073's layout of this tree, which is signed off:
+074's layout of this tree, which is signed off:
 
 | Repair | Test |
 |---|---|
@@ -203,7 +203,7 @@ The documents give the new behaviour, including the tester's duty to
 return the result beats of vectors sent before a reset of the core or the
 link alone (Foothill-ATS interface, Fail results).
 
-**Run 073's layout of this tree is signed off and holds every repair in
+**Run 074's layout of this tree is signed off and holds every repair in
 the table.** Release 1.6's layout (commit 51e35c9, run 061) and its RTL and
 flow still have every fault that the table mends:
 
@@ -241,18 +241,15 @@ core reset repair into a layout of the RTL before it, stays in the tree
 outside the build and CI; it runs at commit 70ef0dd (`make owed
 KEEP_LAYOUT=gates` on that layout's gates stage database).
 
-Run 073 (`make signoff RESUME=gates THREADS=8 SIGNOFF_FLAGS=--record` on
-a clean checkout of b61bd9e, after `scripts/stage_archive.sh restore
-gates`) made the layout of this tree from run 071's gates stage, which
-`layout/stages` keeps: run 071 (`make signoff THREADS=14` on da3c504 from
-an empty build folder, 4.55 hours to the hand-off views) ran every stage
-up to it with the same inputs. The diodes, settle and finishing stages and
-the views took 24 minutes, with every detailed route clean and no antenna
-net (runs/073). Its sign-off (`signoff run signoff/ats_chip.toml
---record`, in the same run) gave `SIGNOFF PASS` (28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record), and
-`runs/signoff.csv` holds its figures. The checks that passed: `design`,
-`size`, `placement`, `structure`, `antenna`, `equiv`, `grid`,
+Run 074 (`make signoff THREADS=14 METAL_THREADS=14 SIGNOFF_FLAGS=--record`
+on a clean checkout of 9f146c6 with an empty build folder) made every
+stage of the flow of this tree, from synthesis to the hand-off views, at
+fourteen threads in 8,087 s (2.25 hours), with no router violation and,
+from the repair stage on, no antenna net (runs/074). Its sign-off (`signoff run
+signoff/ats_chip.toml --record`, in the same run) gave `SIGNOFF PASS` (28
+passed; not applicable: lock, frozen, rebuilt, levels, faults, record),
+and `runs/signoff.csv` holds its figures. The checks that passed:
+`design`, `size`, `placement`, `structure`, `antenna`, `equiv`, `grid`,
 `parasitics`, `electrical`, `slack` (72 of 72 items, `capture` included),
 `corners`, `routing`, `crossings`, `macros`, `coverage`, `constrained`,
 `clocks`, `sdc`, `exceptions`, `bench` (17 of 17), `power`, `ir`, `lvs`,
@@ -261,16 +258,8 @@ checks, `check-scan-shift`, `check-scan-capture`, `check-bist-netlist`,
 `check-reset-x`, `check-em` (35.2% against 42%), `check-ir`, `check-tm2`,
 `check-route-layers`, `check-antenna` (0 markers), `check-retarget` (200.0
 ns, 10 core cycles), `check-views` (model arcs within 0.054 ns of flat
-timing) and `check-reset-data` passed, and `check-clocks` and `check-floorplan-final`
-missed as their pending rows say. `check-antenna` found no marker on its
-GDS; on run 071's GDS it had marked two gates inside `u_hist_ram`, at
-209.8 on Metal3 and 226.8 from Metal4 up against 200 (runs/072). The
-database of run 071's gates stage is kept in `layout/stages` with a
-manifest of the inputs that made it, and CI checks that those inputs are
-still the tree's (`make stage-archives`), so that a run on another build
-machine goes on from it: `scripts/stage_archive.sh restore gates` and then
-`make signoff RESUME=gates THREADS=8`, the thread count at which run 073
-made the later stages (the back-end guide, Stage archives).
+timing) and `check-reset-data` passed, and `check-clocks` and
+`check-floorplan-final` missed as their pending rows say.
 
 ## Release 1.6
 
@@ -423,30 +412,27 @@ and was not signed off.
 
 ## Open
 
-Figures are from run 073 unless stated.
+Figures are from run 074 unless stated.
 
-- The flow from an empty build folder takes 4.55
-  hours at fourteen threads to the gates stage and the hand-off views (run
-  071; about 8.2 at eight, runs/069), the diodes and settle stages about 18
-  minutes more at eight (run 073), and sign-off with the own checks about
-  1.5 hours more. The build folder is lost with its machine, so the gates
-  stage's database is kept in `layout/stages`. The flow's time goes mostly to the repair on
-  the global routes (51 minutes on one thread), the repair stage's
-  detailed route of every net (25.5 minutes), and the detailed routes of
-  the fix stages and their antenna rounds, each of which takes 6 to 10
-  minutes over the whole die however few nets it routes (runs/071).
+- The flow from an empty build folder takes 2.25 hours at fourteen
+  threads from synthesis to the hand-off views, and sign-off with the own
+  checks 1.4 hours more (run 074). The routing stage takes 38 minutes,
+  the repair stage 21 and the five fix stages 40 in all; each detailed
+  route of a fix stage covers the whole die however few nets it routes
+  (runs/071).
+  The build folder is lost with its machine.
   The fill controller's `send` path crosses between the fill controller
   and the tag table twice on long single-load wires and is the worst
-  setup endpoint after the repair stage (-1.65 ns, runs/069 and run 071);
+  setup endpoint after the repair stage (-1.652 ns);
   after the settle stage, sign-off's worst setup endpoint in `func` is
   `u_core.probe_burst[3]` at +0.036 ns (slow corner).
-- Scan capture timing (mode `capture`) is signed off on run 073's layout
+- Scan capture timing (mode `capture`) is signed off on run 074's layout
   (hold +0.121 / +0.116 / +0.085 ns, slow / typical / fast); release
   1.6 does not time the mode.
 - The antenna rule on the GDS (`check-antenna`) is judged on the final
   layout only; the flow's own antenna repair reads `check_antennas`, which
   on the one gate where the two differed counted no Metal1, while the GDS
-  holds the cell's own Metal1 on the pin (3.87 of the ratio). In run 073,
+  holds the cell's own Metal1 on the pin (3.87 of the ratio). In run 074,
   `check_antennas` read ten standard-cell gates at 95% to 98.2% of the
   limit of 200 (`fanout21451/A` at 196.5 on Metal3), and `check-antenna`
   marked none of them. In a trial of the diodes and settle stages
